@@ -1,0 +1,15 @@
+module cal_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_gate (
+    .GCLK (gclk),
+    .GATE (enable),
+    .CLK  (clk),
+    .SCE  (test_mode)
+  );
+
+endmodule
