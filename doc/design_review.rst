@@ -1,0 +1,180 @@
+Brioude-CAL design review
+=========================
+
+The plan was reviewed twice before design work, each time by reviewers who had
+no part in it. They worked concrete cases through the plan and reported only
+faults that they could show. Rows R1 to R11 come from the first review and S1
+to S5 from the second. Each row gives the failing case, its severity, the fix
+now in the Brioude-CAL specification or the reason for none, and the test or
+run that covers it.
+
+Model tests are in ``tests/test_model.py`` and run with ``make model``.
+Testbench runs are the ``+test=`` runs of ``tb/brioude_cal_tb.sv`` and run
+with ``make bench``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The estimator added the error instead of subtracting it. A DAC that
+       plays 3 LSB high raised its own entry further on every walk until the
+       entry wrapped.
+     - high
+     - Every step is subtracted, and every field saturates at its range.
+     - Model tests ``test_walk_worked_example``,
+       ``test_walk_sequential_and_saturating`` and
+       ``test_convergence_at_rule_shift``. Testbench run ``converge``.
+   * - R2
+     - With integer entries and truncating shifts the loop could not settle.
+       An entry visited 490 times per record cycled between -3 and +977 LSB at
+       k = 9, diverged at k = 4, and errors below 2^k on one side were never
+       corrected.
+     - high
+     - Entries are Q12.4 deviations from the identity, steps are dithered so
+       that their mean is exact, and the shifts follow the stability rule.
+     - Model tests ``test_convergence_at_rule_shift`` (plateau, ramp, tone,
+       calibration record), ``test_convergence_at_default_shift`` and
+       ``test_truncation_leaves_error``. Testbench run ``converge``.
+   * - R3
+     - The correlator chose lags by magnitude over an overlap that shrinks
+       with the lag. A 32-word tone at delay 20 picked the anti-phase lag 4,
+       and a 300 kHz tone at delay 20 peaked at lag 12.
+     - high
+     - Only positive sums win, compared by mean product. Alignment uses the
+       pseudo-random calibration record.
+     - Model tests ``test_search_calibration_record``,
+       ``test_selection_rule``, ``test_search_fast_tone_sign`` and
+       ``test_search_slow_tone``. Testbench run ``search`` (delays 0, 1, 20,
+       137 and 255, the 32-word tone, a slow tone, a capture with nothing to
+       find).
+   * - R4
+     - Reloading the history shift register for every pass took 16 extra
+       reads, so a search cost 8,480 clocks against the 8,400 goal.
+     - medium
+     - History before the record counts as zero, so every pass starts
+       cleared and needs no reload.
+     - Model tests ``test_search_cycles`` and
+       ``test_pass_schedule_matches_sums``. The correlator's unit bench
+       measures 8,232 clocks at 16 lags. Testbench runs ``workload`` (prints
+       ``FIGURE search_cycles``, goal 8,400) and ``search``.
+   * - R5
+     - Closing the estimator's clock gate after its last update stranded the
+       updates in the write bus, and a later ring write while idle never
+       completed.
+     - medium
+     - The write bus, the arbiter and the wrappers run on the free clock, and
+       the estimator's gate stays open until its last write has landed.
+     - Testbench run ``walk`` (ring write and read-back after a walk, ring
+       reads issued while the walk's last updates are in flight).
+   * - R6
+     - A swap was accepted while the correlator or the estimator read the
+       pair, so a walk paired samples of different records and drove every
+       visited entry off in all five copies.
+     - high
+     - A swap is executed only when no record, search or walk runs, and
+       otherwise stays pending and readable.
+     - Testbench runs ``search`` (swap during a search and during a record)
+       and ``walk`` (swap during a walk).
+   * - R7
+     - BIST could start during playback. Lane reads met the change of the
+       BIST enable, March data was played with ``dac_valid`` high, and the
+       tables were left at the last background.
+     - high
+     - BIST first stops playback, records, walks and table access, frames
+       every change of the BIST enable with memory enables low, and reruns
+       initialization afterwards.
+     - Testbench run ``bist`` (BIST started during playback with a record
+       and a search running, ``dac_valid`` checked low throughout, tables
+       at the identity afterwards).
+   * - R8
+     - Ring table access was accepted during core reset and initialization,
+       so a ring write was either overwritten or lost after it was reported
+       done.
+     - medium
+     - A ready flag, synchronized to the ring clock, gates commands, and a
+       command during reset or initialization is refused with a status bit.
+     - Testbench runs ``resets_core``, ``resets_ring`` and ``resets_both``.
+   * - R9
+     - The lane rows did not fit between port bands of 240 um (2,256 um of
+       row against 2,200 um).
+     - medium
+     - Bands of 190 um and a core at least 2,676 um wide, derived in the
+       specification.
+     - ``flow/floorplan.tcl`` places the rows and stops on a missing macro.
+       The CI check of the placed design against the floorplan targets is
+       not written yet.
+   * - R10
+     - The converter port budget allows about 1.9 ns of clock insertion, but
+       a tree with a mean near 3 ns and the 500 ps port-register rule puts
+       the converter flops at 2.5 ns or later.
+     - high
+     - The converter flops get their own short branch with a budget of
+       1.4 ns, listed apart in the sign-off configuration.
+     - No test yet. The clock tree, its sign-off entry and the insertion and
+       skew script are not built.
+   * - R11
+     - The plan misplaced the SRAM supply strips and overstated the read-path
+       margin (0.9 ns rather than 0.8 ns with a scan flop's setup).
+     - low
+     - The margin is derived as 0.79 ns. Metal5 straps cross the short
+       ``VDD!`` strips as well as the macro body.
+     - ``flow/pdn.tcl`` places a VDD strap within the short strips. The
+       sign-off grid check and the placed timing of the read paths have no
+       recorded run yet.
+   * - S1
+     - With the magnitude simply shifted, steps below one stored LSB vanish.
+       At shifts of 10 an error of up to 63 codes on a plateau is never
+       corrected.
+     - high
+     - A dither value below one step unit is added before each shift, from
+       an LFSR defined bit for bit and not reloaded between walks.
+     - Model tests ``test_truncation_leaves_error`` (the failing case),
+       ``test_dither_generator``, ``test_convergence_at_rule_shift`` (final
+       error in codes) and ``test_dither_reload_stalls_repeated_record``.
+       Testbench run ``converge`` (a 30-code error on a plateau ends within
+       one code).
+   * - S2
+     - A rule on each gain alone allowed shifts of 10 on a plateau of 500
+       visits. The three gains sum to 1.46, and with the one-record delay of
+       overlapped operation the error grows on every walk.
+     - high
+     - The summed gain n (2^-ko + 2^-ks + 2^-km) must stay at or below 0.5,
+       derived in the specification from the overlapped recurrence.
+     - Model tests ``test_plateau_stability`` (shifts 10 overlapped diverge,
+       sequential and rule shifts converge) and
+       ``test_stability_rule_figures``. Testbench run ``converge``
+       (overlapped part).
+   * - S3
+     - A ring table write granted at the start of a walk, between the walk's
+       first read and its first write, was overwritten by the walk's update.
+     - medium
+     - A ring table access waits until a running walk has written its last
+       update, and a walk cannot start while a ring command is in flight.
+     - Testbench run ``walk`` (a table write raised right behind the walk
+       command, for an SNL and a memory entry).
+   * - S4
+     - The sustained run's average activity counts each walk at a few
+       percent, although a walk lasts long enough to load the grid
+       statically, so the IR check could pass below the real peak.
+     - medium
+     - Power for IR and EM is taken as playback plus the correlator at its
+       search activity plus the estimator and table writes at their walk
+       activity.
+     - No test yet. The ``workload`` run prints the start and end of a
+       search and a walk for the activity windows, and the IR and EM run
+       that combines them is not built.
+   * - S5
+     - The ring's synchronized ready flag still showed ready for up to 100 ns
+       after core reset began, so a command could be accepted while the core
+       was in reset and then be lost or hang.
+     - high
+     - A command counts as done only after the core acknowledges it. If ready
+       falls first, the request is withdrawn and refused_not_ready is set.
+     - Testbench run ``resets_core`` (a core reset at 0 to 45 clocks after a
+       command, in steps of 3) and ``resets_both``.
