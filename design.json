@@ -57,8 +57,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=collisions",
+      "+test=search",
+      "+test=walk",
+      "+test=converge",
+      "+test=bist",
+      "+test=resets_core",
+      "+test=resets_ring",
+      "+test=resets_both"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/brioude_model.py",

@@ -18,6 +18,7 @@ module cal_bist
 
   cal_clock_gate u_clock_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (start | busy | done),
     .test_mode (test_mode),
     .gclk      (gclk)

@@ -40,6 +40,7 @@ module cal_correlator #(
 
   cal_clock_gate u_clock_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (clock_enable),
     .test_mode (test_mode),
     .gclk      (gated_clk)
@@ -186,6 +187,7 @@ module cal_correlator #(
 
   cal_clock_gate u_hold_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (hold_pass),
     .test_mode (test_mode),
     .gclk      (hold_clk)

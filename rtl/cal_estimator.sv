@@ -225,10 +225,11 @@ module cal_estimator
   endfunction
 
   // clock gate, open while any update is in flight
-  assign gate_enable = start | busy;
+  assign gate_enable = start | busy | abort;
 
   cal_clock_gate walk_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (gate_enable),
     .test_mode (test_mode),
     .gclk      (gclk)
@@ -446,6 +447,8 @@ module cal_estimator
   // round each rarely visited entry the same way, and the steps would be biased
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
+      lfsr <= LFSR_SEED;
+    end else if (abort) begin
       lfsr <= LFSR_SEED;
     end else if (e_valid) begin
       lfsr <= (lfsr >> 1) ^ (lfsr[0] ? LFSR_TAPS : 32'd0);
