@@ -432,10 +432,10 @@ previous code was not recorded, and the MEM update is skipped.
 
 The dither values come from a 32-bit Galois LFSR with the polynomial
 x^32 + x^22 + x^2 + x + 1 (``next = (s >> 1) ^ (s[0] ? 0x80200003 : 0)``),
-loaded with 0xB5AD4ECE by core reset. It steps
+loaded with 0xB5AD4ECE by core reset and when a BIST starts. It steps
 once for every walked sample, and a walk goes on from the state that the
 previous walk left. A sample uses the state present when it is walked, so the
-first sample after reset uses 0xB5AD4ECE itself. ``r_o`` is bits 15:0 masked
+first sample after reset or BIST uses 0xB5AD4ECE itself. ``r_o`` is bits 15:0 masked
 to ko bits, ``r_m`` bits 31:16 masked to km bits, and ``r_s`` is the state
 rotated left by 11, bits 21:0 masked to 7+ks bits. The mean step is then
 exact. The generator is not reloaded at a walk's start, because the same

@@ -182,7 +182,7 @@ interface manual, section Estimator. The offset uses bits 15:0, the
 correction bits 31:16 and the slope the state rotated left by 11, so the three
 fields of one sample do not round alike.
 
-The LFSR is loaded at core reset, and it steps
+The LFSR is loaded at core reset and when a BIST starts, and it steps
 once for every walked sample. It is not reloaded when a walk starts. A record
 played in a loop and walked again would otherwise give each sample the same
 dither in every walk, and an entry visited only a few times per walk would
