@@ -29,3 +29,57 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req"]
+reason = "request level of the four-phase handshake, two flops on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.ack", "u_control.ready"]
+reason = "acknowledge level and core ready, two flops each on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.req_bundle"]
+reason = "command bundle held while req is up; the core captures it after the synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.reply"]
+reason = "reply bundle held while ack is up; the ring captures it after the synchronized ack"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "bist"]
+reason = "asynchronous assertion, release through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers so that the resets are controllable from the pins"
+
+# scan added by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; functional mode holds scan_en low"
+
+# converter ports count from the clock pin
+[[timing.offset]]
+name = ["u_dac_output.dac_data", "u_dac_output.dac_valid", "u_adc_capture.sample"]
+reason = "converter port registers hang on their own short branch from the clk port, because the converter budgets count from the clock pin and leave under 3 ns inside the block"
+
+# six taps per rail from the chip's TopMetal2, written by scripts/power_taps.py from the layout
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "search_start_ns"
+to_ns = "search_end_ns"
+sources.VDD = [["TopMetal1", 480.08, 425.25], ["TopMetal1", 1380.08, 425.25], ["TopMetal1", 2280.08, 425.25], ["TopMetal1", 480.08, 1275.75], ["TopMetal1", 1353.00, 1275.75], ["TopMetal1", 2280.08, 1275.75]]
+sources.VSS = [["TopMetal1", 430.08, 425.25], ["TopMetal1", 1330.08, 425.25], ["TopMetal1", 2230.08, 425.25], ["TopMetal1", 430.08, 1275.75], ["TopMetal1", 1330.08, 1275.75], ["TopMetal1", 2230.08, 1275.75]]
