@@ -478,7 +478,7 @@ Where requests meet
      - The command is acknowledged, then ``dac_valid`` falls, and the record,
        search and walk stop. Their results are discarded: after BIST the lag
        is not valid, both pairs hold undefined data, and the tables are
-       initialized to the identity.
+       initialized to the identity. The active pair is not changed.
    * - A ring command during core reset, initialization or BIST
      - Refused with refused_not_ready. The core sees nothing.
    * - Core reset while a command is in flight
