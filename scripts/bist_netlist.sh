@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# usage: bist_netlist.sh [NETLIST [MODEL_FILES..]]
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=$root/build/netsim/bist
+time_limit=600
+
+finish() {
+  [ -n "${2:-}" ] && echo "bist: $2"
+  if [ "$1" = pass ]; then
+    echo "bist: 1 passed, 0 failed"
+    exit 0
+  fi
+  echo "bist: 0 passed, 1 failed"
+  exit 1
+}
+
+netlist=${1:-}
+shift || true
+if [ -z "$netlist" ]; then
+  netlist=$root/build/flow/final.v
+  [ -f "$root/build/flow/eco/final.v" ] && netlist=$root/build/flow/eco/final.v
+fi
+[ -f "$netlist" ] || finish fail "netlist $netlist not found"
+[ -n "${NETLIST_SIM:-}" ] || finish fail "NETLIST_SIM is not set (the simulator command)"
+[ -n "${PDK_ROOT:-}" ] || finish fail "PDK_ROOT is not set"
+netlist_path=$(realpath "$netlist")
+models=()
+for model in "$@"; do
+  [ -f "$model" ] || finish fail "model $model not found"
+  models+=("$(realpath "$model")")
+done
+
+mkdir -p "$work"
+cat > "$work/files.f" <<LIST
+-f $root/tests/netlist/cells.f
+$netlist_path
+$(printf '%s\n' "${models[@]}")
+$root/tests/netlist/netlist_tb.sv
+LIST
+
+# started and read through the register ring only
+cd "$work"
+timeout --kill-after=10 $time_limit $NETLIST_SIM -f files.f +test=bist > sim.log 2>&1
+status=$?
+grep -E '^(status_|the ring|CORE_STATUS|BIST_FAIL|FAIL)' sim.log
+echo "netlist $netlist"
+[ $status -eq 124 ] && finish fail "simulation ran past $time_limit s, log $work/sim.log"
+if [ $status -ne 0 ] || ! grep -q '^NETLIST bist PASS' sim.log; then
+  finish fail "simulation exit $status, log $work/sim.log"
+fi
+finish pass
