@@ -1,0 +1,270 @@
+include tools/tools.mk
+include tools/netlist_sims.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := brioude_cal
+BUILD := build
+STAMPS := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+VIEWS_DIR := $(BUILD)/views
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# sources as the design description lists them
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_TESTS ?= workload collisions search walk converge bist resets_core resets_ring resets_both
+SDC_FILES := $(wildcard constraints/*.sdc)
+FUNC_SDC := constraints/$(TOP)_func.sdc
+MODES := func shift bist
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+# the router's results depend on its thread count, so every run takes the same
+PNR_THREADS := 8
+SYNTH_THREADS := 4
+
+SRAM_MASTERS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \
+                RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+
+# layout stages, run by the router from the project root, each from the one before
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOORPLAN_DEF := $(FLOW_DIR)/floorplan.def
+PLACED_DEF := $(FLOW_DIR)/placed.def
+PLACED_NETLIST := $(FLOW_DIR)/placed.v
+CTS_DB := $(FLOW_DIR)/cts.odb
+ROUTED_DB := $(FLOW_DIR)/routed.odb
+FINAL_DB := $(FLOW_DIR)/final.odb
+FINAL_DEF := $(FLOW_DIR)/final.def
+FINAL_NETLIST := $(FLOW_DIR)/final.v
+FINAL_GDS := $(FLOW_DIR)/final.gds
+FLOW_ENV = NETLIST=$(CURDIR)/$(NETLIST) SDC_FILE=$(CURDIR)/$(FUNC_SDC) RESULTS_DIR=$(CURDIR)/$(FLOW_DIR)
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/run_floorplan.tcl flow/floorplan.tcl flow/regions.tcl flow/scan_swap.tcl flow/pdn.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/run_place.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/load.tcl flow/cts.tcl
+ROUTE_SCRIPTS := flow/load.tcl flow/route.tcl
+ECO_SCRIPTS := flow/load.tcl flow/eco.tcl
+
+.PHONY: all synth floorplan place cts route eco gds flow picture clock-report clock-trunk em-check views \
+        scan-sim reset-sim bist-sim netlist-sims \
+        equiv equiv-synth bench model early check-targets ci ci-signoff signoff versions clean FORCE
+
+all: gds
+
+# A stage reruns when the content of its inputs changes, not their dates: each
+# stamp holds the hashes of the inputs and is rewritten only when they differ.
+define stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@{ echo "$(2)"; sha256sum $(3) 2>&1 || true; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,synth,$(SYNTH_RUN),tools/synth.tcl tools/tools.mk $(SDC_FILES) $(RTL_FILES)))
+$(eval $(call stamp,floorplan,$(PNR_RUN),$(FLOORPLAN_SCRIPTS) $(SDC_FILES) $(NETLIST)))
+$(eval $(call stamp,place,$(PNR_RUN),$(PLACE_SCRIPTS) $(SDC_FILES) $(FLOORPLAN_DEF)))
+$(eval $(call stamp,cts,$(PNR_RUN),$(CTS_SCRIPTS) $(SDC_FILES) $(PLACED_DEF)))
+$(eval $(call stamp,route,$(PNR_RUN),$(ROUTE_SCRIPTS) $(SDC_FILES) $(CTS_DB)))
+$(eval $(call stamp,eco,$(PNR_RUN),$(ECO_SCRIPTS) $(SDC_FILES) $(ROUTED_DB)))
+$(eval $(call stamp,gds,python3,scripts/merge_gds.py $(FINAL_DEF)))
+$(eval $(call stamp,equiv,$(EQUIV_RUN),tools/equiv.sh $(RTL_FILES) $(PLACED_NETLIST)))
+$(eval $(call stamp,equiv-synth,$(EQUIV_RUN),tools/equiv.sh $(RTL_FILES) $(NETLIST)))
+$(eval $(call stamp,bench,verilator $(BENCH_TESTS),$(RTL_FILES) $(BENCH_FILES)))
+$(eval $(call stamp,views,$(PNR_RUN),flow/load.tcl flow/views.tcl $(SDC_FILES) $(FINAL_DB)))
+
+# synthesis at the slow corner, with a cell count
+synth: $(NETLIST)
+	@cat $(SYNTH_DIR)/cell_count.txt
+	@grep -E '^(worst|total negative) slack' $(SYNTH_DIR)/results.txt
+
+$(NETLIST): $(STAMPS)/synth.sha
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) $(SYNTH_DIR) $(FUNC_SDC) $(TOP) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
+
+# floorplan, scan flops and power grid
+floorplan: $(FLOORPLAN_DEF)
+
+$(FLOORPLAN_DEF): $(NETLIST) $(STAMPS)/floorplan.sha
+	mkdir -p $(FLOW_DIR)
+	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_DIR)/floorplan.log flow/run_floorplan.tcl > /dev/null
+
+# placement with the scan chains stitched, at the slow corner with ideal clocks
+place: $(PLACED_DEF)
+
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOORPLAN_DEF) $(STAMPS)/place.sha
+	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_DIR)/place.log flow/run_place.tcl > /dev/null
+	grep -E '^place ' $(FLOW_DIR)/place.log
+
+# clock tree, converter branch and repair at both corners
+cts: $(CTS_DB)
+
+$(CTS_DB): $(PLACED_DEF) $(STAMPS)/cts.sha
+	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_DIR)/cts.log flow/cts.tcl > /dev/null
+	grep -E '^cts ' $(FLOW_DIR)/cts.log
+
+# global route, repair, antennas, fill and detailed route
+route: $(ROUTED_DB)
+
+$(ROUTED_DB): $(CTS_DB) $(STAMPS)/route.sha
+	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_DIR)/route.log flow/route.tcl > /dev/null
+	grep -E '^(global_route|repair|route) ' $(FLOW_DIR)/route.log
+
+# repair on extracted wires; writes the final layout, netlist and parasitics
+eco: $(FINAL_DB)
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(ROUTED_DB) $(STAMPS)/eco.sha
+	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_DIR)/eco.log flow/eco.tcl > /dev/null
+	grep -E '^(routed|eco|final) ' $(FLOW_DIR)/eco.log
+
+# GDS with the kit's layouts of the cells and macros
+gds: $(FINAL_GDS)
+
+flow: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DEF) $(STAMPS)/gds.sha
+	python3 scripts/merge_gds.py $(FINAL_DEF) $@ --top $(TOP)
+
+# pictures of the layout and of the global-route congestion, from the last DEF there is
+PICTURE_DEF ?= $(firstword $(wildcard $(FINAL_DEF) $(PLACED_DEF)))
+picture:
+	test -n "$(PICTURE_DEF)"
+	PICTURE_DEF=$(CURDIR)/$(PICTURE_DEF) RESULTS_DIR=$(CURDIR)/$(FLOW_DIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit -log $(FLOW_DIR)/picture.log flow/picture.tcl > /dev/null
+	ls $(FLOW_DIR)/layout.png $(FLOW_DIR)/congestion.png
+
+# the project's own checks of the clock tree and the supply grid
+clock-report: $(FINAL_DB)
+	RESULTS_DIR=$(CURDIR)/$(FLOW_DIR) $(PNR_RUN) scripts/clock_report.tcl
+
+clock-trunk: $(FINAL_DEF)
+	python3 scripts/clock_trunk.py --def $(FINAL_DEF)
+
+em-check: $(FINAL_DEF)
+	python3 scripts/em_check.py --def $(FINAL_DEF)
+
+# gate-level runs of the final netlist: a pattern through every scan chain, a
+# four-state reset, and memory BIST on all fourteen macros started through the ring
+SIM_NETLIST ?= $(FINAL_NETLIST)
+
+scan-sim: $(SIM_NETLIST)
+	$(NETLIST_SIM_ENV) python3 scripts/scan_shift.py $(SIM_NETLIST)
+
+reset-sim: $(SIM_NETLIST)
+	$(NETLIST_SIM_ENV) scripts/reset_sim.sh $(SIM_NETLIST)
+
+bist-sim: $(SIM_NETLIST)
+	$(NETLIST_SIM_ENV) scripts/bist_netlist.sh $(SIM_NETLIST)
+
+netlist-sims:
+	@failed=0; for run in scan-sim reset-sim bist-sim; do $(MAKE) --no-print-directory $$run || failed=1; done; exit $$failed
+
+# hand-off views: abstract, Liberty and parasitics per corner, netlist, constraints per mode
+views: $(VIEWS_DIR)/passed
+
+$(VIEWS_DIR)/passed: $(FINAL_DB) $(FINAL_NETLIST) $(STAMPS)/views.sha
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_DIR)/model_sdc
+	for mode in $(MODES); do cp constraints/$(TOP)_$$mode.sdc $(VIEWS_DIR)/sdc/; done
+	cp constraints/$(TOP)_common.sdc $(VIEWS_DIR)/sdc/
+	cp $(VIEWS_DIR)/sdc/*.sdc $(VIEWS_DIR)/model_sdc/
+	sed -i '/^set_driving_cell/d' $(VIEWS_DIR)/model_sdc/$(TOP)_common.sdc
+	cp $(FINAL_NETLIST) $(VIEWS_DIR)/$(TOP).v
+	for corner in $(CORNERS); do \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) RESULTS_DIR=$(CURDIR)/$(FLOW_DIR) \
+	    SDC_FILE=$(CURDIR)/$(VIEWS_DIR)/model_sdc/$(TOP)_func.sdc \
+	    $(PNR_RUN) -log $(VIEWS_DIR)/views_$$corner.log flow/views.tcl > /dev/null; \
+	done
+	ls $(VIEWS_DIR)
+	touch $@
+
+# equivalence of the placed netlist, or of the synthesized one, with the RTL
+equiv: $(BUILD)/equiv/placed.pass
+
+equiv-synth: $(BUILD)/equiv/synth.pass
+
+$(BUILD)/equiv/placed.pass: $(PLACED_NETLIST) $(NETLIST) $(STAMPS)/equiv.sha
+	$(EQUIV_RUN) $(BUILD)/equiv/placed $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(TOP) $(RTL_FILES)
+	touch $@
+
+$(BUILD)/equiv/synth.pass: $(NETLIST) $(STAMPS)/equiv-synth.sha
+	$(EQUIV_RUN) $(BUILD)/equiv/synth $(NETLIST) $(SYNTH_DIR)/stages $(TOP) $(RTL_FILES)
+	touch $@
+
+# testbench runs in Verilator, with the kit's behavioural SRAM models
+SRAM_MODELS := $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(master).v) \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+BENCH_DIR := $(BUILD)/bench
+
+# the kit's clock gate model takes its inputs from specify nets that Verilator leaves undriven
+define clock_gate_model
+module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
+  reg open;
+  always @(CLK or GATE or SCE) if (!CLK) open = GATE | SCE;
+  assign GCLK = CLK & open;
+endmodule
+endef
+export clock_gate_model
+
+bench: $(BENCH_DIR)/passed
+
+$(BENCH_DIR)/passed: $(STAMPS)/bench.sha
+	rm -rf $(BENCH_DIR)
+	mkdir -p $(BENCH_DIR)
+	echo "$$clock_gate_model" > $(BENCH_DIR)/cell_models.v
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
+	  -DFUNCTIONAL --x-initial unique --x-assign unique --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj \
+	  -o bench $(RTL_FILES) $(BENCH_DIR)/cell_models.v $(SRAM_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(BENCH_DIR)/build.log; exit 1; }
+	failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  $(BENCH_DIR)/obj/bench +test=$$test > $(BENCH_DIR)/$$test.log 2>&1 || true; \
+	  if grep -q '^BENCH PASS' $(BENCH_DIR)/$$test.log; then echo "bench $$test: pass"; \
+	  else echo "bench $$test: FAIL"; grep -m 3 'FAIL\|Error' $(BENCH_DIR)/$$test.log || true; failed=1; fi; \
+	done; \
+	exit $$failed
+	touch $@
+
+# reference model
+model:
+	python3 -m pytest -q tests/test_model.py
+
+# constraints and taps of the placed layout, and the floorplan and scan targets
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+check-targets: $(PLACED_DEF)
+	CHECK_DEF=$(CURDIR)/$(PLACED_DEF) $(PNR_RUN) -log $(FLOW_DIR)/check_targets.log scripts/check_floorplan.tcl > /dev/null \
+	  || { grep -E '^(PASS|FAIL)' $(FLOW_DIR)/check_targets.log; exit 1; }
+	grep -E '^(PASS|FAIL)' $(FLOW_DIR)/check_targets.log
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# what CI runs on every landing: each step runs even after another has failed
+CI_STEPS := ci-signoff model synth place equiv early check-targets
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=pass; passed=$$((passed + 1)); \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "ci $$step: $$result ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the whole flow from a clean build, then every sign-off check
+signoff: $(FINAL_GDS) equiv
+	signoff run $(SIGNOFF_CONFIG)
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(BUILD)/equiv $(BENCH_DIR) $(STAMPS)

@@ -1,0 +1,123 @@
+set stage_input placed.odb
+set ::clock_tree_built 0
+source [file join [file dirname [file normalize [info script]]] load.tcl]
+set units [$block getDbUnitsPerMicron]
+
+# converter port registers, found from their ports
+set dac_registers [get_fanin -to [get_ports {dac_data[*] dac_valid}] -startpoints_only -only_cells]
+set adc_registers [get_fanout -from [get_ports {adc_data[*]}] -endpoints_only -only_cells]
+set converter_clock_pins {}
+foreach register [concat $dac_registers $adc_registers] {
+  foreach pin [get_pins -of_objects $register] {
+    if {[get_property $pin is_register_clock]} {
+      lappend converter_clock_pins [get_full_name $pin]
+    }
+  }
+}
+if {[llength $converter_clock_pins] != 81} {
+  error "cts: [llength $converter_clock_pins] converter port registers found, 81 expected"
+}
+
+# main tree, the macros included
+# Liberty allows a fanout of 8 on clock nets too, so leaf clusters hold at
+# most 8 sinks. Sign-off holds clock pins to 150 ps of slew at the typical
+# corner, about 0.7 times the slow one. With every buffer size the builder
+# drove leaves of 8 sinks with sg13g2_buf_1 and reached 240 ps at typical,
+# so the tree takes drives of 4 and up, aims at 120 ps and has a buffer at
+# least every 400 um. The roots are sg13g2_buf_8, since the port's driver
+# (sg13g2_buf_2 in the constraints) reached 150 ps at typical into two
+# sg13g2_buf_16.
+# Its skew is bounded at 300 ps: left free, the builder spent 0.67 ns of skew
+# on data paths, and port registers must stay within 500 ps of the mean
+# arrival.
+set fanout_limit 8
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_slew 0.12
+set tree_distance 400
+set tree_skew 0.3
+clock_tree_synthesis -sink_clustering_size $fanout_limit -sink_clustering_max_diameter 60 \
+  -buf_list $tree_buffers -root_buf sg13g2_buf_8 -distance_between_buffers $tree_distance \
+  -max_slew $tree_slew -max_sink_slew $tree_slew -max_skew $tree_skew
+
+# converter branch
+# The converter ports count from the clock at the block's pin, so their 81
+# registers leave the main tree and hang on a short tree of their own, rooted
+# beside the clk port on the east edge.
+set clock_port [$block findBTerm clk]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_x [expr {[$port_box xMin] / double($units)}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $units}]
+set converter_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clk_converter_root]
+set converter_net [odb::dbNet_create $block clk_converter]
+$converter_net setSigType CLOCK
+[$converter_root findITerm A] connect [$clock_port getNet]
+[$converter_root findITerm X] connect $converter_net
+foreach name $converter_clock_pins {
+  regexp {^(.*)/([^/]+)$} $name -> instance terminal
+  set iterm [[$block findInst $instance] findITerm $terminal]
+  $iterm disconnect
+  $iterm connect $converter_net
+}
+$converter_root setLocation [expr {round(($port_x - 40.0) * $units)}] [expr {round($port_y * $units)}]
+$converter_root setPlacementStatus PLACED
+clock_tree_synthesis -sink_clustering_size $fanout_limit -sink_clustering_max_diameter 60 \
+  -buf_list $tree_buffers -distance_between_buffers $tree_distance -max_slew $tree_slew -max_sink_slew $tree_slew -clk_nets [list [$converter_net getName]]
+detailed_placement
+
+# The builder balances the macros against the registers, which left some
+# macros up to 25 ps later than their own data-out flops. Leaf buffers that
+# drive only macro clock pins get the largest drive, so that the macros are
+# clocked first and the read path keeps its margin.
+set fastest_leaf [[ord::get_db] findMaster sg13g2_buf_16]
+set macro_leaves 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match *CLK [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    set driver NULL
+    set macro_loads_only 1
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      } elseif {![[[$other getInst] getMaster] isBlock]} {
+        set macro_loads_only 0
+      }
+    }
+    if {$driver ne "NULL" && $macro_loads_only && [[$driver getMaster] getName] ne "sg13g2_buf_16"} {
+      $driver swapMaster $fastest_leaf
+      incr macro_leaves
+    }
+  }
+}
+puts "cts: $macro_leaves leaf buffers of macro clock pins set to sg13g2_buf_16"
+
+# trunk from the port to the first buffers at twice the minimum width
+create_ndr -name clock_trunk -width *2 -spacing *2
+assign_ndr -ndr clock_trunk -net [[$clock_port getNet] getName]
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corners tree
+
+# repair at both corners
+# Macro address and data inputs need 0.85 to 1.03 ns of hold at the slow
+# corner, so hold is repaired to 0.1 ns of margin.
+repair_design
+repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.1
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# results
+report_corners cts
+report_clock_latency
+report_cts -out_file $reports_dir/cts.rpt
+write_db $results_dir/cts.odb

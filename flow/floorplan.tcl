@@ -1,0 +1,154 @@
+# outline: 444 rows by 5584 sites, 1.59:1 with the die margin on the site and row grid
+set margin_x 10.08
+set margin_y 11.34
+set core_width 2680.32
+set core_height 1678.32
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# tracks on the cell grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
+
+# macros by master and hierarchy
+set block [ord::get_db_block]
+set lane_snl [dict create]
+set lane_mem [dict create]
+set history {}
+set capture {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  set lane estimator
+  regexp {lane_?([0-9]+)} $name -> lane
+  switch $master {
+    RM_IHPSG13_2P_512x32_c2_bm_bist { dict set lane_snl $lane $name }
+    RM_IHPSG13_2P_512x16_c2_bm_bist { dict set lane_mem $lane $name }
+    RM_IHPSG13_1P_512x64_c2_bm_bist { lappend history $name }
+    RM_IHPSG13_1P_512x16_c2_bm_bist { lappend capture $name }
+  }
+}
+set history [lsort -dictionary $history]
+set capture [lsort -dictionary $capture]
+foreach kind {lane_snl lane_mem} {
+  if {[lsort [dict keys [set $kind]]] ne {0 1 2 3 estimator}} {
+    error "floorplan: $kind copies found: [set $kind]"
+  }
+}
+if {[llength $history] != 2 || [llength $capture] != 2} {
+  error "floorplan: record buffers found: $history $capture"
+}
+
+# macro sizes from their views
+set dbu [$block getDbUnitsPerMicron]
+foreach {kind master} {
+  snl RM_IHPSG13_2P_512x32_c2_bm_bist
+  mem RM_IHPSG13_2P_512x16_c2_bm_bist
+  history RM_IHPSG13_1P_512x64_c2_bm_bist
+  capture RM_IHPSG13_1P_512x16_c2_bm_bist
+} {
+  set view [[ord::get_db] findMaster $master]
+  set ${kind}_width [expr {[$view getWidth] / double($dbu)}]
+  set ${kind}_height [expr {[$view getHeight] / double($dbu)}]
+}
+set table_height $snl_height
+set buffer_height $history_height
+
+# rows A and B: two lanes each, 80 um channel between them
+set band_width 190.0
+set halo_x 20.0
+set halo_y 10.0
+set lane_width [expr {$snl_width + $mem_width}]
+set lane_gap 80.0
+set lane_row_x [expr {($core_width - 2 * $lane_width - $lane_gap) / 2}]
+set east_lane_x [expr {$lane_row_x + $lane_width + $lane_gap}]
+set row_a_y [expr {$core_height - $table_height}]
+set channel_ab 200.0
+set row_b_y [expr {$row_a_y - $channel_ab - $table_height}]
+
+# row C: estimator copies centred, row D: buffers on the south edge
+set middle_band 450.0
+set row_c_y [expr {$row_b_y - $middle_band - $table_height}]
+set row_c_x [expr {($core_width - $lane_width) / 2}]
+set row_d_y 0.0
+set history_x 270.0
+set capture_x [expr {$core_width - $band_width - $halo_x - 2 * $capture_width}]
+
+# pin edge faces the channel: R0 south, MX north
+set macro_places [list \
+  [dict get $lane_snl 0] $lane_row_x $row_a_y R0 \
+  [dict get $lane_mem 0] [expr {$lane_row_x + $snl_width}] $row_a_y R0 \
+  [dict get $lane_snl 1] $east_lane_x $row_a_y R0 \
+  [dict get $lane_mem 1] [expr {$east_lane_x + $snl_width}] $row_a_y R0 \
+  [dict get $lane_snl 2] $lane_row_x $row_b_y MX \
+  [dict get $lane_mem 2] [expr {$lane_row_x + $snl_width}] $row_b_y MX \
+  [dict get $lane_snl 3] $east_lane_x $row_b_y MX \
+  [dict get $lane_mem 3] [expr {$east_lane_x + $snl_width}] $row_b_y MX \
+  [dict get $lane_snl estimator] $row_c_x $row_c_y MX \
+  [dict get $lane_mem estimator] [expr {$row_c_x + $snl_width}] $row_c_y MX \
+  [lindex $history 0] $history_x $row_d_y MX \
+  [lindex $history 1] [expr {$history_x + $history_width}] $row_d_y MX \
+  [lindex $capture 0] $capture_x $row_d_y MX \
+  [lindex $capture 1] [expr {$capture_x + $capture_width}] $row_d_y MX]
+
+# positions on the manufacturing grid, counted from the core's corner
+foreach {name x y orient} $macro_places {
+  set x [format %.3f [expr {round(($margin_x + $x) * 200) / 200.0}]]
+  set y [format %.3f [expr {round(($margin_y + $y) * 200) / 200.0}]]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+}
+
+# halos: wider at the row ends, narrow at the pin edges to keep data-out flops close
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# port flops in the bands at the height of the channel that they serve: codes
+# enter channel AB from the west, corrected codes leave it to the east, and the
+# loopback samples go to the capture buffers in row D
+set channel_ab_low [expr {$row_b_y + $table_height}]
+set east_band_x [expr {$core_width - $band_width}]
+set port_regions [list \
+  seq_* 0 $channel_ab_low $row_a_y \
+  dac_* $east_band_x $channel_ab_low $row_a_y \
+  adc_* $east_band_x $buffer_height $row_b_y]
+foreach {ports x low high} $port_regions {
+  set region [odb::dbRegion_create $block [string trim $ports _*]_port_flops]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round(($margin_x + $x) * $dbu)}] [expr {round(($margin_y + $low) * $dbu)}] \
+    [expr {round(($margin_x + $x + $band_width) * $dbu)}] [expr {round(($margin_y + $high) * $dbu)}]
+  foreach port [get_ports $ports] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && ![$master isBlock]} {
+        $region addInst [$iterm getInst]
+      }
+    }
+  }
+}
+
+# pins by interface, level with the port flops
+set pins_low [expr {$margin_y + $channel_ab_low - 60}]
+set pins_high [expr {$margin_y + $row_a_y + 60}]
+set channel_middle [expr {$margin_y + $channel_ab_low + $channel_ab / 2}]
+set south_end [expr {$margin_x + $history_x - $halo_x}]
+set_io_pin_constraint -pin_names [get_ports {seq_*}] -region left:$pins_low-$pins_high
+set_io_pin_constraint -pin_names [get_ports {dac_*}] -region right:$pins_low-$pins_high
+set_io_pin_constraint -pin_names [get_ports {adc_*}] -region right:[expr {$margin_y + $buffer_height}]-[expr {$margin_y + $row_b_y - 20}]
+set_io_pin_constraint -pin_names [get_ports {ring_* status_* scan_* test_mode rst_n}] -region bottom:20-$south_end
+
+# The clock pin is a Metal3 shape four times the layer's width and 4 um deep,
+# so that the trunk's double-width wire lands on it. On a pin of the least
+# size the router reached it with a minimum-width Metal4 stub.
+place_pin -pin_name clk -layer Metal3 -location [list [expr {$die_width - 2.0}] $channel_middle] \
+  -pin_size {4.0 0.8} -force_to_die_boundary
+place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 20 -min_distance 2 \
+  -exclude right:[expr {$channel_middle - 10}]-[expr {$channel_middle + 10}]

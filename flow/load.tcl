@@ -1,0 +1,58 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set root_dir [file dirname $flow_dir]
+set design brioude_cal
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set sdc_file [setting SDC_FILE $root_dir/constraints/${design}_func.sdc]
+set results_dir [setting RESULTS_DIR $root_dir/build/flow]
+set reports_dir [setting REPORTS_DIR $results_dir/reports]
+file mkdir $results_dir $reports_dir
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# saved layout of the stage before
+read_db $results_dir/$stage_input
+set block [ord::get_db_block]
+
+# timing views, setup closed at slow and hold at fast, unless one corner is asked for
+set library_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+if {![info exists corners]} {
+  set corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+}
+define_corners {*}[dict keys $corners]
+dict for {corner views} $corners {
+  lassign $views cell_corner sram_corner
+  read_liberty -corner $corner $library_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+  foreach master [lsort -unique [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    [$inst getMaster] getName
+  }]] {
+    read_liberty -corner $corner $library_dir/sg13g2_sram/lib/${master}_$sram_corner.lib
+  }
+}
+
+# constraints against the built tree, unless the stage builds it
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 1
+}
+read_sdc $sdc_file
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal4
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
+
+proc report_corners {stage} {
+  foreach corner [dict keys $::corners] {
+    puts [format "%s %s: setup %.3f ns (tns %.2f), hold %.3f ns (tns %.2f)" $stage $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+}

@@ -1,0 +1,57 @@
+set stage_input cts.odb
+source [file join [file dirname [file normalize [info script]]] load.tcl]
+
+# global route
+# Signal routing ends at TopMetal1, the block's top layer. Metal2 and Metal3
+# keep 30% of their tracks for pin access. With 65% and 50%, as for a slow
+# detailed router, their overflow was 8,700 of 15,600 tracks at the ends of
+# channel AB. TopMetal1 keeps its 15% reserve: without it global routing
+# sent more nets across row B on TopMetal1, where the vias down to Metal5
+# meet the macros' straps, and detailed routing stalled at 64 spacing
+# violations there.
+# The overflow that is left (about 3,500 tracks, half of it on TopMetal1 over
+# the rows, where a gcell holds two tracks) is accepted: with 6,700 tracks of
+# it the detailed router ended with no violation.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+global_route -congestion_report_file $reports_dir/congestion.rpt -verbose -allow_congestion
+estimate_parasitics -global_routing
+report_corners global_route
+
+# repair on the global routes, rerouting what it changed
+global_route -start_incremental
+repair_design -max_wire_length 800
+repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners repair
+report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format end -digits 3 \
+  > $reports_dir/global_route_paths.rpt
+
+# antennas on the global routes
+repair_antennas sg13g2_antennanp -ratio_margin 10
+global_connect
+
+# fill cells only, since decap cells break the Metal1 spacing rule M1.b
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# detailed route, then antenna repair and routing again until none is left
+detailed_route -output_drc $reports_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+set antenna_count [check_antennas -report_file $reports_dir/antenna.rpt]
+for {set round 1} {$antenna_count > 0 && $round <= 3} {incr round} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  global_connect
+  detailed_route -output_drc $reports_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+  set antenna_count [check_antennas -report_file $reports_dir/antenna.rpt]
+}
+set drc_count [detailed_route_num_drvs]
+puts "route: drc $drc_count, antenna $antenna_count"
+
+# routed layout, written before any extraction
+write_db $results_dir/routed.odb
+write_def $results_dir/routed.def

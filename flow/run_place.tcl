@@ -1,0 +1,97 @@
+set stage_input floorplan.def
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
+
+# macro read data go straight into their flops, with no repair buffer between
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+
+# The chains are stitched in the order of the timed placement and then placed
+# again from there. Stitched after an untimed first placement, they tied lane
+# registers in channel AB to correlator registers that the timed placement
+# then moved below row B.
+set placement_density 0.6
+global_placement -timing_driven -density $placement_density
+source $flow_dir/scan_stitch.tcl
+source $flow_dir/regions.tcl
+global_placement -timing_driven -incremental -density $placement_density
+
+# Long nets are cut at 800 um. An unbuffered net of 1.5 mm from a lane to a
+# converter flop ran on Metal5 to 2.4 times the antenna limit, and no diode
+# could be placed beside its pin.
+estimate_parasitics -placement
+repair_design -max_wire_length 800
+
+# Tie cells of unused macro inputs go beside their pins. Repair left those of
+# row A's tables below row B, 440 um from the pins.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend pins $load
+        }
+      }
+    }
+  }
+  if {[llength $pins] != 1 || ![[[[lindex $pins 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set macro [[lindex $pins 0] getInst]
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set box [$macro getBBox]
+  set offset [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? -12000 : 12000}]
+  $inst setLocation $x [expr {$y + $offset}]
+  if {[regexp {^u_lane([0-3])\.} [$macro getName] -> lane]} {
+    [$block findRegion [expr {$lane % 2 ? "lanes_east" : "lanes_west"}]] addInst $inst
+  }
+}
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_def $results_dir/placed.def
+write_db $results_dir/placed.odb
+write_verilog $results_dir/placed.v
+
+# placed timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+report_design_area
+puts [format "place slow: setup %.3f ns (tns %.2f)" [worst_slack -max] [total_negative_slack -max]]
+report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 3 > $reports_dir/placed_paths.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format end -digits 3
+report_design_area > $reports_dir/placed_area.rpt
+report_worst_slack -max -digits 3 >> $reports_dir/placed_area.rpt
+report_tns -max -digits 3 >> $reports_dir/placed_area.rpt
+
+# the run fails on an untimed endpoint or a supply that does not reach every cell
+check_setup -verbose -unconstrained_endpoints > $reports_dir/unconstrained.rpt
+if {[file size $reports_dir/unconstrained.rpt] > 0} {
+  error "place: unconstrained endpoints, see $reports_dir/unconstrained.rpt"
+}
+set unsupplied {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unsupplied "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unsupplied] > 0} {
+  error "place: [llength $unsupplied] supply pins unconnected, such as [lrange $unsupplied 0 4]"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
