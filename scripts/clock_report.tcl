@@ -1,0 +1,234 @@
+set script_file [file normalize [info script]]
+set root_dir [file dirname [file dirname $script_file]]
+set design brioude_cal
+set results_dir $root_dir/build/flow
+if {[info exists ::env(RESULTS_DIR)] && $::env(RESULTS_DIR) ne ""} {
+  set results_dir $::env(RESULTS_DIR)
+}
+set parasitics_dir $root_dir/build/signoff/$design/parasitics
+if {[info exists ::env(PARASITICS_DIR)] && $::env(PARASITICS_DIR) ne ""} {
+  set parasitics_dir $::env(PARASITICS_DIR)
+}
+set modes {func shift bist}
+if {[info exists ::env(CLOCK_REPORT_MODES)] && $::env(CLOCK_REPORT_MODES) ne ""} {
+  set modes $::env(CLOCK_REPORT_MODES)
+}
+set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
+
+# one session for each mode and corner, as sign-off times them
+if {![info exists ::env(CLOCK_REPORT_MODE)]} {
+  set failed 0
+  set report [open $results_dir/reports/clock_report.txt w]
+  foreach mode $modes {
+    foreach corner $corners {
+      set status [catch {
+        exec env CLOCK_REPORT_MODE=$mode CLOCK_REPORT_CORNER=$corner \
+          [info nameofexecutable] -no_init -no_splash -exit $script_file 2>@1
+      } output]
+      foreach line [split $output \n] {
+        if {[string match "clock_report *" $line]} {
+          puts $line
+          puts $report $line
+        }
+      }
+      if {$status} {
+        set failed 1
+        if {![string match "*clock_report * FAIL*" $output]} {
+          puts [lrange [split $output \n] end-10 end]
+          puts "clock_report $mode $corner FAIL: the session stopped"
+        }
+      }
+    }
+  }
+  close $report
+  exit $failed
+}
+set mode $::env(CLOCK_REPORT_MODE)
+set corner $::env(CLOCK_REPORT_CORNER)
+set sram_corner [string map {m40C m55C} $corner]
+
+# final layout with one corner's views, or an earlier stage's on estimated wires
+set library_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set estimate [expr {[info exists ::env(CLOCK_REPORT_DB)] && $::env(CLOCK_REPORT_DB) ne ""}]
+if {$estimate} {
+  read_db $::env(CLOCK_REPORT_DB)
+} elseif {[file exists $results_dir/final.odb]} {
+  read_db $results_dir/final.odb
+} else {
+  read_lef $library_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $library_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  foreach lef [glob $library_dir/sg13g2_sram/lef/RM_IHPSG13_*_bm_bist.lef] {
+    read_lef $lef
+  }
+  read_def $results_dir/final.def
+}
+set block [ord::get_db_block]
+read_liberty $library_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+set macros {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getName]
+    if {![info exists macro_views($master)]} {
+      set macro_views($master) 1
+      read_liberty $library_dir/sg13g2_sram/lib/${master}_$sram_corner.lib
+    }
+  }
+}
+
+# the SDC's clock-path slew limit, noted as it is read
+set clock_slew_limit ""
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {args} {
+  if {"-clock_path" in $args} {
+    set values [lsearch -all -inline -not -glob $args -*]
+    set ::clock_slew_limit [lindex $values 0]
+  }
+  sdc_set_max_transition {*}$args
+}
+set ::clock_tree_built 1
+read_sdc $root_dir/constraints/${design}_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# parasitics of the last sign-off run, else extracted here
+if {$estimate} {
+  set_wire_rc -signal -layer Metal3
+  set_wire_rc -clock -layer Metal4
+  estimate_parasitics -placement
+} elseif {[file exists $parasitics_dir/$corner.spef]} {
+  read_spef $parasitics_dir/$corner.spef
+} else {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  set spef_file [file join [pwd] $results_dir/reports/clock_report_$corner.spef]
+  write_spef $spef_file
+  read_spef $spef_file
+}
+
+proc clock_pins {cells} {
+  set pins {}
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# late rising arrival at each clock pin
+proc arrivals {pins} {
+  set times {}
+  foreach pin $pins {
+    set time [get_property $pin arrival_max_rise]
+    if {[string is double -strict $time] && abs($time) < 1e6} {
+      dict set times [get_full_name $pin] $time
+    }
+  }
+  return $times
+}
+
+proc summary {times} {
+  set values [dict values $times]
+  if {![llength $values]} {
+    return [list 0 0 0 0 0]
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [llength $values] $low $high $mean [expr {$high - $low}]]
+}
+
+set failures {}
+proc group_line {name times} {
+  lassign [summary $times] count low high mean skew
+  puts [format "clock_report %s %s %-14s %5d pins  insertion %.3f .. %.3f ns  mean %.3f  skew %.3f" \
+    $::mode $::corner $name $count $low $high $mean $skew]
+  return [list $count $high]
+}
+
+# converter branch, from the registers on the converter ports
+set dac_registers [get_fanin -to [get_ports {dac_data[*] dac_valid}] -startpoints_only -only_cells]
+set adc_registers [get_fanout -from [get_ports {adc_data[*]}] -endpoints_only -only_cells]
+set converter [arrivals [clock_pins [concat $dac_registers $adc_registers]]]
+lassign [group_line converter $converter] count latest
+set converter_budget 1.4
+if {$count != 81} {
+  lappend failures "converter branch has $count registers, 81 expected"
+}
+if {$mode ne "shift" && [string match slow* $corner] && $latest > $converter_budget} {
+  lappend failures [format "converter insertion %.3f ns over %.1f" $latest $converter_budget]
+}
+
+# macro clock pins against their data-out registers
+set macro_times {}
+set late_macros 0
+foreach name $macros {
+  set cell [get_cells $name]
+  set pins [lmap pin [get_pins -of_objects $cell] {
+    if {![get_property $pin is_clock]} continue
+    set pin
+  }]
+  set times [arrivals $pins]
+  set macro_times [dict merge $macro_times $times]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set capture [arrivals [clock_pins [get_fanout -from $outputs -endpoints_only -only_cells]]]
+  if {[dict size $times] && [dict size $capture]} {
+    set macro_latest [tcl::mathfunc::max {*}[dict values $times]]
+    set capture_earliest [tcl::mathfunc::min {*}[dict values $capture]]
+    if {$macro_latest > $capture_earliest} {
+      incr late_macros
+      lappend failures [format "%s clocked %.3f ns after its first data-out register" $name [expr {$macro_latest - $capture_earliest}]]
+    }
+  }
+}
+group_line macro_pins $macro_times
+puts "clock_report $mode $corner macros clocked after their data-out registers: $late_macros"
+
+# the other registers of each clock
+set converter_names [dict keys $converter]
+set core {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set name [get_full_name $pin]
+  if {$name in $converter_names || [dict exists $macro_times $name]} continue
+  lappend core $pin
+}
+group_line core_registers [arrivals $core]
+group_line ring_clk [arrivals [all_registers -clock [get_clocks ring_clk] -clock_pins]]
+
+# slew at every pin of the clock networks
+set worst_slew 0.0
+set worst_pin ""
+set over 0
+foreach pin [get_fanout -from [get_ports {clk ring_clk}]] {
+  set slew 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {[string is double -strict $value]} {
+      set slew [expr {max($slew, $value)}]
+    }
+  }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+  if {$clock_slew_limit ne "" && $slew > $clock_slew_limit} {
+    incr over
+  }
+}
+if {$clock_slew_limit eq ""} {
+  puts [format "clock_report %s %s clock slew %.3f ns at %s, no clock-path limit in the SDC" $mode $corner $worst_slew $worst_pin]
+} else {
+  puts [format "clock_report %s %s clock slew %.3f ns at %s, limit %.3f, %d pins over" $mode $corner $worst_slew $worst_pin $clock_slew_limit $over]
+  if {$over} {
+    lappend failures "$over clock pins over the slew limit of $clock_slew_limit ns"
+  }
+}
+
+foreach failure $failures {
+  puts "clock_report $mode $corner FAIL: $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
+puts "clock_report $mode $corner pass"
