@@ -1,3 +1,12 @@
 run,date,commit,stage,lags,cells_total,cells_logic,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 synth-lags16,2026-12-23,652dc56,synthesis,16,27561,26576,-1.241,-92.5,,,,2115663,lag_count.rst
 synth-lags24,2026-12-23,652dc56,synthesis,24,31539,30531,-1.241,-111.6,,,,2172773,lag_count.rst
+first-run,2026-12-23,652dc56,eco,16,27561,26576,-0.065,-0.07,0.103,7216,0,2314532,lane_placement.rst
+lanes-fenced,2026-12-24,71c8f43,global route,24,31539,30531,-0.641,-2.45,-0.399,158455,,2317885,lane_placement.rst
+scan-order,2026-12-24,71c8f43,global route,24,31539,30531,-0.027,-0.10,-0.105,15834,,2317885,lane_placement.rst
+density-0.6,2026-12-24,71c8f43,global route,24,31539,30531,0.073,0.00,-0.180,15644,,2318248,global_route.rst
+reserves-0.3,2026-12-24,71c8f43,global route,24,31539,30531,-0.906,-24.13,-0.001,6094,,2318248,global_route.rst
+topmetal-open,2026-12-24,71c8f43,detailed route,24,31539,30531,-0.604,-0.60,-0.265,2901,64,2318926,global_route.rst
+routed-reserves,2026-12-24,71c8f43,eco,24,31539,30531,-2.252,-159.16,-0.231,6749,0,2318926,global_route.rst
+lane-blockage,2026-12-24,71c8f43,global route,24,31539,30531,0.272,0.00,-0.538,18577,,2317368,global_route.rst
+port-logic,2026-12-24,71c8f43,global route,24,31539,30531,-0.531,-2.60,-0.078,3567,,2317729,global_route.rst
