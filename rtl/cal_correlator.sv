@@ -259,9 +259,23 @@ module cal_correlator #(
   logic [9:0]               multiplier_operand;
   logic signed [35:0]       product_next;
   logic                     win;
+  logic signed [24:0]       held_slot;
 
   assign take = fetch | (step_b & ~candidate_last);
   assign index_end = candidate_index == INDEX_W'(LAGS - 1);
+
+  // The candidate index wraps at LAGS - 1. The select names each unit, so that
+  // no read lies outside the sums when LAGS is not a power of two: with an
+  // indexed read, codes 24 to 31 were undefined and the equivalence check of
+  // the placed netlist found no proof.
+  always_comb begin
+    held_slot = '0;
+    for (int unit = 0; unit < LAGS; unit++) begin
+      if (candidate_index == INDEX_W'(unit)) begin
+        held_slot = held_sum[unit];
+      end
+    end
+  end
   assign multiplier_operand = step_a ? best_overlap : {2'b01, ~candidate_lag};
   assign product_next = candidate_sum * $signed({1'b0, multiplier_operand});
   assign win = product > best_scaled;
@@ -302,7 +316,7 @@ module cal_correlator #(
     end else if (take) begin
       candidate_index <= index_end ? '0 : candidate_index + 1'b1;
       lag_counter <= lag_counter + 8'd1;
-      candidate_sum <= held_sum[candidate_index];
+      candidate_sum <= held_slot;
       candidate_lag <= lag_counter;
       candidate_last <= index_end | (lag_counter == 8'd255);
     end
