@@ -25,8 +25,9 @@ set sram_masters {
   RM_IHPSG13_1P_512x16_c2_bm_bist
 }
 
-# physical views
-read_lef $cell_dir/lef/sg13g2_tech.lef
+# physical views: the technology LEF of the flow's IHP SG13G2 platform, which
+# sign-off reads with the DEF (its via rules differ in name from the kit's copy)
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $cell_dir/lef/sg13g2_stdcell.lef
 foreach master $sram_masters {
   read_lef $sram_dir/lef/$master.lef

@@ -9,7 +9,7 @@ if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
 }
 
 set library_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $library_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $library_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} {
   read_lef $library_dir/sg13g2_sram/lef/$master.lef

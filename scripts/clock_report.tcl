@@ -55,7 +55,7 @@ if {$estimate} {
 } elseif {[file exists $results_dir/final.odb]} {
   read_db $results_dir/final.odb
 } else {
-  read_lef $library_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
   read_lef $library_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
   foreach lef [glob $library_dir/sg13g2_sram/lef/RM_IHPSG13_*_bm_bist.lef] {
     read_lef $lef

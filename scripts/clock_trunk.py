@@ -152,7 +152,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check the clock trunk's width and current against the derated EM limit.")
     parser.add_argument("--def", dest="def_file", default=os.path.join(root, "build", "flow", "final.def"))
     parser.add_argument("--net", default="clk")
-    parser.add_argument("--lef", default=os.path.join(library, "lef", "sg13g2_tech.lef"))
+    parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef"))
     parser.add_argument("--liberty", default=os.path.join(library, "lib", "sg13g2_stdcell_fast_1p32V_m40C.lib"))
     parser.add_argument("--volts", type=float, default=1.32, help="highest supply of the corners")
     arguments = parser.parse_args()

@@ -258,7 +258,7 @@ def main():
     parser.add_argument("--signoff", default=os.path.join(root, "build", "signoff", "brioude_cal"),
                         help="the sign-off run's folder, with ir/NET.current.csv and report.json")
     parser.add_argument("--def", dest="def_file", default=os.path.join(root, "build", "flow", "final.def"))
-    parser.add_argument("--lef", default=os.path.join(library, "lef", "sg13g2_tech.lef"))
+    parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef"))
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--note", default=os.path.join(root, "doc", "ir_em_note.rst"))
     parser.add_argument("--no-note", action="store_true")

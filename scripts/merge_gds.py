@@ -37,7 +37,8 @@ def main():
     sram_masters = sorted(name for name in used if name.startswith("RM_IHPSG13_"))
 
     # the LEFs by absolute path, so that vias and pins never depend on the DEF's folder
-    lef_files = [os.path.join(cells, "lef", "sg13g2_tech.lef"), os.path.join(cells, "lef", "sg13g2_stdcell.lef")]
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+    lef_files = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(cells, "lef", "sg13g2_stdcell.lef")]
     lef_files += [os.path.join(srams, "lef", master + ".lef") for master in sram_masters]
     gds_files = [os.path.join(cells, "gds", "sg13g2_stdcell.gds")]
     gds_files += [os.path.join(srams, "gds", master + ".gds") for master in sram_masters]
