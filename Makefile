@@ -42,10 +42,10 @@ FINAL_NETLIST := $(FLOW_DIR)/final.v
 FINAL_GDS := $(FLOW_DIR)/final.gds
 FLOW_ENV = NETLIST=$(CURDIR)/$(NETLIST) SDC_FILE=$(CURDIR)/$(FUNC_SDC) RESULTS_DIR=$(CURDIR)/$(FLOW_DIR)
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/run_floorplan.tcl flow/floorplan.tcl flow/regions.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/setup.tcl flow/run_place.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/load.tcl flow/cts.tcl
-ROUTE_SCRIPTS := flow/load.tcl flow/route.tcl
-ECO_SCRIPTS := flow/load.tcl flow/eco.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/run_place.tcl flow/scan_stitch.tcl flow/regions.tcl
+CTS_SCRIPTS := flow/load.tcl flow/cts.tcl flow/join_regions.tcl
+ROUTE_SCRIPTS := flow/load.tcl flow/route.tcl flow/join_regions.tcl
+ECO_SCRIPTS := flow/load.tcl flow/eco.tcl flow/join_regions.tcl
 
 .PHONY: all synth floorplan place cts route eco gds flow picture clock-report clock-trunk em-check views \
         scan-sim reset-sim bist-sim netlist-sims \
@@ -111,14 +111,14 @@ route: $(ROUTED_DB)
 
 $(ROUTED_DB): $(CTS_DB) $(STAMPS)/route.sha
 	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_DIR)/route.log flow/route.tcl > /dev/null
-	grep -E '^(global_route|repair|route) ' $(FLOW_DIR)/route.log
+	grep -E '^(global_route|repair|route)[ :]' $(FLOW_DIR)/route.log
 
 # repair on extracted wires; writes the final layout, netlist and parasitics
 eco: $(FINAL_DB)
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(ROUTED_DB) $(STAMPS)/eco.sha
 	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_DIR)/eco.log flow/eco.tcl > /dev/null
-	grep -E '^(routed|eco|final) ' $(FLOW_DIR)/eco.log
+	grep -E '^(routed|eco|final)[ :]' $(FLOW_DIR)/eco.log
 
 # GDS with the kit's layouts of the cells and macros
 gds: $(FINAL_GDS)

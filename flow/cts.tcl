@@ -112,6 +112,7 @@ report_corners tree
 # corner, so hold is repaired to 0.1 ns of margin.
 repair_design
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.1
+source $flow_dir/join_regions.tcl
 detailed_placement
 check_placement
 estimate_parasitics -placement

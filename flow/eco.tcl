@@ -20,6 +20,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.05
+source $flow_dir/join_regions.tcl
 foreach inst [$block getInsts] {
   if {[info exists before([$inst getName])] && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus LOCKED

@@ -65,15 +65,22 @@ set band_width 190.0
 set halo_x 20.0
 set halo_y 10.0
 set lane_width [expr {$snl_width + $mem_width}]
-set lane_gap 80.0
+# The channel between the lanes carries every net from the middle band into
+# channel AB. At 80 um it held most of the global route's overflow; at 160 and
+# 240 um the overflow fell to 708 and 200 tracks.
+set lane_gap 200.0
 set lane_row_x [expr {($core_width - 2 * $lane_width - $lane_gap) / 2}]
 set east_lane_x [expr {$lane_row_x + $lane_width + $lane_gap}]
 set row_a_y [expr {$core_height - $table_height}]
-set channel_ab 200.0
+# Channel AB holds the four lanes, their collars and the hold buffers ahead of
+# eight tables' inputs. At 200 um its ends and its pin edges overflowed (3,581
+# tracks in all); at 260 um the overflow fell to 1,499 tracks.
+set channel_ab 260.0
 set row_b_y [expr {$row_a_y - $channel_ab - $table_height}]
 
 # row C: estimator copies centred, row D: buffers on the south edge
-set middle_band 450.0
+# the middle band gives channel AB its 60 um
+set middle_band 390.0
 set row_c_y [expr {$row_b_y - $middle_band - $table_height}]
 set row_c_x [expr {($core_width - $lane_width) / 2}]
 set row_d_y 0.0

@@ -43,7 +43,7 @@ proc fan_in_cells {registers} {
 }
 
 # registers by unit, from the hierarchy kept in their names
-set groups [dict create lanes_west {} lanes_east {} record_buffers {} other {}]
+set groups [dict create lanes_west {} lanes_east {} record_buffers {} bist {} other {}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
     continue
@@ -53,6 +53,8 @@ foreach inst [$block getInsts] {
     set group [expr {$lane % 2 ? "lanes_east" : "lanes_west"}]
   } elseif {[string match u_buffers.* $name]} {
     set group record_buffers
+  } elseif {[string match u_bist.* $name]} {
+    set group bist
   } elseif {[$inst getRegion] ne "NULL"} {
     set group [[$inst getRegion] getName]
   } else {
@@ -79,10 +81,12 @@ dict for {group cells} $cones {
 if {[$block findRegion lanes_west] eq "NULL"} {
   set channel_ab_low [expr {$row_b_y + $table_height}]
   set lane_split [expr {$core_width / 2}]
+  set middle_centre [expr {($row_c_y + $table_height + $row_b_y) / 2}]
   set region_boxes [dict create \
     lanes_west [list $band_width $channel_ab_low $lane_split $row_a_y] \
     lanes_east [list $lane_split $channel_ab_low [expr {$core_width - $band_width}] $row_a_y] \
-    record_buffers [list $band_width $buffer_height [expr {$core_width - $band_width}] $row_c_y]]
+    record_buffers [list $band_width $buffer_height [expr {$core_width - $band_width}] $row_c_y] \
+    bist [list [expr {$core_width / 2 - 150}] [expr {$middle_centre - 75}] [expr {$core_width / 2 + 150}] [expr {$middle_centre + 75}]]]
   dict for {group box} $region_boxes {
     lassign $box x0 y0 x1 y1
     set region [odb::dbRegion_create $block $group]

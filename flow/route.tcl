@@ -13,9 +13,11 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 # the rows, where a gcell holds two tracks) is accepted: with 6,700 tracks of
 # it the detailed router ended with no violation.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.05
 global_route -congestion_report_file $reports_dir/congestion.rpt -verbose -allow_congestion
 estimate_parasitics -global_routing
 report_corners global_route
@@ -24,8 +26,12 @@ report_corners global_route
 global_route -start_incremental
 repair_design -max_wire_length 800
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.1
+source $flow_dir/join_regions.tcl
 detailed_placement
 global_route -end_incremental
+# The incremental route left the repaired nets about 580 tracks over the
+# reserves; a full route of the repaired netlist spreads them again.
+global_route -congestion_report_file $reports_dir/congestion_repaired.rpt -allow_congestion
 estimate_parasitics -global_routing
 report_corners repair
 report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format end -digits 3 \

@@ -1,0 +1,67 @@
+# Buffers and inverters that repair puts between cells of one region join it.
+# Left out, the hold buffers on the lanes' scan links were legalized below row
+# B, outside the lane regions, and about 900 nets crossed the row. A chain of
+# such cells joins a region only if every cell that it connects lies in that
+# region, so that trees from a shared source, such as the reset's, stay free.
+# Macros count for no region: the hold buffers ahead of a lane table's inputs
+# join the lane's region, at the table's pin edge.
+set block [ord::get_db_block]
+
+proc repair_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[$inst getRegion] eq "NULL" && [regexp {^sg13g2_(buf|inv|dlygate)} $master]}]
+}
+
+set joined 0
+set seen [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $seen [$inst getName]] || ![repair_cell $inst]} {
+    continue
+  }
+  # the chain of repair cells that this one belongs to, and the cells around it
+  set chain {}
+  set ends [dict create]
+  set pending [list $inst]
+  dict set seen [$inst getName] 1
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending cell]
+    lappend chain $cell
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        dict set ends PORT 1
+      }
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+        continue
+      }
+      # an input looks back to its driver only, an output forward to its loads
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        set name [$neighbour getName]
+        if {$name eq [$cell getName] || [$other isOutputSignal] == [$iterm isOutputSignal]} {
+          continue
+        }
+        if {[repair_cell $neighbour]} {
+          if {![dict exists $seen $name]} {
+            dict set seen $name 1
+            lappend pending $neighbour
+          }
+        } elseif {![[$neighbour getMaster] isBlock]} {
+          set region [$neighbour getRegion]
+          dict set ends [expr {$region eq "NULL" ? "NONE" : [$region getName]}] 1
+        }
+      }
+    }
+  }
+  if {[dict size $ends] == 1 && [lindex [dict keys $ends] 0] ni {NONE PORT}} {
+    set region [$block findRegion [lindex [dict keys $ends] 0]]
+    foreach cell $chain {
+      $region addInst $cell
+      incr joined
+    }
+  }
+}
+puts "regions: $joined repair cells joined the region of the cells that they connect"
