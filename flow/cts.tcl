@@ -62,6 +62,7 @@ $converter_root setLocation [expr {round(($port_x - 40.0) * $units)}] [expr {rou
 $converter_root setPlacementStatus PLACED
 clock_tree_synthesis -sink_clustering_size $fanout_limit -sink_clustering_max_diameter 60 \
   -buf_list $tree_buffers -distance_between_buffers $tree_distance -max_slew $tree_slew -max_sink_slew $tree_slew -clk_nets [list [$converter_net getName]]
+source $flow_dir/join_regions.tcl
 detailed_placement
 
 # The builder balances the macros against the registers, which left some

@@ -65,3 +65,30 @@ foreach inst [$block getInsts] {
   }
 }
 puts "regions: $joined repair cells joined the region of the cells that they connect"
+
+# Clock buffers whose loads all lie in one region join it too. Left out, the
+# lane registers' leaf buffers were legalized below row B, 1.6 mm from their
+# registers, and the clock reached them with 0.35 ns of slew at the typical
+# corner.
+set joined 0
+foreach inst [$block getInsts] {
+  if {[$inst getRegion] ne "NULL" || ![regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set regions [dict create]
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      set region [[$load getInst] getRegion]
+      dict set regions [expr {$region eq "NULL" ? "NONE" : [$region getName]}] 1
+    }
+  }
+  if {[dict size $regions] == 1 && [lindex [dict keys $regions] 0] ne "NONE"} {
+    [$block findRegion [lindex [dict keys $regions] 0]] addInst $inst
+    incr joined
+  }
+}
+puts "regions: $joined clock buffers joined the region of their loads"
