@@ -45,7 +45,7 @@ FLOORPLAN_SCRIPTS := flow/setup.tcl flow/run_floorplan.tcl flow/floorplan.tcl fl
 PLACE_SCRIPTS := flow/setup.tcl flow/run_place.tcl flow/scan_stitch.tcl flow/regions.tcl
 CTS_SCRIPTS := flow/load.tcl flow/cts.tcl flow/join_regions.tcl
 ROUTE_SCRIPTS := flow/load.tcl flow/route.tcl flow/join_regions.tcl
-ECO_SCRIPTS := flow/load.tcl flow/eco.tcl flow/join_regions.tcl
+ECO_SCRIPTS := flow/load.tcl flow/eco.tcl flow/join_regions.tcl scripts/scale_spef.py
 
 .PHONY: all synth floorplan place cts route eco gds flow picture clock-report clock-trunk em-check views \
         scan-sim reset-sim bist-sim netlist-sims \

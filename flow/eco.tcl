@@ -2,9 +2,18 @@ set stage_input routed.odb
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 # extracted parasitics of the routed layout
+# Sign-off times the slow corner with the extraction's capacitance times 1.12
+# and the fast one with it times 0.88. Read at nominal, the final layout was
+# 0.6 ns better at the slow corner than sign-off found it.
+proc read_corner_parasitics {spef} {
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    exec python3 $::root_dir/scripts/scale_spef.py $spef [file rootname $spef]_$corner.spef $factor
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
+}
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $reports_dir/routed.spef
-read_spef $reports_dir/routed.spef
+read_corner_parasitics $reports_dir/routed.spef
 report_corners routed
 report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format end -digits 3 \
   > $reports_dir/routed_paths.rpt
@@ -18,8 +27,8 @@ foreach inst [$block getInsts] {
 # Cells that stay keep their places: only new and resized cells move.
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.05
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05
 source $flow_dir/join_regions.tcl
 foreach inst [$block getInsts] {
   if {[info exists before([$inst getName])] && ![[$inst getMaster] isBlock]} {
@@ -78,7 +87,7 @@ write_verilog $results_dir/final.v
 write_verilog -include_pwr_gnd $results_dir/final.pg.v
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $results_dir/final.spef
-read_spef $results_dir/final.spef
+read_corner_parasitics $results_dir/final.spef
 report_corners final
 report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format end -digits 3 \
   > $reports_dir/final_paths.rpt
