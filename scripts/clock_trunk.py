@@ -106,7 +106,7 @@ def segments(net, units):
         taper = "TAPER" in words or "TAPERRULE" in words
         points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", piece)
         via = None
-        tail = piece.split(")")[-1].split()
+        tail = piece.split(")")[-1].replace(";", " ").split()
         if tail and not tail[0].startswith("(") and tail[0] not in ("RECT", "VIRTUAL"):
             via = tail[0]
         coordinates = []
