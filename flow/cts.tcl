@@ -104,6 +104,8 @@ assign_ndr -ndr clock_trunk -net [[$clock_port getNet] getName]
 # port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners tree

@@ -3,8 +3,9 @@
 # B, outside the lane regions, and about 900 nets crossed the row. A chain of
 # such cells joins a region only if every cell that it connects lies in that
 # region, so that trees from a shared source, such as the reset's, stay free.
-# Macros count for no region: the hold buffers ahead of a lane table's inputs
-# join the lane's region, at the table's pin edge.
+# Macros and ports count for no region: the hold buffers ahead of a lane
+# table's inputs join the lane's region, at the table's pin edge, and a port's
+# buffer joins the region of its port register.
 set block [ord::get_db_block]
 
 proc repair_cell {inst} {
@@ -31,9 +32,6 @@ foreach inst [$block getInsts] {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
         continue
       }
-      if {[llength [$net getBTerms]] > 0} {
-        dict set ends PORT 1
-      }
       if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
         continue
       }
@@ -56,7 +54,7 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  if {[dict size $ends] == 1 && [lindex [dict keys $ends] 0] ni {NONE PORT}} {
+  if {[dict size $ends] == 1 && [lindex [dict keys $ends] 0] ne "NONE"} {
     set region [$block findRegion [lindex [dict keys $ends] 0]]
     foreach cell $chain {
       $region addInst $cell

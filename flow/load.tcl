@@ -41,6 +41,12 @@ if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 1
 }
 read_sdc $sdc_file
+
+# The functional constraints hold scan_en at 0, which leaves the scan links
+# untimed; the flow frees it so that hold is repaired on them for shift too.
+# Paths from scan_en itself stay untimed, since every mode holds it constant.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -21,6 +21,12 @@ set placement_density 0.6
 global_placement -timing_driven -density $placement_density
 source $flow_dir/scan_stitch.tcl
 source $flow_dir/regions.tcl
+
+# Every output port gets a buffer, as sign-off asks of each switching port;
+# the converter flops drove theirs directly. The buffers join their
+# registers' regions.
+buffer_ports -outputs
+source $flow_dir/join_regions.tcl
 global_placement -timing_driven -incremental -density $placement_density
 
 # Long nets are cut at 800 um. An unbuffered net of 1.5 mm from a lane to a
@@ -77,7 +83,9 @@ report_design_area > $reports_dir/placed_area.rpt
 report_worst_slack -max -digits 3 >> $reports_dir/placed_area.rpt
 report_tns -max -digits 3 >> $reports_dir/placed_area.rpt
 
-# the run fails on an untimed endpoint or a supply that does not reach every cell
+# the run fails on an untimed endpoint or a supply that does not reach every cell,
+# judged with scan_en held at 0 as the functional constraints have it
+set_case_analysis 0 [get_ports scan_en]
 check_setup -verbose -unconstrained_endpoints > $reports_dir/unconstrained.rpt
 if {[file size $reports_dir/unconstrained.rpt] > 0} {
   error "place: unconstrained endpoints, see $reports_dir/unconstrained.rpt"

@@ -72,6 +72,12 @@ if {[llength $unmatched] > 0} {
   error "setup: constraints that match nothing: $unmatched"
 }
 
+# The functional constraints hold scan_en at 0, which leaves the scan links
+# untimed; the flow frees it so that hold is repaired on them for shift too.
+# Paths from scan_en itself stay untimed, since every mode holds it constant.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
 # supply nets, macro array supply on VDD
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
