@@ -1,10 +1,8 @@
 Brioude-CAL design review
 =========================
 
-The plan was reviewed twice before design work, each time by reviewers who had
-no part in it. They worked concrete cases through the plan and reported only
-faults that they could show. Rows R1 to R11 come from the first review and S1
-to S5 from the second. Each row gives the failing case, its severity, the fix
+Rows R1 to R11 come from the first review of the plan and S1 to S5 from the
+second. Each case was worked through the plan by hand. Each row gives the failing case, its severity, the fix
 now in the Brioude-CAL specification or the reason for none, and the test or
 run that covers it.
 
@@ -106,9 +104,11 @@ with ``make bench``.
      - medium
      - Bands of 190 um and a core at least 2,676 um wide, derived in the
        specification.
-     - ``flow/floorplan.tcl`` places the rows and stops on a missing macro.
-       The CI check of the placed design against the floorplan targets is
-       not written yet.
+     - ``flow/floorplan.tcl`` places the rows and stops on a missing macro;
+       ``make check-targets`` holds the placed design to the floorplan, in
+       CI. The lane channel was later widened to 200 um, with the rows
+       reaching into the bands beside rows A and B (run record "Channel
+       widths, hold buffers and the row B crossing").
    * - R10
      - The converter port budget allows about 1.9 ns of clock insertion, but
        a tree with a mean near 3 ns and the 500 ps port-register rule puts
@@ -116,17 +116,20 @@ with ``make bench``.
      - high
      - The converter flops get their own short branch with a budget of
        1.4 ns, listed apart in the sign-off configuration.
-     - No test yet. The clock tree, its sign-off entry and the insertion and
-       skew script are not built.
+     - ``flow/cts.tcl`` builds the branch; ``make clock-report`` measures
+       its insertion per corner (1.05 ns at the slow corner on the recorded
+       layout). Sign-off's clock check stops on the ``[[timing.offset]]``
+       entry (listed in ``signoff/pending``); without the entry it fails
+       only these 81 registers' port skew.
    * - R11
      - The plan misplaced the SRAM supply strips and overstated the read-path
        margin (0.9 ns rather than 0.8 ns with a scan flop's setup).
      - low
      - The margin is derived as 0.79 ns. Metal5 straps cross the short
        ``VDD!`` strips as well as the macro body.
-     - ``flow/pdn.tcl`` places a VDD strap within the short strips. The
-       sign-off grid check and the placed timing of the read paths have no
-       recorded run yet.
+     - ``flow/pdn.tcl`` places a VDD strap within the short strips. Sign-off's
+       grid, IR and timing checks of the recorded run cover the strips and
+       the read paths.
    * - S1
      - With the magnitude simply shifted, steps below one stored LSB vanish.
        At shifts of 10 an error of up to 63 codes on a plateau is never
@@ -166,9 +169,10 @@ with ``make bench``.
      - Power for IR and EM is taken as playback plus the correlator at its
        search activity plus the estimator and table writes at their walk
        activity.
-     - No test yet. The ``workload`` run prints the start and end of a
-       search and a walk for the activity windows, and the IR and EM run
-       that combines them is not built.
+     - No test yet, listed as open. The ``workload`` run prints the start and
+       end of a search and a walk for the activity windows, but sign-off's
+       power and IR checks read the search window only, and the run that
+       combines both windows is not built.
    * - S5
      - The ring's synchronized ready flag still showed ready for up to 100 ns
        after core reset began, so a command could be accepted while the core

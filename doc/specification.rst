@@ -322,9 +322,11 @@ Passes follow each other without a gap.
 At the end of each pass the hold gate lets one edge through to the held sums,
 and the peak search compares them, two clocks per lag, while the next pass
 runs. The search over the last pass adds 40 clocks. The correlator's unit
-bench measures 8,232 clocks from start to done at 16 lags (16 x 512 + 40),
-against a limit of 8,400. The reference model's count of 8,322 assumes six
-clocks of pipeline between passes and is an upper bound.
+bench measured 8,232 clocks from start to done at 16 lags (16 x 512 + 40),
+against a limit of 8,400. At 24 lags a search takes 11 passes, and the
+``workload`` run measures 5,671 clocks (``FIGURE search_cycles``). The
+reference model's count of 8,322 at 16 lags assumes six clocks of pipeline
+between passes and is an upper bound.
 
 Selection rule
 ~~~~~~~~~~~~~~
@@ -571,17 +573,23 @@ Widths
 ~~~~~~
 
 A lane's SNL and memory tables stand side by side, 1,088.10 um. Rows A and B
-hold two lanes each with a vertical channel of 80 um between them, which
-carries the write bus and the clock trunk north.
+hold two lanes each with a vertical channel of 200 um between them, which
+carries the write bus, the BIST bus and the clock trunk north.
 
 .. code-block:: none
 
-   row        2 x (685.49 + 402.61) + 80 = 2,256.2 um
-   halos      2,256.2 + 2 x 20           = 2,296.2 um
-   bands      2,296.2 + 2 x 190          = 2,676.2 um
+   row        2 x (685.49 + 402.61) + 200 = 2,376.2 um
+   halos      2,376.2 + 2 x 20            = 2,416.2 um
 
 The west and east bands, 190 um wide, hold the sequencer and converter port
-flops, so the core must be at least 2,676 um wide.
+flops at the height of channel AB, where the rows leave them free; the rows
+themselves reach 152 um from the core's edges.
+
+The plan's channel of 80 um held most of the first global route's overflow,
+since every net from the middle band into channel AB passes it or goes round
+the rows' ends. At 200 um, and with channel AB 60 um taller, the overflow
+fell from 3,581 tracks to 43 (run record "Channel widths, hold buffers and the
+row B crossing").
 
 Heights
 ~~~~~~~
@@ -592,10 +600,10 @@ From north to south, in a core of 1,680 um:
 Band         Height (um)  Contents
 ===========  ===========  =====================================================
 Row A        219.77       Lanes 0 and 1, pins facing south
-Channel AB   200          The four lanes' datapaths and data-out flops
+Channel AB   260          The four lanes' datapaths and data-out flops
 Row B        219.77       Lanes 2 and 3, mirrored, pins facing north
-Middle band  450          Estimator, correlator, BIST controller, write bus
-                          registers
+Middle band  390          Estimator, correlator, BIST controller (fenced at
+                          the centre), write bus registers
 Row C        219.77       Estimator copies, centred, pins facing north
 Channel CD   179.35       Buffer request and data-out flops, what remains of
                           1,680 um
@@ -608,8 +616,8 @@ Outline
 
 At 52% utilization, about 0.75 mm2 of placed cells (estimate) with 1.586 mm2 of
 macros need a core of 4.50 mm2, and an aspect of 1.6 gives about 2,680 by
-1,680 um. The outline is provisional and is fixed at RTL freeze from the
-measured cell area.
+1,680 um. The measured area at RTL freeze is given in the section "RTL
+freeze".
 
 The floorplan script
 ~~~~~~~~~~~~~~~~~~~~
@@ -637,8 +645,8 @@ The floorplan script
 ==================  ============  =============================================
 Row                 y (um, core)  x of the macros (um, core)
 ==================  ============  =============================================
-A                   1,458.55      212.06, 897.55, 1,380.16, 2,065.65
-B                   1,038.78      the same, mirrored
+A                   1,458.55      152.06, 837.55, 1,440.16, 2,125.65
+B                   978.78        the same, mirrored
 C                   369.01        796.11, 1,481.60
 D, history buffers  0             270.00, 1,054.48
 D, capture buffers  0             1,996.72, 2,233.52
@@ -647,10 +655,10 @@ D, capture buffers  0             1,996.72, 2,233.52
 =====  ==========================  ============================================
 Edge   Range (um, die)             Pins
 =====  ==========================  ============================================
-west   y 1,050.12 to 1,689.66      ``seq_*``, beside rows A and B
-east   y 1,050.12 to 1,689.66      ``dac_*``
-east   y 1,364.89 to 1,374.89      ``clk``, in the middle of channel AB
-east   y 202.68 to 1,030.12        ``adc_*``
+west   y 1,149.89 to 1,529.89      ``seq_*``, level with channel AB
+east   y 1,149.89 to 1,529.89      ``dac_*``
+east   y 1,339.89                  ``clk``, in the middle of channel AB
+east   y 202.68 to 970.12          ``adc_*``
 south  x 20 to 260.08              ``ring_*``, ``status_*``, ``scan_*``,
                                    ``test_mode`` and ``rst_n``, in the
                                    south-west corner
@@ -660,11 +668,11 @@ The script agrees with the figures above, with these differences.
 
 * Its core is 1,678.32 um high, on the row grid, so channel CD is 177.67 um
   rather than 179.35 um. With the 10 um halos, 157.67 um of rows remain in it.
-* The rows of lanes leave 2.06 um at each end beyond the halos and bands.
+* The rows of lanes start 152.06 um from the core's west and east edges.
 * Row D starts at 270 um rather than at the band's edge, which leaves 60 um
   more in the south-west corner for the ring and the status flops.
-* With 20 um halos on both sides, 40 um of the 80 um vertical channel remain
-  for cells.
+* With 20 um halos on both sides, 160 um of the 200 um vertical channel
+  remain for cells.
 
 Power grid
 ----------
@@ -797,10 +805,21 @@ Verification
    * - Equivalence of the synthesized and placed netlists with the RTL
      - ``make equiv-synth`` and ``make equiv``
    * - Timing in every mode and corner, power grid, IR, DRC and LVS
-     - ``make signoff``, not yet run
+     - ``make signoff``, which builds the layout and runs the sign-off
+       command and the checks below
    * - Scan shift through every chain, four-state reset simulation, BIST on
-       the final netlist, EM, clock trunk, insertion and skew, utilization
-     - The project's scripts for these are not yet written
+       all fourteen macros through the ring, on the final netlist
+     - ``make scan-sim``, ``make reset-sim`` and ``make bist-sim``
+       (``scripts/scan_shift.py``, ``scripts/reset_sim.sh``,
+       ``scripts/bist_netlist.sh``)
+   * - EM per strap and via, clock trunk width and current, insertion and
+       skew per branch and corner
+     - ``make em-check``, ``make clock-trunk`` and ``make clock-report``
+   * - Utilization, keep-outs, pin sides, macro orientation, chains and
+       routing layers of the placed design
+     - ``make check-targets``, in CI
+   * - Each of the project's layout and netlist checks fails on a bad input
+     - ``scripts/selftest.sh``
 
 The testbench runs are driven by ``make bench``. Its ``workload`` run also
 prints the start and end of a search and of a walk, from which the activity
@@ -809,7 +828,23 @@ of each is taken for the power analysis.
 RTL freeze
 ----------
 
-The RTL is not yet frozen. ``LAGS`` and the outline are still provisional,
-and the floorplan above uses the estimated cell area. Freeze will be declared
-here with its commit, the measured standard-cell area and the outline that
-52% utilization at near 1.6 to 1 gives.
+The RTL is frozen at commit 7ac9b24, with ``LAGS`` at 24. Later RTL changes
+need a reason from a report, a review or a failing test, named in their
+commit.
+
+Synthesis gives 31,510 cells, 30,481 of them logic (buffers and ties aside),
+and 7,265 registers. Measured on the layout of the recorded sign-off run:
+
+==========================================  =======  ===========
+Standard cells                              Cells    Area (mm2)
+==========================================  =======  ===========
+Placed, without the tree and repair cells   31,890   0.692
+Placed, with placement repair               37,846   0.735
+Final, with the clock tree and all repair   45,035   0.823
+==========================================  =======  ===========
+
+The macros hold 1.586 mm2. At 52% utilization the final cells and macros need
+a core of 4.633 mm2, which at 1.6 to 1 is about 2,723 by 1,702 um. The core
+stays at 2,680.32 by 1,678.32 um (4.498 mm2), where the final utilization is
+53.6% and the placed one 51.6%, since that outline routes with no DRC
+violation and its rows and channels are set around the macros.
