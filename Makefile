@@ -71,7 +71,7 @@ $(eval $(call stamp,eco,$(PNR_RUN),$(ECO_SCRIPTS) $(SDC_FILES) $(ROUTED_DB)))
 $(eval $(call stamp,gds,python3,scripts/merge_gds.py $(FINAL_DEF)))
 $(eval $(call stamp,equiv,$(EQUIV_RUN),tools/equiv.sh $(RTL_FILES) $(PLACED_NETLIST)))
 $(eval $(call stamp,equiv-synth,$(EQUIV_RUN),tools/equiv.sh $(RTL_FILES) $(NETLIST)))
-$(eval $(call stamp,bench,verilator $(BENCH_TESTS),$(RTL_FILES) $(BENCH_FILES)))
+$(eval $(call stamp,bench,verilator $(BENCH_TESTS),$(RTL_FILES) $(BENCH_FILES) tb/sram_models.sv))
 $(eval $(call stamp,views,$(PNR_RUN),flow/load.tcl flow/views.tcl $(SDC_FILES) $(FINAL_DB)))
 
 # synthesis at the slow corner, with a cell count
@@ -194,8 +194,8 @@ $(BUILD)/equiv/synth.pass: $(NETLIST) $(STAMPS)/equiv-synth.sha
 	$(EQUIV_RUN) $(BUILD)/equiv/synth $(NETLIST) $(SYNTH_DIR)/stages $(TOP) $(RTL_FILES)
 	touch $@
 
-# testbench runs in Verilator, with the kit's behavioural SRAM models
-SRAM_MODELS := $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(master).v) \
+# testbench runs in Verilator, with the kit's behavioural SRAM cores inside the bench's macro models
+SRAM_MODELS := tb/sram_models.sv \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 BENCH_DIR := $(BUILD)/bench

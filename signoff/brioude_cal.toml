@@ -20,15 +20,19 @@ sdc = ["constraints/brioude_cal_bist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # clock-domain crossings
 [[crossing]]
