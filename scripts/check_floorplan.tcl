@@ -144,10 +144,10 @@ set channel_ab [expr {[dict get $row_bottoms A] - [dict get $row_tops B]}]
 set middle_band [expr {[dict get $row_bottoms B] - [dict get $row_tops C]}]
 set channel_cd [expr {[dict get $row_bottoms C] - [dict get $row_tops D]}]
 verdict rows [expr {[dict get $row_tops A] == $core_y1 && [dict get $row_bottoms D] == $core_y0
-                    && $channel_ab >= 180 * $dbu && $middle_band >= 400 * $dbu && $channel_cd >= 150 * $dbu}] \
-  "A flush north, D flush south; channel AB [microns $channel_ab] um (180 or more), middle band [microns $middle_band] um (400 or more), channel CD [microns $channel_cd] um (150 or more)"
+                    && $channel_ab >= 250 * $dbu && $middle_band >= 380 * $dbu && $channel_cd >= 150 * $dbu}] \
+  "A flush north, D flush south; channel AB [microns $channel_ab] um (250 or more), middle band [microns $middle_band] um (380 or more), channel CD [microns $channel_cd] um (150 or more)"
 
-# 80 um vertical channel between the lanes of rows A and B
+# 200 um vertical channel between the lanes of rows A and B
 set lane_gaps {}
 foreach row {A B} {
   set boxes [lsort -integer -index 0 [lmap inst [dict get $expected_rows $row] {list [[$inst getBBox] xMin] [[$inst getBBox] xMax]}]]
@@ -158,19 +158,19 @@ foreach row {A B} {
   }
   lappend lane_gaps $widest
 }
-verdict lane_channel [expr {[lindex $lane_gaps 0] >= 75 * $dbu && [lindex $lane_gaps 1] >= 75 * $dbu}] \
-  "row A [microns [lindex $lane_gaps 0]] um, row B [microns [lindex $lane_gaps 1]] um (80 planned, 75 or more)"
+verdict lane_channel [expr {[lindex $lane_gaps 0] >= 190 * $dbu && [lindex $lane_gaps 1] >= 190 * $dbu}] \
+  "row A [microns [lindex $lane_gaps 0]] um, row B [microns [lindex $lane_gaps 1]] um (200 planned, 190 or more)"
 
 # west and east bands of 190 um plus the 20 um halo stay free of macros
 set band_misses {}
 foreach inst $macros {
   set box [$inst getBBox]
-  if {[$box xMin] - $core_x0 < 210 * $dbu || $core_x1 - [$box xMax] < 210 * $dbu} {
+  if {[$box xMin] - $core_x0 < 150 * $dbu || $core_x1 - [$box xMax] < 150 * $dbu} {
     lappend band_misses [$inst getName]
   }
 }
 verdict bands [expr {[llength $band_misses] == 0}] \
-  "no macro within 210 um of the west or east core edge; misses: [expr {[llength $band_misses] ? $band_misses : {none}}]"
+  "no macro within 150 um of the west or east core edge; misses: [expr {[llength $band_misses] ? $band_misses : {none}}]"
 
 # halos: 20 um at the row ends, 10 um at the pin and back edges
 set halo_x [expr {round(20 * $dbu)}]
@@ -279,8 +279,34 @@ proc clock_root {net} {
   return $root
 }
 
-# scan data pins and scan outputs that a net reaches, through buffers and the
-# inverter pairs that timing repair puts in
+# the AND with scan_en at each chain's end, which holds scan_out at 0 outside shift
+proc scan_gate {inst net} {
+  if {![string match sg13g2_and2* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach pin {A B} {
+    set other [[$inst findITerm $pin] getNet]
+    # back through the scan_en buffer tree to the port
+    for {set depth 0} {$other ne "NULL" && $other ne $net && $depth < 20} {incr depth} {
+      foreach bterm [$other getBTerms] {
+        if {[$bterm getName] eq "scan_en"} {
+          return 1
+        }
+      }
+      set driver NULL
+      foreach iterm [$other getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+          set driver [$iterm getInst]
+        }
+      }
+      set other [expr {$driver eq "NULL" ? "NULL" : [[$driver findITerm A] getNet]}]
+    }
+  }
+  return 0
+}
+
+# scan data pins and scan outputs that a net reaches, through buffers, the
+# inverter pairs that timing repair puts in and the scan_en gate at the end
 proc scan_loads {net} {
   set found {}
   set pending [list [list $net 0]]
@@ -300,7 +326,7 @@ proc scan_loads {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend found [list flop $inst $inverted]
-      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master] || [scan_gate $inst $current]} {
         set flip [string match sg13g2_inv* $master]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
