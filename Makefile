@@ -47,8 +47,8 @@ CTS_SCRIPTS := flow/load.tcl flow/cts.tcl flow/join_regions.tcl
 ROUTE_SCRIPTS := flow/load.tcl flow/route.tcl flow/join_regions.tcl
 ECO_SCRIPTS := flow/load.tcl flow/eco.tcl flow/join_regions.tcl scripts/scale_spef.py
 
-.PHONY: all synth floorplan place cts route eco gds flow picture clock-report clock-trunk em-check views \
-        scan-sim reset-sim bist-sim netlist-sims \
+.PHONY: all synth floorplan place cts route eco gds flow picture doc-picture clock-report clock-trunk em-check views \
+        scan-sim reset-sim bist-sim netlist-sims selftest \
         equiv equiv-synth bench model early check-targets ci ci-signoff signoff versions clean FORCE
 
 all: gds
@@ -135,6 +135,10 @@ picture:
 	PICTURE_DEF=$(CURDIR)/$(PICTURE_DEF) RESULTS_DIR=$(CURDIR)/$(FLOW_DIR) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit -log $(FLOW_DIR)/picture.log flow/picture.tcl > /dev/null
 	ls $(FLOW_DIR)/layout.png $(FLOW_DIR)/congestion.png
+
+# the committed picture, 1,000 pixels wide in 64 colours
+doc-picture: picture
+	convert $(FLOW_DIR)/layout.png -resize 1000x -colors 64 doc/layout.png
 
 # the project's own checks of the clock tree and the supply grid
 clock-report: $(FINAL_DB)
@@ -259,9 +263,18 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole flow from a clean build, then every sign-off check
+# the whole flow from a clean build, then every sign-off check and the
+# project's own checks of the final layout and netlist
+PROJECT_CHECKS := scan-sim reset-sim bist-sim clock-report clock-trunk em-check selftest
+
 signoff: $(FINAL_GDS) equiv
-	signoff run $(SIGNOFF_CONFIG)
+	@failed=0; signoff run $(SIGNOFF_CONFIG) --record || failed=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
+	exit $$failed
+
+# each project check is seen to fail on a bad input made from the final layout
+selftest: $(FINAL_DEF) $(FINAL_NETLIST)
+	PNR_RUN='$(PNR_RUN)' $(NETLIST_SIM_ENV) scripts/selftest.sh
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -152,6 +152,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check the clock trunk's width and current against the derated EM limit.")
     parser.add_argument("--def", dest="def_file", default=os.path.join(root, "build", "flow", "final.def"))
     parser.add_argument("--net", default="clk")
+    parser.add_argument("--clock", default=None, help="clock port whose period counts, by default the net's")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef"))
     parser.add_argument("--liberty", default=os.path.join(library, "lib", "sg13g2_stdcell_fast_1p32V_m40C.lib"))
     parser.add_argument("--volts", type=float, default=1.32, help="highest supply of the corners")
@@ -161,7 +162,7 @@ def main():
         sys.exit(f"clock_trunk: FAIL, {arguments.def_file} is missing")
     with open(os.path.join(root, "design.json")) as stream:
         clocks = json.load(stream)["clocks"]
-    period_ns = next(clock["period_ns"] for clock in clocks if clock["port"] == arguments.net)
+    period_ns = next(clock["period_ns"] for clock in clocks if clock["port"] == (arguments.clock or arguments.net))
     layers = tech_layers(arguments.lef)
     units, rules, components, net = read_def(arguments.def_file, arguments.net)
     failures = []
@@ -189,7 +190,7 @@ def main():
     # current: the loads and the wire charged and discharged once a period
     loads = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", net[:net.find("+")])
     for instance, pin in loads:
-        if instance == "PIN":
+        if instance == "PIN" or pin in ("X", "Y", "Q", "Q_N", "GCLK"):
             continue
         capacitance_pf += pin_capacitance(arguments.liberty, components[instance], pin)
     current_ma = WORKLOAD_SCALE * 2 * capacitance_pf * 1e-12 * arguments.volts / (period_ns * 1e-9) * 1e3

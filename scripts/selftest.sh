@@ -1,0 +1,90 @@
+#!/usr/bin/env bash
+# usage: selftest.sh
+# Feeds each of the project's own layout and netlist checks one bad input made
+# from the final layout, and passes only if every check fails on it:
+#   scan shift      a netlist with one scan link cut (an SCD pin tied low)
+#   clock trunk     the trunk check pointed at a leaf clock net of minimum width
+#   EM              a layout whose TopMetal1 straps are narrowed to 0.5 um
+#   floorplan       the floorplan DEF, which has no scan chains
+# Each bad input is written under build/selftest/; the committed files and the
+# build's results are not touched.
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=$root/build/selftest
+flow=$root/build/flow
+rm -rf "$work"
+mkdir -p "$work"
+
+passed=0
+failed=0
+expect_failure() {
+  local name=$1
+  shift
+  if "$@" > "$work/$name.log" 2>&1; then
+    echo "selftest $name: FAIL, the check passed a bad input (log $work/$name.log)"
+    failed=$((failed + 1))
+  elif grep -qE "$expected" "$work/$name.log"; then
+    echo "selftest $name: pass, the check failed as it should: $(grep -m 1 -E "$expected" "$work/$name.log")"
+    passed=$((passed + 1))
+  else
+    echo "selftest $name: FAIL, the check failed without its expected finding '$expected' (log $work/$name.log)"
+    failed=$((failed + 1))
+  fi
+}
+
+for file in "$flow/final.v" "$flow/final.def" "$flow/floorplan.def"; do
+  if [ ! -f "$file" ]; then
+    echo "selftest: $file is missing"
+    echo "selftest: 0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+# scan: the first flop whose scan input comes from a net gets a constant instead
+python3 - "$flow/final.v" "$work/cut_chain.v" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+match = re.search(r"\.SCD\((?!1'b)[^)]+\)", text)
+if not match:
+    sys.exit("no scan input found")
+open(sys.argv[2], "w").write(text[:match.start()] + ".SCD(1'b0)" + text[match.end():])
+EOF
+expected='FAIL|failed'
+expect_failure scan python3 "$root/scripts/scan_shift.py" "$work/cut_chain.v"
+
+# clock trunk: a leaf net of the tree has no non-default rule and minimum width
+leaf=$(grep -oE '^ *- clknet_leaf_[^ ]+' "$flow/final.def" | head -1 | awk '{print $2}')
+expected='FAIL|no non-default rule|minimum'
+expect_failure trunk python3 "$root/scripts/clock_trunk.py" --def "$flow/final.def" --net "${leaf:-missing_net}" --clock clk
+
+# EM: every TopMetal1 strap of the supply nets narrowed from its width to 0.5 um
+python3 - "$flow/final.def" "$work/narrow_straps.def" <<'EOF'
+import re
+import sys
+section = False
+count = 0
+with open(sys.argv[1]) as source, open(sys.argv[2], "w") as target:
+    for line in source:
+        if line.startswith("SPECIALNETS"):
+            section = True
+        elif line.startswith("END SPECIALNETS"):
+            section = False
+        if section:
+            line, found = re.subn(r"(\b(?:ROUTED|NEW) TopMetal1 )(\d+)( \+ SHAPE STRIPE)", r"\g<1>500\3", line)
+            count += found
+        target.write(line)
+if count == 0:
+    sys.exit("no TopMetal1 strap found")
+print(f"{count} straps narrowed")
+EOF
+expected='FAIL, (VDD|VSS) [0-9.]+ um strap on TopMetal1'
+expect_failure em python3 "$root/scripts/em_check.py" --def "$work/narrow_straps.def" --no-note
+
+# floorplan and scan targets: the floorplan DEF, before placement and scan
+expected='^FAIL scan_chains'
+expect_failure targets env CHECK_DEF="$flow/floorplan.def" $PNR_RUN -log "$work/targets_run.log" "$root/scripts/check_floorplan.tcl"
+
+echo "selftest: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
