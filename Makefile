@@ -247,7 +247,7 @@ check-targets: $(PLACED_DEF)
 	grep -E '^(PASS|FAIL)' $(FLOW_DIR)/check_targets.log
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
 # what CI runs on every landing: each step runs even after another has failed
 CI_STEPS := ci-signoff model synth place equiv early check-targets
