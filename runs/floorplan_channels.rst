@@ -67,7 +67,7 @@ router's table. The incremental route after repair left 579 tracks over the
 reserves; a full route of the repaired netlist brings that back to 43, and
 that is what detailed routing now starts from. Those 43 tracks lie at the
 top of row B and over the lane channel, mostly on TopMetal1 (25), and every
-such gcell edge still has free tracks (GRT-9010).
+such gcell edge still has free tracks, by the router's report.
 
 Full flow on this floorplan
 ---------------------------
