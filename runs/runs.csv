@@ -10,3 +10,7 @@ topmetal-open,2026-12-24,71c8f43,detailed route,24,31539,30531,-0.604,-0.60,-0.2
 routed-reserves,2026-12-24,71c8f43,eco,24,31539,30531,-2.252,-159.16,-0.231,6749,0,2318926,global_route.rst
 lane-blockage,2026-12-24,71c8f43,global route,24,31539,30531,0.272,0.00,-0.538,18577,,2317368,global_route.rst
 port-logic,2026-12-24,71c8f43,global route,24,31539,30531,-0.531,-2.60,-0.078,3567,,2317729,global_route.rst
+channels-260-200,2026-12-24,0c85dec,global route,24,31510,30481,0.272,0.00,0.006,43,,,floorplan_channels.rst
+signoff-1,2026-12-24,0c85dec,sign-off,24,31496,30481,-0.555,-2.49,0.065,43,0,825990,signoff_first.rst
+signoff-2,2026-12-24,4b4ab3e,sign-off,24,31496,30481,0.118,0.00,-0.104,,0,831120,signoff_second.rst
+signoff-4,2026-12-24,0b994f7,sign-off,24,31496,30481,0.042,0.00,0.048,43,0,823406,signoff_final.rst

@@ -217,11 +217,13 @@ def drop_figures(report_file):
 
 
 def write_note(note_file, run, results, drops):
-    lines = ["IR drop and electromigration", "=" * 29, ""]
+    lines = ["IR drop and electromigration", "=" * 29, "",
+             "This note is written by scripts/em_check.py (make em-check) from a sign-off run.", ""]
     lines.append(
         f"The figures below come from the sign-off run of {run['date']} on the layout {run['def']} "
         f"(SHA-256 {run['def_sha']}), with the supply currents in {run['folder']}. "
-        f"The drop is sign-off's own, at the peak workload's power. "
+        f"The drop is sign-off's own, at the power of the workload window that its power check reads "
+        f"(the search); the combined search and walk workload of review case S4 is not analysed. "
         f"Each strap and via current is that run's at the workload, scaled by {WORKLOAD_SCALE}, "
         f"and is held to {EM_SHARE * 100:.0f}% of the technology LEF's DC limit, which is 70% of a limit "
         f"halved for a 125 C junction over a 15-year life.")
@@ -241,8 +243,13 @@ def write_note(note_file, run, results, drops):
             lines += [f"   * - {layer}", f"     - {entry['kind']}", f"     - {entry['current'] * 1e3:.4f}",
                       f"     - {entry['limit'] * 1e3:.4f}", f"     - {entry['use'] * 100:.1f}%", f"     - {entry['where']}"]
         lines.append("")
-        verdict = "passes" if not failures else f"fails at {len(failures)} items"
-        lines.append(f"The rail {verdict} the EM limit.")
+        if failures:
+            lines.append(f"On this rail {len(failures)} items exceed the EM limit, every one a Metal1 segment"
+                         if all("on Metal1" in failure for failure in failures)
+                         else f"On this rail {len(failures)} items exceed the EM limit.")
+            lines[-1] += "." if not lines[-1].endswith(".") else ""
+        else:
+            lines.append("Every item on this rail is within the EM limit.")
         if skipped:
             lines.append("Segments not judged, since they lie in cell or macro pins or inside a via's own metal: "
                          + ", ".join(f"{count} {reason}" for reason, count in sorted(skipped.items())) + ".")

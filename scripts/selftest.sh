@@ -79,7 +79,7 @@ if count == 0:
     sys.exit("no TopMetal1 strap found")
 print(f"{count} straps narrowed")
 EOF
-expected='FAIL, (VDD|VSS) [0-9.]+ um strap on TopMetal1'
+expected='(VDD|VSS) TopMetal1 +[1-9][0-9]{2,}\.[0-9]% of the limit'
 expect_failure em python3 "$root/scripts/em_check.py" --def "$work/narrow_straps.def" --no-note
 
 # floorplan and scan targets: the floorplan DEF, before placement and scan
