@@ -117,7 +117,7 @@ with ``make bench``.
      - The converter flops get their own short branch with a budget of
        1.4 ns, listed apart in the sign-off configuration.
      - ``flow/cts.tcl`` builds the branch; ``make clock-report`` measures
-       its insertion per corner (1.05 ns at the slow corner on the recorded
+       its insertion per corner (1.09 ns at the slow corner on the recorded
        layout). Sign-off's clock check stops on the ``[[timing.offset]]``
        entry (listed in ``signoff/pending``); without the entry it fails
        only these 81 registers' port skew.
