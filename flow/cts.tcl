@@ -110,6 +110,89 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners tree
 
+# Tables whose clock comes within 0.2 ns of their first data-out register have
+# their clock pins moved one level up the tree, to the net that drives their
+# leaf buffer, where that net has room under the fanout limit. Routing added
+# about 0.25 ns to a table against its registers: one estimated 0.1 ns early
+# was 0.14 ns late once extracted.
+set table_margin 0.2
+set raised 0
+set tables [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set inst
+}]
+foreach inst $tables {
+  set cell [get_cells [$inst getName]]
+  set table_latest {}
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_clock]} {
+      set time [get_property $pin arrival_max_rise]
+      if {[string is double -strict $time] && ($table_latest eq "" || $time > $table_latest)} {
+        set table_latest $time
+      }
+    }
+  }
+  set capture_earliest {}
+  foreach register [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -only_cells] {
+    foreach pin [get_pins -of_objects $register] {
+      if {[get_property $pin is_register_clock]} {
+        set time [get_property $pin arrival_max_rise]
+        if {[string is double -strict $time] && ($capture_earliest eq "" || $time < $capture_earliest)} {
+          set capture_earliest $time
+        }
+      }
+    }
+  }
+  if {$table_latest eq "" || $capture_earliest eq "" || $table_latest < $capture_earliest - $table_margin} {
+    continue
+  }
+  set leaf_nets [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      dict lappend leaf_nets [$net getName] $iterm
+    }
+  }
+  dict for {leaf_name table_iterms} $leaf_nets {
+    set net [$block findNet $leaf_name]
+    set driver NULL
+    set other_loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [$inst getName]} {
+        incr other_loads
+      }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+      continue
+    }
+    set upper [[$driver findITerm A] getNet]
+    set upper_loads 0
+    foreach iterm [$upper getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr upper_loads
+      }
+    }
+    set freed [expr {$other_loads == 0 ? 1 : 0}]
+    if {$upper_loads - $freed + [llength $table_iterms] > $fanout_limit} {
+      puts "cts: [$inst getName] stays on $leaf_name, [$upper getName] has $upper_loads loads"
+      continue
+    }
+    foreach iterm $table_iterms {
+      $iterm disconnect
+      $iterm connect $upper
+    }
+    if {$freed} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+    incr raised
+    puts [format "cts: %s clock pins moved up to %s (%.3f ns against %.3f ns)" [$inst getName] [$upper getName] $table_latest $capture_earliest]
+  }
+}
+puts "cts: $raised table clock nets moved up"
+
 # repair at both corners
 # Macro address and data inputs need 0.85 to 1.03 ns of hold at the slow
 # corner, so hold is repaired to 0.1 ns of margin.
