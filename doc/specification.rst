@@ -840,11 +840,11 @@ Standard cells                              Cells    Area (mm2)
 ==========================================  =======  ===========
 Placed, without the tree and repair cells   31,890   0.692
 Placed, with placement repair               37,846   0.735
-Final, with the clock tree and all repair   45,035   0.823
+Final, with the clock tree and all repair   44,640   0.819
 ==========================================  =======  ===========
 
 The macros hold 1.586 mm2. At 52% utilization the final cells and macros need
-a core of 4.633 mm2, which at 1.6 to 1 is about 2,723 by 1,702 um. The core
+a core of 4.626 mm2, which at 1.6 to 1 is about 2,721 by 1,700 um. The core
 stays at 2,680.32 by 1,678.32 um (4.498 mm2), where the final utilization is
-53.6% and the placed one 51.6%, since that outline routes with no DRC
+53.5% and the placed one 51.6%, since that outline routes with no DRC
 violation and its rows and channels are set around the macros.

@@ -30,8 +30,48 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05
 source $flow_dir/join_regions.tcl
+
+# Tie cells of unused macro inputs that stand over 50 um from their pin go
+# beside it, in the lane's region, as at placement. Left to the legalizer, two
+# that the route stage's repair made for row B's tables stood below the row,
+# and their 1.6 mm wires broke the slew limit of the pins at the typical and
+# fast corners.
+set moved_ties [dict create]
 foreach inst [$block getInsts] {
-  if {[info exists before([$inst getName])] && ![[$inst getMaster] isBlock]} {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend pins $load
+        }
+      }
+    }
+  }
+  if {[llength $pins] != 1 || ![[[[lindex $pins 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set macro [[lindex $pins 0] getInst]
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  lassign [$inst getLocation] tie_x tie_y
+  if {[info exists before([$inst getName])] && abs($tie_x - $x) + abs($tie_y - $y) < 50000} {
+    continue
+  }
+  set box [$macro getBBox]
+  set offset [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? -12000 : 12000}]
+  $inst setLocation $x [expr {$y + $offset}]
+  dict set moved_ties [$inst getName] 1
+  if {[regexp {^u_lane([0-3])\.} [$macro getName] -> lane]} {
+    [$block findRegion [expr {$lane % 2 ? "lanes_east" : "lanes_west"}]] addInst $inst
+  }
+}
+
+puts "eco: [dict size $moved_ties] tie cells moved beside their pins"
+foreach inst [$block getInsts] {
+  if {[info exists before([$inst getName])] && ![[$inst getMaster] isBlock] && ![dict exists $moved_ties [$inst getName]]} {
     $inst setPlacementStatus LOCKED
   }
 }
