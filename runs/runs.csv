@@ -14,3 +14,4 @@ channels-260-200,2026-12-24,0c85dec,global route,24,31510,30481,0.272,0.00,0.006
 signoff-1,2026-12-24,0c85dec,sign-off,24,31496,30481,-0.555,-2.49,0.065,43,0,825990,signoff_first.rst
 signoff-2,2026-12-24,4b4ab3e,sign-off,24,31496,30481,0.118,0.00,-0.104,,0,831120,signoff_second.rst
 signoff-4,2026-12-24,0b994f7,sign-off,24,31496,30481,0.042,0.00,0.048,43,0,823406,signoff_final.rst
+signoff-5,2026-12-24,a6281db,sign-off (stopped in DRC),24,31496,30467,met,0.00,met,12,,818923,signoff_final.rst
