@@ -15,3 +15,5 @@ signoff-1,2026-12-24,0c85dec,sign-off,24,31496,30481,-0.555,-2.49,0.065,43,0,825
 signoff-2,2026-12-24,4b4ab3e,sign-off,24,31496,30481,0.118,0.00,-0.104,,0,831120,signoff_second.rst
 signoff-4,2026-12-24,0b994f7,sign-off,24,31496,30481,0.042,0.00,0.048,43,0,823406,signoff_final.rst
 signoff-5,2026-12-24,a6281db,sign-off (stopped in DRC),24,31496,30467,met,0.00,met,12,,818923,signoff_final.rst
+signoff-6,2026-12-24,b4be0b4,sign-off,24,31496,30467,0.047,0.00,0.059,12,0,818922,signoff_final.rst
+signoff-7,2026-12-24,b4be0b4,sign-off,24,31496,30467,0.047,0.00,0.059,12,0,818922,signoff_final.rst

@@ -1,9 +1,9 @@
 Sign-off runs of the frozen RTL
 ===============================
 
-Three whole sign-off runs with ``--record`` judged the frozen RTL (commit
-7ac9b24) on successive layouts. Run signoff-6 is the recorded one; the
-figures in the README come from it. Each run takes about 37 minutes at 12
+Whole sign-off runs with ``--record`` judged the frozen RTL (commit 7ac9b24)
+on successive layouts. Run signoff-7 is the recorded one, on the same layout
+as signoff-6 and with the same figures; the README's come from it. Each run takes about 37 minutes at 12
 cores, most of it in DRC. Two other runs (on the layouts of commits 976a04f
 and a6281db) were stopped, because a ``make`` call with another thread count
 rebuilt the layout under them; the router's results depend on the thread
@@ -72,7 +72,14 @@ corner, nets that the ECO rerouted after its repair:
      u_buffers.g_pair[1].u_hist.read_word[36]$_DFF_PP0_/Q 311.8 fF (at most 300)
 
 This run read ``signoff/pending`` before that item was listed there, so its
-verdict is FAIL; the item is now listed with its figure. The clock and RTL
+verdict is FAIL. Run signoff-7 repeated the run on the same layout with the
+item listed, and every figure came out the same:
+
+.. code-block:: none
+
+   SIGNOFF OPEN brioude_cal (not signed off): 26 passed; open: rtl, clocks, electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+ The clock and RTL
 checks are open as in the first run's record.
 
 IR drop at 97.9 mW (the search window of the workload run at the
