@@ -76,8 +76,8 @@ reason = "scan flops and chains are added after synthesis; functional mode holds
 
 # converter ports count from the clock pin
 [[timing.offset]]
-name = ["u_dac_output.dac_data", "u_dac_output.dac_valid", "u_adc_capture.sample"]
-reason = "converter port registers hang on their own short branch from the clk port, because the converter budgets count from the clock pin and leave under 3 ns inside the block"
+name = ["u_dac_output.dac_data*", "u_dac_output.dac_valid*", "u_adc_capture.sample*"]
+reason = "converter port registers hang on their own short branch from the clk port, because the converter budgets count from the clock pin and leave under 3 ns inside the block; the final netlist names each bit's register with the synthesis cell suffix (dac_data[0]$_DFF_PP0_), so the names end in *, which matches these 81 registers only"
 
 # six taps per rail from the chip's TopMetal2, written by scripts/power_taps.py from the layout
 [power]
