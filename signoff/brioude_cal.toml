@@ -1,6 +1,10 @@
 include = "signoff/brioude_cal.limits.toml"
 design = "design.json"
 
+# the workload window that power and drop read: search or walk
+[vars]
+window = "search"
+
 [files]
 synth = "build/synth/brioude_cal.v"
 def = "build/flow/final.def"
@@ -74,6 +78,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; functional mode holds scan_en low"
 
+# register copies that a reading of the RTL joins
+[[retimed]]
+registers = ["u_correlator.capture_copy", "u_correlator.restart_copy"]
+reason = "the correlator keeps six copies of the capture sample and restart mark, one for each group of four units; they are equal only from reset, and a reading of the RTL that joins equal registers makes them one, so the sums they feed rest on the random runs"
+
 # converter ports count from the clock pin
 [[timing.offset]]
 name = ["u_dac_output.dac_data*", "u_dac_output.dac_valid*", "u_adc_capture.sample*"]
@@ -83,7 +92,7 @@ reason = "converter port registers hang on their own short branch from the clk p
 [power]
 mode = "func"
 workload = "test=workload"
-from_ns = "search_start_ns"
-to_ns = "search_end_ns"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
 sources.VDD = [["TopMetal1", 480.08, 425.25], ["TopMetal1", 1380.08, 425.25], ["TopMetal1", 2280.08, 425.25], ["TopMetal1", 480.08, 1275.75], ["TopMetal1", 1380.08, 1275.75], ["TopMetal1", 2280.08, 1275.75]]
 sources.VSS = [["TopMetal1", 430.08, 425.25], ["TopMetal1", 1330.08, 425.25], ["TopMetal1", 2230.08, 425.25], ["TopMetal1", 430.08, 1275.75], ["TopMetal1", 1330.08, 1275.75], ["TopMetal1", 2230.08, 1275.75]]
