@@ -32,10 +32,10 @@ random runs instead of pairing the copies by name.
 =====================================  ====================  ====================
 Figure                                 Before                After
 =====================================  ====================  ====================
-registers proved or matched            6705 of 7305          6662 of 7310
+registers whose next state is proved  not reported          6662 of 7310
 registers that differ                  600                   0
 random runs (64 of 20,000 cycles)      differ                0 differences
-compare points on random runs only     648 undecided         648
+compare points resting on random runs  not reported          648 of 25,234
 =====================================  ====================  ====================
 
 The pending row for the item is removed. The RTL is unchanged.
