@@ -1,7 +1,6 @@
 set stage_input routed.odb
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
-# extracted parasitics of the routed layout
 # Sign-off times the slow corner with the extraction's capacitance times 1.12
 # and the fast one with it times 0.88. Read at nominal, the final layout was
 # 0.6 ns better at the slow corner than sign-off found it.
@@ -11,114 +10,202 @@ proc read_corner_parasitics {spef} {
     read_spef -corner $corner [file rootname $spef]_$corner.spef
   }
 }
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $reports_dir/routed.spef
-read_corner_parasitics $reports_dir/routed.spef
-report_corners routed
-report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format end -digits 3 \
-  > $reports_dir/routed_paths.rpt
 
-# cells before the edits, to find what they touch
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# repair on the routed design
-# Cells that stay keep their places: only new and resized cells move.
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05
-source $flow_dir/join_regions.tcl
-
-# Tie cells of unused macro inputs that stand over 50 um from their pin go
-# beside it, in the lane's region, as at placement. Left to the legalizer, two
-# that the route stage's repair made for row B's tables stood below the row,
-# and their 1.6 mm wires broke the slew limit of the pins at the typical and
-# fast corners.
-set moved_ties [dict create]
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
-    continue
+# Two rounds of repair, each on the extraction of the layout before it. Nets
+# that the first round rerouted can come out longer than their estimate: two
+# register outputs of signoff-7 ended 4% and 5% over the 300 fF limit, which
+# the extraction of that layout showed as well.
+foreach round {1 2} {
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $reports_dir/eco_$round.spef
+  read_corner_parasitics $reports_dir/eco_$round.spef
+  report_corners "eco $round start"
+  if {$round == 1} {
+    report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format end -digits 3 \
+      > $reports_dir/routed_paths.rpt
   }
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal]} {
-          lappend pins $load
+
+  # cells before the edits, to find what they touch
+  array unset before
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  # Register clock pins over the slew aim move to the nearest leaf within 100 um
+  # whose clock arrives within 50 ps of theirs and that has room under the
+  # fanout limit. The tree builder left some registers on a leaf across a macro
+  # row, where the routed wire reached 1.4 mm and 218 ps of slew at the typical
+  # corner (at most 150, about 0.24 ns at the slow corner).
+  set clock_slew_aim 0.2
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} {
+      continue
+    }
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    set sinks [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    if {$driver ne "NULL" && [llength $sinks]} {
+      set arrival [get_property [lindex $sinks 0] arrival_max_rise]
+      lassign [$driver getAvgXY] found x y
+      lappend leaves [list $net $x $y $loads $arrival]
+    }
+  }
+  set rewired {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $clock_slew_aim} {
+      continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    set arrival [get_property $pin arrival_max_rise]
+    lassign [$iterm getAvgXY] found x y
+    set best -1
+    set best_distance [expr {100.0 * [$block getDbUnitsPerMicron]}]
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lassign [$other getAvgXY] found driver_x driver_y
+        set best_distance [expr {min($best_distance, abs($x - $driver_x) + abs($y - $driver_y))}]
+      }
+    }
+    for {set index 0} {$index < [llength $leaves]} {incr index} {
+      lassign [lindex $leaves $index] other other_x other_y other_loads other_arrival
+      set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$other ne $net && $other_loads < 8 && abs($other_arrival - $arrival) < 0.05 && $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    if {$best < 0} {
+      puts "eco: [get_full_name $pin] has no leaf to move to"
+      continue
+    }
+    set target [lindex $leaves $best]
+    $iterm disconnect
+    $iterm connect [lindex $target 0]
+    lset leaves $best 3 [expr {[lindex $target 3] + 1}]
+    lappend rewired $net [lindex $target 0]
+    puts [format "eco: %s moved from %s to %s, %.0f um from its buffer" [get_full_name $pin] [$net getName] \
+      [[lindex $target 0] getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+
+  # repair on the routed design
+  # Cells that stay keep their places: only new and resized cells move.
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05
+  source $flow_dir/join_regions.tcl
+
+  # Tie cells of unused macro inputs that stand over 50 um from their pin go
+  # beside it, in the lane's region, as at placement. Left to the legalizer, two
+  # that the route stage's repair made for row B's tables stood below the row,
+  # and their 1.6 mm wires broke the slew limit of the pins at the typical and
+  # fast corners.
+  set moved_ties [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend pins $load
+          }
         }
       }
     }
-  }
-  if {[llength $pins] != 1 || ![[[[lindex $pins 0] getInst] getMaster] isBlock]} {
-    continue
-  }
-  set macro [[lindex $pins 0] getInst]
-  lassign [[lindex $pins 0] getAvgXY] found x y
-  lassign [$inst getLocation] tie_x tie_y
-  if {[info exists before([$inst getName])] && abs($tie_x - $x) + abs($tie_y - $y) < 50000} {
-    continue
-  }
-  set box [$macro getBBox]
-  set offset [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? -12000 : 12000}]
-  $inst setLocation $x [expr {$y + $offset}]
-  dict set moved_ties [$inst getName] 1
-  if {[regexp {^u_lane([0-3])\.} [$macro getName] -> lane]} {
-    [$block findRegion [expr {$lane % 2 ? "lanes_east" : "lanes_west"}]] addInst $inst
-  }
-}
-
-puts "eco: [dict size $moved_ties] tie cells moved beside their pins"
-foreach inst [$block getInsts] {
-  if {[info exists before([$inst getName])] && ![[$inst getMaster] isBlock] && ![dict exists $moved_ties [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# nets whose pins changed or moved lose their wires
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+    if {[llength $pins] != 1 || ![[[[lindex $pins 0] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set macro [[lindex $pins 0] getInst]
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    lassign [$inst getLocation] tie_x tie_y
+    if {[info exists before([$inst getName])] && abs($tie_x - $x) + abs($tie_y - $y) < 50000} {
+      continue
+    }
+    set box [$macro getBBox]
+    set offset [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? -12000 : 12000}]
+    $inst setLocation $x [expr {$y + $offset}]
+    dict set moved_ties [$inst getName] 1
+    if {[regexp {^u_lane([0-3])\.} [$macro getName] -> lane]} {
+      [$block findRegion [expr {$lane % 2 ? "lanes_east" : "lanes_west"}]] addInst $inst
     }
   }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental
 
-# detailed route of the touched nets, then antennas until none is left, and fill
-detailed_route -output_drc $reports_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-set antenna_count [check_antennas -report_file $reports_dir/eco_antenna.rpt]
-for {set round 1} {$antenna_count > 0 && $round <= 3} {incr round} {
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  global_connect
+  puts "eco: [dict size $moved_ties] tie cells moved beside their pins"
+  foreach inst [$block getInsts] {
+    if {[info exists before([$inst getName])] && ![[$inst getMaster] isBlock] && ![dict exists $moved_ties [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # nets whose pins changed or moved lose their wires
+  set touched {}
+  foreach net $rewired {
+    dict set touched [$net getName] $net
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: round $round, [dict size $touched] nets rerouted"
+  global_route -end_incremental
+  if {[dict size $touched] == 0} {
+    break
+  }
+
+  # detailed route of the touched nets, then antennas until none is left, and fill
   detailed_route -output_drc $reports_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
   set antenna_count [check_antennas -report_file $reports_dir/eco_antenna.rpt]
+  for {set pass 1} {$antenna_count > 0 && $pass <= 3} {incr pass} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    global_connect
+    detailed_route -output_drc $reports_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    set antenna_count [check_antennas -report_file $reports_dir/eco_antenna.rpt]
+  }
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
+set antenna_count [check_antennas -report_file $reports_dir/eco_antenna.rpt]
 set drc_count [detailed_route_num_drvs]
 puts "eco: drc $drc_count, antenna $antenna_count"
+
+source $flow_dir/trunk_access.tcl
 
 # the deliverables, written before the extraction that judges them
 write_db $results_dir/final.odb
