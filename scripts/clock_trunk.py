@@ -7,7 +7,6 @@ import sys
 
 EM_SHARE = 0.35
 WORKLOAD_SCALE = 1.25
-PIN_ACCESS_UM = 1.5
 
 
 def tech_layers(lef_file):
@@ -55,10 +54,24 @@ def pin_capacitance(liberty_file, cell, pin):
     return float(match.group(1))
 
 
+def cell_sizes(lef_file):
+    sizes = {}
+    with open(lef_file) as stream:
+        for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+(\S+)\s+BY\s+(\S+)", stream.read(), re.S):
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
+def covers(box, point, tolerance=1e-3):
+    return box[0] - tolerance <= point[0] <= box[2] + tolerance and box[1] - tolerance <= point[1] <= box[3] + tolerance
+
+
 def read_def(def_file, net_name):
     units = 1000.0
     rules = {}
     components = {}
+    places = {}
+    specials = []
     net = None
     section = None
     statement = ""
@@ -69,7 +82,7 @@ def read_def(def_file, net_name):
                 continue
             if words[0] == "UNITS":
                 units = float(words[3])
-            if words[0] in ("NONDEFAULTRULES", "COMPONENTS", "NETS") and section is None:
+            if words[0] in ("NONDEFAULTRULES", "COMPONENTS", "NETS", "SPECIALNETS") and section is None:
                 section = words[0]
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -88,11 +101,24 @@ def read_def(def_file, net_name):
             elif section == "COMPONENTS" and text.startswith("-"):
                 parts = text.split()
                 components[parts[1]] = parts[2]
+                at = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
+                if at:
+                    places[parts[1]] = (float(at.group(1)) / units, float(at.group(2)) / units)
+            elif section == "SPECIALNETS" and text.startswith("- ") and text.split()[1] == net_name:
+                for piece in re.split(r"\+ ROUTED|\bNEW\b", text)[1:]:
+                    words = piece.replace(";", " ").split()
+                    points = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", piece)
+                    if len(words) < 2 or len(points) < 2:
+                        continue
+                    half = float(words[1]) / units / 2
+                    (x1, y1), (x2, y2) = [(float(x) / units, float(y) / units) for x, y in points[:2]]
+                    specials.append({"layer": words[0], "width": 2 * half,
+                                     "box": (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)})
             elif section == "NETS" and text.startswith("- ") and text.split()[1] == net_name:
                 net = text
     if net is None:
         sys.exit(f"clock_trunk: net {net_name} not found in {def_file}")
-    return units, rules, components, net
+    return units, rules, components, places, specials, net
 
 
 def segments(net, units):
@@ -114,7 +140,8 @@ def segments(net, units):
             previous = coordinates[-1] if coordinates else (0, 0)
             coordinates.append((previous[0] if x == "*" else float(x), previous[1] if y == "*" else float(y)))
         length = sum(abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in zip(coordinates, coordinates[1:])) / units
-        found.append({"layer": layer, "taper": taper, "length": length, "via": via, "text": piece.strip()})
+        found.append({"layer": layer, "taper": taper, "length": length, "via": via, "text": piece.strip(),
+                      "points": [(x / units, y / units) for x, y in coordinates]})
     return found
 
 
@@ -154,6 +181,7 @@ def main():
     parser.add_argument("--net", default="clk")
     parser.add_argument("--clock", default=None, help="clock port whose period counts, by default the net's")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef"))
+    parser.add_argument("--cell-lef", default=os.path.join(library, "lef", "sg13g2_stdcell.lef"))
     parser.add_argument("--liberty", default=os.path.join(library, "lib", "sg13g2_stdcell_fast_1p32V_m40C.lib"))
     parser.add_argument("--volts", type=float, default=1.32, help="highest supply of the corners")
     arguments = parser.parse_args()
@@ -164,10 +192,24 @@ def main():
         clocks = json.load(stream)["clocks"]
     period_ns = next(clock["period_ns"] for clock in clocks if clock["port"] == (arguments.clock or arguments.net))
     layers = tech_layers(arguments.lef)
-    units, rules, components, net = read_def(arguments.def_file, arguments.net)
+    units, rules, components, places, specials, net = read_def(arguments.def_file, arguments.net)
+    sizes = cell_sizes(arguments.cell_lef)
     failures = []
 
-    # width: the trunk's rule and every wire that is not a pin access stub
+    # first-level buffers: every cell that the net drives, with its outline
+    loads = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", net[:net.find("+")])
+    buffers = {}
+    for instance, pin in loads:
+        if instance == "PIN":
+            continue
+        if instance not in places or components[instance] not in sizes:
+            sys.exit(f"clock_trunk: FAIL, no place or size for {instance}")
+        (x, y), (width, height) = places[instance], sizes[components[instance]]
+        buffers[f"{instance}/{pin}"] = (x, y, x + width, y + height)
+
+    # width: the trunk's rule, or a special wire over the piece at twice the
+    # least width; only the access into a first-level buffer's own input pin,
+    # which cannot be wider than the pin, is left at the least width
     rule_match = re.search(r"\+ NONDEFAULTRULE (\S+)", net)
     rule = rules.get(rule_match.group(1), {}) if rule_match else {}
     if not rule_match:
@@ -180,15 +222,23 @@ def main():
         layer = layers[wire["layer"]]
         minimum = layer["width"]
         width = minimum if wire["taper"] or wire["layer"] not in rule else rule[wire["layer"]]
-        if wire["taper"] and wire["length"] > PIN_ACCESS_UM:
-            failures.append(f"{wire['layer']} wire of {wire['length']:.2f} um at minimum width: {wire['text'][:60]}")
-        elif not wire["taper"] and width < 2 * minimum - 1e-6:
-            failures.append(f"{wire['layer']} wire {width:.3f} um wide, under twice the minimum of {minimum:.3f} um")
+        wire["note"] = ""
+        covering = [special["width"] for special in specials if special["layer"] == wire["layer"]
+                    and all(covers(special["box"], point) for point in wire["points"])]
+        if covering and max(covering) > width:
+            width = max(covering)
+            wire["note"] = " (special wire)"
+        entered = [name for name, box in buffers.items() if any(covers(box, point) for point in wire["points"])]
+        if width < 2 * minimum - 1e-6:
+            if wire["taper"] and entered:
+                wire["note"] = f" (access into {entered[0]}, left out)"
+            else:
+                failures.append(f"{wire['layer']} wire of {wire['length']:.2f} um at {width:.3f} um, under twice "
+                                f"the minimum of {minimum:.3f} um: {wire['text'][:60]}")
         wire["width"] = width
         capacitance_pf += wire["length"] * (layer["area_cap"] * width + 2 * layer["edge_cap"])
 
     # current: the loads and the wire charged and discharged once a period
-    loads = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", net[:net.find("+")])
     for instance, pin in loads:
         if instance == "PIN" or pin in ("X", "Y", "Q", "Q_N", "GCLK"):
             continue
@@ -200,7 +250,7 @@ def main():
         limit = EM_SHARE * layers[wire["layer"]]["dc_limit"] * wire["width"]
         status = "ok" if current_ma <= limit else "OVER"
         print(f"clock_trunk: {wire['layer']:9s} {wire['length']:8.2f} um  {wire['width']:.3f} um wide"
-              f"{' (pin access)' if wire['taper'] else ''}  limit {limit * 1e3:8.1f} uA  {status}")
+              f"{wire['note']}  limit {limit * 1e3:8.1f} uA  {status}")
         if current_ma > limit:
             failures.append(f"{wire['layer']} wire carries {current_ma:.4f} mA over {limit:.4f} mA")
     via_names = sorted({segment["via"] for segment in segments(net, units) if segment["via"]})

@@ -3,7 +3,8 @@
 # Feeds each of the project's own layout and netlist checks one bad input made
 # from the final layout, and passes only if every check fails on it:
 #   scan shift      a netlist with one scan link cut (an SCD pin tied low)
-#   clock trunk     the trunk check pointed at a leaf clock net of minimum width
+#   clock trunk     the trunk check pointed at a leaf clock net of minimum width,
+#                   and the layout without the special wire at the clock port
 #   EM              a layout whose TopMetal1 straps are narrowed to 0.5 um
 #   floorplan       the floorplan DEF, which has no scan chains
 # Each bad input is written under build/selftest/; the committed files and the
@@ -58,6 +59,21 @@ expect_failure scan python3 "$root/scripts/scan_shift.py" "$work/cut_chain.v"
 leaf=$(grep -oE '^ *- clknet_leaf_[^ ]+' "$flow/final.def" | head -1 | awk '{print $2}')
 expected='FAIL|no non-default rule|minimum'
 expect_failure trunk python3 "$root/scripts/clock_trunk.py" --def "$flow/final.def" --net "${leaf:-missing_net}" --clock clk
+
+# clock trunk: the layout without the special wire over the port's access piece
+python3 - "$flow/final.def" "$work/port_stub.def" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+start = text.index("\nSPECIALNETS")
+end = text.index("END SPECIALNETS", start)
+section, found = re.subn(r"\n *- clk \(.*?;", "", text[start:end], flags=re.S)
+if found == 0:
+    sys.exit("no special wire of clk found")
+open(sys.argv[2], "w").write(text[:start] + section + text[end:])
+EOF
+expected='under twice the minimum'
+expect_failure trunk_port python3 "$root/scripts/clock_trunk.py" --def "$work/port_stub.def"
 
 # EM: every TopMetal1 strap of the supply nets narrowed from its width to 0.5 um
 python3 - "$flow/final.def" "$work/narrow_straps.def" <<'EOF'
