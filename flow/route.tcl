@@ -3,21 +3,18 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 # global route
 # Signal routing ends at TopMetal1, the block's top layer. Metal2 and Metal3
-# keep 30% of their tracks for pin access. With 65% and 50%, as for a slow
-# detailed router, their overflow was 8,700 of 15,600 tracks at the ends of
-# channel AB. TopMetal1 keeps its 15% reserve: without it global routing
-# sent more nets across row B on TopMetal1, where the vias down to Metal5
-# meet the macros' straps, and detailed routing stalled at 64 spacing
-# violations there.
-# The overflow that is left (about 3,500 tracks, half of it on TopMetal1 over
-# the rows, where a gcell holds two tracks) is accepted: with 6,700 tracks of
-# it the detailed router ended with no violation.
+# keep 20% and 30% of their tracks for pin access, and Metal4 10%. With 65%
+# and 50%, as for a slow detailed router, their overflow was 8,700 of 15,600
+# tracks at the ends of channel AB. Metal5 and TopMetal1 hold no cell pins and
+# keep no reserve: a TopMetal1 gcell holds one to three tracks, so a reserve of
+# 5% took a whole track there, and 10 of the 12 edges over the reserves in the
+# route of signoff-7 were such TopMetal1 edges at row B's pin edge.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.15
-set_global_routing_layer_adjustment TopMetal1 0.05
+set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment TopMetal1 0.0
 global_route -congestion_report_file $reports_dir/congestion.rpt -verbose -allow_congestion
 estimate_parasitics -global_routing
 report_corners global_route
