@@ -45,9 +45,9 @@ FLOORPLAN_SCRIPTS := flow/setup.tcl flow/run_floorplan.tcl flow/floorplan.tcl fl
 PLACE_SCRIPTS := flow/setup.tcl flow/run_place.tcl flow/scan_stitch.tcl flow/regions.tcl flow/join_regions.tcl
 CTS_SCRIPTS := flow/load.tcl flow/cts.tcl flow/join_regions.tcl
 ROUTE_SCRIPTS := flow/load.tcl flow/route.tcl flow/join_regions.tcl
-ECO_SCRIPTS := flow/load.tcl flow/eco.tcl flow/join_regions.tcl scripts/scale_spef.py
+ECO_SCRIPTS := flow/load.tcl flow/eco.tcl flow/join_regions.tcl flow/trunk_access.tcl scripts/scale_spef.py
 
-.PHONY: all synth floorplan place cts route eco gds flow picture doc-picture clock-report clock-trunk em-check views \
+.PHONY: all synth floorplan place cts route eco gds flow picture doc-picture clock-report clock-trunk em-check signoff-walk views \
         scan-sim reset-sim bist-sim netlist-sims selftest \
         equiv equiv-synth bench model early check-targets ci ci-signoff signoff versions clean FORCE
 
@@ -148,7 +148,12 @@ clock-trunk: $(FINAL_DEF)
 	python3 scripts/clock_trunk.py --def $(FINAL_DEF)
 
 em-check: $(FINAL_DEF)
-	python3 scripts/em_check.py --def $(FINAL_DEF)
+	python3 scripts/em_check.py --def $(FINAL_DEF) --window search=$(BUILD)/signoff/$(TOP) --window walk=$(BUILD)/signoff/walk
+
+# power and drop in the estimator's walk window, beside the search window of the
+# whole run, since the correlator and the estimator never run together
+signoff-walk: $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D window=walk --out $(BUILD)/signoff/walk
 
 # gate-level runs of the final netlist: a pattern through every scan chain, a
 # four-state reset, and memory BIST on all fourteen macros started through the ring
@@ -269,6 +274,7 @@ PROJECT_CHECKS := scan-sim reset-sim bist-sim clock-report clock-trunk em-check 
 
 signoff: $(FINAL_GDS) equiv
 	@failed=0; signoff run $(SIGNOFF_CONFIG) --record || failed=1; \
+	$(MAKE) --no-print-directory signoff-walk || failed=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
 	exit $$failed
 
