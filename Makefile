@@ -46,6 +46,7 @@ PLACE_SCRIPTS := flow/setup.tcl flow/run_place.tcl flow/scan_stitch.tcl flow/reg
 CTS_SCRIPTS := flow/load.tcl flow/cts.tcl flow/join_regions.tcl
 ROUTE_SCRIPTS := flow/load.tcl flow/route.tcl flow/join_regions.tcl
 ECO_SCRIPTS := flow/load.tcl flow/eco.tcl flow/join_regions.tcl scripts/scale_spef.py
+VIEW_SCRIPTS := flow/views.tcl scripts/abstract_lef.py scripts/scale_spef.py
 
 .PHONY: all synth floorplan place cts route eco gds flow picture doc-picture clock-report clock-trunk em-check views \
         scan-sim reset-sim bist-sim netlist-sims selftest \
@@ -72,7 +73,7 @@ $(eval $(call stamp,gds,python3,scripts/merge_gds.py $(FINAL_DEF)))
 $(eval $(call stamp,equiv,$(EQUIV_RUN),tools/equiv.sh $(RTL_FILES) $(PLACED_NETLIST)))
 $(eval $(call stamp,equiv-synth,$(EQUIV_RUN),tools/equiv.sh $(RTL_FILES) $(NETLIST)))
 $(eval $(call stamp,bench,verilator $(BENCH_TESTS),$(RTL_FILES) $(BENCH_FILES) tb/sram_models.sv))
-$(eval $(call stamp,views,$(PNR_RUN),flow/load.tcl flow/views.tcl $(SDC_FILES) $(FINAL_DB)))
+$(eval $(call stamp,views,$(PNR_RUN),$(VIEW_SCRIPTS) $(SIGNOFF_CONFIG) $(SDC_FILES) $(FINAL_DB)))
 
 # synthesis at the slow corner, with a cell count
 synth: $(NETLIST)
@@ -166,23 +167,26 @@ bist-sim: $(SIM_NETLIST)
 netlist-sims:
 	@failed=0; for run in scan-sim reset-sim bist-sim; do $(MAKE) --no-print-directory $$run || failed=1; done; exit $$failed
 
-# hand-off views: abstract, Liberty and parasitics per corner, netlist, constraints per mode
+# hand-off views: the layout, abstract, Liberty and parasitics per corner, the
+# netlists and the constraints per mode
 views: $(VIEWS_DIR)/passed
 
-$(VIEWS_DIR)/passed: $(FINAL_DB) $(FINAL_NETLIST) $(STAMPS)/views.sha
+$(VIEWS_DIR)/passed: $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(STAMPS)/views.sha
 	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_DIR)/model_sdc
-	for mode in $(MODES); do cp constraints/$(TOP)_$$mode.sdc $(VIEWS_DIR)/sdc/; done
-	cp constraints/$(TOP)_common.sdc $(VIEWS_DIR)/sdc/
-	cp $(VIEWS_DIR)/sdc/*.sdc $(VIEWS_DIR)/model_sdc/
-	sed -i '/^set_driving_cell/d' $(VIEWS_DIR)/model_sdc/$(TOP)_common.sdc
+	mkdir -p $(VIEWS_DIR)/work/model_sdc
+	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds
 	cp $(FINAL_NETLIST) $(VIEWS_DIR)/$(TOP).v
+	cp $(SDC_FILES) $(VIEWS_DIR)/work/model_sdc/
+	sed -i '/^set_driving_cell/d' $(VIEWS_DIR)/work/model_sdc/$(TOP)_common.sdc
 	for corner in $(CORNERS); do \
+	  start=$$(date +%s); \
 	  VIEW_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) RESULTS_DIR=$(CURDIR)/$(FLOW_DIR) \
-	    SDC_FILE=$(CURDIR)/$(VIEWS_DIR)/model_sdc/$(TOP)_func.sdc \
-	    $(PNR_RUN) -log $(VIEWS_DIR)/views_$$corner.log flow/views.tcl > /dev/null; \
+	    $(PNR_RUN) -log $(VIEWS_DIR)/work/views_$$corner.log flow/views.tcl > /dev/null \
+	    || { tail -20 $(VIEWS_DIR)/work/views_$$corner.log; exit 1; }; \
+	  grep -E '^(views|abstract_lef)' $(VIEWS_DIR)/work/views_$$corner.log; \
+	  echo "views $$corner: $$(( $$(date +%s) - start )) s"; \
 	done
-	ls $(VIEWS_DIR)
+	ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc
 	touch $@
 
 # equivalence of the placed netlist, or of the synthesized one, with the RTL

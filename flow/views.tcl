@@ -1,21 +1,103 @@
 # One corner a session: with several corners loaded, a timing model takes the
-# slow corner's clock-to-output into the fast one. The constraints come
+# slow corner's clock-to-output into the fast one. The model's constraints come
 # without set_driving_cell, which would add the port driver into every arc.
-set view_corner $::env(VIEW_CORNER)
-set sram_corner [string map {m40C m55C} $view_corner]
-set corners [dict create $view_corner [list $view_corner $sram_corner]]
-set stage_input final.odb
-source [file join [file dirname [file normalize [info script]]] load.tcl]
-set views_dir [setting VIEWS_DIR $root_dir/build/views]
+set flow_dir [file dirname [file normalize [info script]]]
+set root_dir [file dirname $flow_dir]
+set design brioude_cal
+set corner $::env(VIEW_CORNER)
+set views_dir $::env(VIEWS_DIR)
+set work_dir $views_dir/work
+set results_dir $::env(RESULTS_DIR)
 
-# parasitics of this corner
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $views_dir/${design}_$view_corner.spef
-read_spef $views_dir/${design}_$view_corner.spef
-
-write_timing_model -corner $view_corner -library_name ${design}_$view_corner $views_dir/${design}_$view_corner.lib
-
-# the abstract once, with the slow corner
-if {[string match slow* $view_corner]} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+# final layout with this corner's cells and macros
+read_db $results_dir/final.odb
+set block [ord::get_db_block]
+set library_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $library_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+# the kit characterizes the macros at -55 C where the cells are at -40 C
+set sram_corner [string map {m40C m55C} $corner]
+foreach master [lsort -unique [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  [$inst getMaster] getName
+}]] {
+  read_liberty $library_dir/sg13g2_sram/lib/${master}_$sram_corner.lib
 }
+
+# parasitics, scaled as sign-off scales them
+# Sign-off times the slow corner with the extraction's capacitance times 1.12
+# and the fast corner with it times 0.88, so the hand-off SPEF does the same.
+set spef_scale [dict create slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88]
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $work_dir/extracted_$corner.spef
+set spef_file $views_dir/${design}_$corner.spef
+exec python3 $root_dir/scripts/scale_spef.py $work_dir/extracted_$corner.spef $spef_file [dict get $spef_scale $corner]
+file delete $work_dir/extracted_$corner.spef
+read_spef $spef_file
+
+# functional mode on the built tree
+set ::clock_tree_built 1
+read_sdc $work_dir/model_sdc/${design}_func.sdc
+set_propagated_clock [all_clocks]
+report_checks -path_delay min_max -format end -digits 3 > $work_dir/checks_$corner.rpt
+puts [format "views %s: setup %.3f ns, hold %.3f ns (functional, no port drivers)" $corner \
+  [worst_slack -max] [worst_slack -min]]
+
+write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+
+# the rest once, at the slow corner
+if {![string match slow* $corner]} {
+  exit
+}
+
+# port budgets' reference registers
+# The SDC counts most port budgets from the register clocked nearest the mean
+# arrival. The hand-off SDC names the one found here, at the slow corner, so
+# that it reads without the sign-off command's helpers.
+set references {}
+foreach clock {clk ring_clk} {
+  set option [at_mean_arrival $clock]
+  set index [lsearch -exact $option -reference_pin]
+  if {$index < 0} {
+    error "views: no reference register for $clock"
+  }
+  set pin [lindex $option [expr {$index + 1}]]
+  dict set references $clock [get_full_name $pin]
+  puts [format "views: %s budgets count from %s, %.3f ns at the slow corner" $clock \
+    [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+
+# hand-off constraints, which name those registers
+file mkdir $views_dir/sdc
+foreach path [glob $root_dir/constraints/${design}_*.sdc] {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set text [regsub -all -line {^source \S*/signoff/sdc\.tcl$} $text \
+    "# the registers clocked nearest the mean arrival at the slow corner of the final layout"]
+  dict for {clock pin} $references {
+    set text [string map [list "\[at_mean_arrival $clock\]" \
+      "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
+  }
+  if {[regexp {at_mean_arrival|/signoff/} $text]} {
+    error "views: [file tail $path] still needs the sign-off command's helpers"
+  }
+  set handle [open $views_dir/sdc/[file tail $path] w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+# abstract, then the supply taps and the TopMetal1 cut-outs
+write_abstract_lef -bloat_occupied_layers $work_dir/abstract.lef
+puts [exec python3 $root_dir/scripts/abstract_lef.py $work_dir/abstract.lef $root_dir/signoff/$design.toml \
+  $views_dir/$design.lef]
+
+# netlist for simulation, without the cells that only the layout needs
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $views_dir/${design}_sim.v
