@@ -46,7 +46,7 @@ PLACE_SCRIPTS := flow/setup.tcl flow/run_place.tcl flow/scan_stitch.tcl flow/reg
 CTS_SCRIPTS := flow/load.tcl flow/cts.tcl flow/join_regions.tcl
 ROUTE_SCRIPTS := flow/load.tcl flow/route.tcl flow/join_regions.tcl
 ECO_SCRIPTS := flow/load.tcl flow/eco.tcl flow/join_regions.tcl scripts/scale_spef.py
-VIEW_SCRIPTS := flow/views.tcl scripts/abstract_lef.py scripts/scale_spef.py
+VIEW_SCRIPTS := flow/views.tcl scripts/abstract_lef.py scripts/scale_spef.py scripts/check_views.py scripts/check_views.tcl
 
 .PHONY: all synth floorplan place cts route eco gds flow picture doc-picture clock-report clock-trunk em-check views \
         scan-sim reset-sim bist-sim netlist-sims selftest \
@@ -168,7 +168,7 @@ netlist-sims:
 	@failed=0; for run in scan-sim reset-sim bist-sim; do $(MAKE) --no-print-directory $$run || failed=1; done; exit $$failed
 
 # hand-off views: the layout, abstract, Liberty and parasitics per corner, the
-# netlists and the constraints per mode
+# netlists and the constraints per mode, each read back against the database
 views: $(VIEWS_DIR)/passed
 
 $(VIEWS_DIR)/passed: $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(STAMPS)/views.sha
@@ -186,6 +186,7 @@ $(VIEWS_DIR)/passed: $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(ST
 	  grep -E '^(views|abstract_lef)' $(VIEWS_DIR)/work/views_$$corner.log; \
 	  echo "views $$corner: $$(( $$(date +%s) - start )) s"; \
 	done
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) --final-gds $(FINAL_GDS) --netlist $(FINAL_NETLIST)
 	ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc
 	touch $@
 
