@@ -270,7 +270,7 @@ ci:
 
 # the whole flow from a clean build, then every sign-off check and the
 # project's own checks of the final layout and netlist
-PROJECT_CHECKS := scan-sim reset-sim bist-sim clock-report clock-trunk em-check selftest
+PROJECT_CHECKS := scan-sim reset-sim bist-sim clock-report clock-trunk em-check views selftest
 
 signoff: $(FINAL_GDS) equiv
 	@failed=0; signoff run $(SIGNOFF_CONFIG) --record || failed=1; \
@@ -278,7 +278,7 @@ signoff: $(FINAL_GDS) equiv
 	exit $$failed
 
 # each project check is seen to fail on a bad input made from the final layout
-selftest: $(FINAL_DEF) $(FINAL_NETLIST)
+selftest: $(FINAL_DEF) $(FINAL_NETLIST) $(VIEWS_DIR)/passed
 	PNR_RUN='$(PNR_RUN)' $(NETLIST_SIM_ENV) scripts/selftest.sh
 
 versions:

@@ -6,6 +6,7 @@
 #   clock trunk     the trunk check pointed at a leaf clock net of minimum width
 #   EM              a layout whose TopMetal1 straps are narrowed to 0.5 um
 #   floorplan       the floorplan DEF, which has no scan chains
+#   views           a hand-off abstract with one pin moved 10 um along its edge
 # Each bad input is written under build/selftest/; the committed files and the
 # build's results are not touched.
 set -uo pipefail
@@ -33,7 +34,7 @@ expect_failure() {
   fi
 }
 
-for file in "$flow/final.v" "$flow/final.def" "$flow/floorplan.def"; do
+for file in "$flow/final.v" "$flow/final.def" "$flow/floorplan.def" "$root/build/views/brioude_cal.lef"; do
   if [ ! -f "$file" ]; then
     echo "selftest: $file is missing"
     echo "selftest: 0 passed, 1 failed"
@@ -85,6 +86,23 @@ expect_failure em python3 "$root/scripts/em_check.py" --def "$work/narrow_straps
 # floorplan and scan targets: the floorplan DEF, before placement and scan
 expected='^FAIL scan_chains'
 expect_failure targets env CHECK_DEF="$flow/floorplan.def" $PNR_RUN -log "$work/targets_run.log" "$root/scripts/check_floorplan.tcl"
+
+# views: the abstract's seq_valid pin 10 um north of its place in the layout
+python3 - "$root/build/views/brioude_cal.lef" "$work/moved_pin.lef" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+pin = re.search(r"^  PIN seq_valid\n.*?^  END seq_valid\n", text, re.M | re.S)
+box = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", pin.group(0)) if pin else None
+if not box:
+    sys.exit("no seq_valid pin found")
+left, bottom, right, top = (float(value) for value in box.groups())
+moved = f"RECT  {left:.3f} {bottom + 10:.3f} {right:.3f} {top + 10:.3f} ;"
+block = pin.group(0)[:box.start()] + moved + pin.group(0)[box.end():]
+open(sys.argv[2], "w").write(text[:pin.start()] + block + text[pin.end():])
+EOF
+expected='FAIL lef pin seq_valid'
+expect_failure views python3 "$root/scripts/check_views.py" --only layout --lef "$work/moved_pin.lef"
 
 echo "selftest: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
