@@ -187,6 +187,7 @@ $(VIEWS_DIR)/passed: $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(ST
 	  echo "views $$corner: $$(( $$(date +%s) - start )) s"; \
 	done
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) --final-gds $(FINAL_GDS) --netlist $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory reset-sim bist-sim SIM_NETLIST=$(VIEWS_DIR)/$(TOP)_sim.v
 	ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc
 	touch $@
 

@@ -570,9 +570,10 @@ def check_timing(arguments, def_pins, related, check_kinds):
     report.append("worst slack of the hand-off SDC with the netlist and SPEF (ns)")
     for mode, corner, setup, hold in sorted(timing_rows):
         report.append(f"{mode:6} {corner:16} setup {setup:+.3f} hold {hold:+.3f}")
+    groups = summary(report)
     with open(os.path.join(arguments.views, "readback.txt"), "w") as handle:
-        handle.write("\n".join(report) + "\n")
-    summary(report)
+        handle.write("\n".join(report + [""] + groups) + "\n")
+    print("\n".join(report[-len(timing_rows) - 1:] + groups))
 
 
 def summary(report):
@@ -582,20 +583,32 @@ def summary(report):
         words = line.split()
         if words[:1] == ["corner"]:
             corner = words[1]
-        elif corner and len(words) >= 9 and words[4] not in ("-",) and words[3] not in ("kind",) and re.match(r"-?\d", words[4]):
-            bus = re.sub(r"\[\d+\]$", "", words[0])
-            key = (corner, bus, words[3])
-            entry = groups.setdefault(key, [None, None, 0.0])
-            model, flat = float(words[4]), float(words[5]) if re.match(r"-?\d", words[5]) else None
-            worst = max if words[3] in ("setup", "hold", "max") else min
-            entry[0] = model if entry[0] is None else worst(entry[0], model)
-            if flat is not None:
-                entry[1] = flat if entry[1] is None else worst(entry[1], flat)
-                entry[2] = max(entry[2], abs(model - flat))
-    print(f"check_views: worst figure of each port group (ns), Liberty against flat")
-    for (corner, bus, kind), (model, flat, spread) in sorted(groups.items()):
-        flat_text = f"{flat:8.3f}" if flat is not None else "       -"
-        print(f"  {corner:16} {bus:14} {kind:6} {model:8.3f} {flat_text}  largest difference {spread:.3f}")
+            continue
+        if not corner or len(words) < 4 or words[1] not in ("input", "output"):
+            continue
+        key = (corner, re.sub(r"\[\d+\]$", "", words[0]), words[2], words[3])
+        entry = groups.setdefault(key, {"count": 0, "liberty": None, "flat": None, "difference": 0.0, "note": ""})
+        entry["count"] += 1
+        if not re.match(r"-?\d", words[4]):
+            entry["note"] = " ".join(words[7:])
+            continue
+        worst = min if words[3] == "min" else max
+        model = float(words[4])
+        entry["liberty"] = model if entry["liberty"] is None else worst(entry["liberty"], model)
+        if re.match(r"-?\d", words[5]):
+            flat = float(words[5])
+            entry["flat"] = flat if entry["flat"] is None else worst(entry["flat"], flat)
+            entry["difference"] = max(entry["difference"], abs(model - flat))
+        else:
+            entry["note"] = " ".join(words[7:])
+    lines = ["worst figure of each port group (ns): Liberty view, flat block, largest difference of one port"]
+    for (corner, bus, clock, kind), entry in sorted(groups.items()):
+        model = "-" if entry["liberty"] is None else f"{entry['liberty']:.3f}"
+        flat = "-" if entry["flat"] is None else f"{entry['flat']:.3f}"
+        difference = f"{entry['difference']:.3f}" if entry["flat"] is not None else "-"
+        lines.append(f"{corner:16} {bus:14} {clock:8} {kind:6} {entry['count']:3} {model:>8} {flat:>8} {difference:>7}  "
+                     f"{entry['note'].split(':')[0]}")
+    return lines
 
 
 def sort_key(name):
