@@ -4,129 +4,389 @@ Brioude-CAL integration notes
 Brioude-CAL is the playback calibration engine of the waveform generator. It
 sits between the waveform sequencer on its west edge and the DAC and loopback
 ADC on its east edge, and it is controlled through a register ring on its
-south edge. These notes give the chip team what it needs to connect, clock,
-power and operate the block. The ports and registers are specified in the
-interface manual, Brioude-CAL interface, and the design with its floorplan in
-Brioude-CAL specification.
+south edge. These notes give the chip team what it needs to place, connect,
+clock, power, time and operate the block. The ports and registers are
+specified in Brioude-CAL interface, and the design with its floorplan and
+clock plan in Brioude-CAL specification.
+
+Every figure names the run that it comes from. Run signoff-7 is the recorded
+sign-off run (run record "Sign-off runs of the frozen RTL"), and the views
+and their read-back come from ``make views`` on the layout of that run. The
+block is not signed off yet, so a later run will replace these figures. Each
+table that holds them has a column for it.
+
+Outline and orientation
+-----------------------
+
+The block is a rectangle of 2,700.48 by 1,701.00 um with its origin at the
+lower left corner. Its core is 2,680.32 by 1,678.32 um, inset 10.08 um at
+the sides and 11.34 um at the top and bottom. The block is meant to be placed
+in R0, with the sequencer to its west and the converter to its east, and the
+abstract declares no symmetry. The edges named below are those of R0.
+
+The block routes signals and supplies on Metal1 to TopMetal1, and the
+abstract obstructs all six layers over the whole outline except the supply
+taps. The chip may cross the block on TopMetal2 only.
+
+Pins
+----
+
+Signal pins sit on the block's edge, on Metal3 at the west and east edges
+(0.72 um deep and 0.20 um wide) and on Metal2 at the south edge (0.20 um wide
+and 0.72 um deep). The ``clk`` pin is larger, 4.00 by 0.80 um on Metal3, for
+the clock trunk. Positions are measured along the edge from the block's lower
+left corner, at the pin's centre, from the final layout of run signoff-7
+(``build/views/pins.txt``).
+
+=====  =========  =================  ====  ===================
+Edge   Layer      Port               Pins  Position (um)
+=====  =========  =================  ====  ===================
+west   Metal3     ``seq_valid``      1     y 1,186.08
+west   Metal3     ``seq_data``       64    y 1,188.18 to 1,408.68
+east   Metal3     ``adc_data``       16    y 203.28 to 234.78
+east   Metal3     ``dac_data``       64    y 1,261.68 to 1,414.98
+east   Metal3     ``clk``            1     y 1,339.80
+east   Metal3     ``dac_valid``      1     y 1,417.08
+south  Metal2     ``scan_en``        1     x 20.64
+south  Metal2     ``scan_in``        8     x 23.04 to 39.84
+south  Metal2     ``test_mode``      1     x 207.84
+south  Metal2     ``status_*``       6     x 210.24 to 222.24
+south  Metal2     ``scan_out``       8     x 224.64 to 241.44
+south  Metal2     ``rst_n``          1     x 243.84
+south  Metal2     ``ring_update``    1     x 246.24
+south  Metal2     ``ring_shift``     1     x 248.64
+south  Metal2     ``ring_rst_n``     1     x 251.04
+south  Metal2     ``ring_out``       1     x 253.44
+south  Metal2     ``ring_in``        1     x 255.84
+south  Metal2     ``ring_clk``       1     x 258.24
+=====  =========  =================  ====  ===================
+
+The north edge has no pins. The exact rectangle of every pin is in the LEF
+abstract, which the read-back holds to the layout.
+
+Power
+-----
+
+VDD and VSS run in the block as Metal1 rails, a Metal5 mesh and vertical
+TopMetal1 straps, 10 um wide at 100 um per net, with VSS 50 um west of VDD.
+The macros' array supply is tied to VDD inside the block. The chip feeds each
+rail through six taps on those straps, three on the south quarter line
+(y = H/4) and three on the north one (y = 3H/4), at the strap of the rail
+nearest x = W/6, W/2 and 5W/6. Sign-off's IR analysis takes the supply at
+exactly these points, and the abstract gives each tap as a supply pin of 10
+by 10 um centred on it.
+
+===  =====================  ============================================
+Net  Quarter line (y, um)   Tap centres (x, um)
+===  =====================  ============================================
+VDD  425.25 and 1,275.75    480.08, 1,380.08, 2,280.08
+VSS  425.25 and 1,275.75    430.08, 1,330.08, 2,230.08
+===  =====================  ============================================
+
+The currents below come from the IR and EM note (document "IR drop and
+electromigration"), which holds the IR analysis of run signoff-6 on the
+layout that run signoff-7 repeated. That analysis takes the power of the
+workload's search window at the typical corner, not the combined peak
+workload of review case S4, which has no run yet. The note gives each rail's
+total and the worst strap segment, not the split between the taps, so the
+tap figure is the rail current shared equally by six taps. The worst
+TopMetal1 segment lies next to a tap in both rails, and a tap feeds the
+segments on both sides of it, so a single tap can carry up to twice that
+segment's current.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - At the workload
+     - At 1.25 times
+     - Final run
+   * - Power (search window, typical corner)
+     - 97.9 mW
+     - 122.4 mW
+     - pending
+   * - Current per rail, the power over 1.2 V
+     - 81.6 mA
+     - 102.0 mA
+     - pending
+   * - Current per tap, the rail shared by six taps
+     - 13.6 mA
+     - 17.0 mA
+     - pending
+   * - Worst VDD TopMetal1 segment, beside the tap at (1,380.08, 425.25)
+     - 10.7 mA
+     - 13.4 mA
+     - pending
+   * - Worst VSS TopMetal1 segment, beside the tap at (2,230.08, 1,275.75)
+     - 7.8 mA
+     - 9.7 mA
+     - pending
+   * - Static drop from the taps, VDD / VSS
+     - 0.468% / 0.545%
+     - not run
+     - pending
+
+The final sign-off run's figures go in the last column. The static drop
+limit of the specification, 2% of the supply at 1.25 times the peak workload,
+counts from the taps, so the chip's own drop up to the taps adds to it and
+must be budgeted at the chip level.
+
+The chip's TopMetal2 must provide the following.
+
+* A TopVia2 array inside each of the twelve tap pins. The block's derating,
+  35% of the technology LEF's 10 mA per cut, gives 3.5 mA per cut. The bound
+  of twice the worst segment, 26.7 mA at 1.25 times, needs 8 cuts, and a
+  10 um square takes a 5 by 5 array of 0.9 um cuts at 1.06 um spacing, so
+  the whole square should be filled.
+* A TopMetal2 connection of the tap's own net to every tap. The VDD and VSS
+  taps of one quarter line are 50 um apart, so a strap of one net that
+  crosses a tap of the other net must carry no via there.
+* TopMetal2 routing over the rest of the block is free. The block has no
+  shapes on TopMetal2 or TopVia2.
 
 Clocks
 ------
 
-============  =========  =============  =====  ====================================
-Clock         Edge       func and bist  shift  Source
-============  =========  =============  =====  ====================================
-``clk``       east       8.33 ns        40 ns  The DAC clock, divided beside the
-                                               converter. The tester in shift
-                                               mode.
-``ring_clk``  south      50 ns          40 ns  The chip's ring controller,
-                                               asynchronous to ``clk``. The tester
-                                               in shift mode.
-============  =========  =============  =====  ====================================
+============  =====  =============  =====  =========================================
+Clock         Pin    func and bist  shift  Source
+============  =====  =============  =====  =========================================
+``clk``       east   8.33 ns        40 ns  The DAC clock divided by four outside the
+                                           block (four samples a clock at 480 MS/s).
+                                           The tester in shift mode.
+``ring_clk``  south  50 ns          40 ns  The chip's ring controller, asynchronous
+                                           to ``clk``. The tester in shift mode.
+============  =====  =============  =====  =========================================
 
-The converter ports are timed from the clock at the block's ``clk`` pin, so the
-chip must deliver to that pin the DAC clock phase that the converter uses.
-Both clocks must run whenever a reset is asserted.
+The converter ports are timed from the clock at the block's ``clk`` pin,
+because the converter runs on the DAC clock, whose phase reaches the block at
+that pin. The chip must therefore deliver to the ``clk`` pin the phase of the
+divided DAC clock that the converter's retiming uses. Inside
+the block a short branch feeds the 81 converter port flops (65 for
+``dac_data`` and ``dac_valid``, 16 for ``adc_data``), and the main tree feeds
+every other register and the macros. Both clocks must run whenever a reset is
+asserted.
+
+The insertion from the pin is given below, late arrival with the SDC's 5%
+derate, from ``make clock-report`` (``scripts/clock_report.tcl``) in the
+functional mode. The first three rows use the hand-off SPEF of each corner on
+the layout of run signoff-7. The budget of the converter branch is 1.4 ns at
+the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 17 17 17 15
+
+   * - Insertion in ns, mean (earliest to latest)
+     - Slow, 1.08 V, 125 C
+     - Typical, 1.2 V, 25 C
+     - Fast, 1.32 V, -40 C
+     - Final run
+   * - Converter branch, 81 flops
+     - 1.123 (1.103 to 1.165)
+     - 0.696 (0.685 to 0.723)
+     - 0.458 (0.450 to 0.475)
+     - pending
+   * - Main tree, 6,799 other register pins
+     - 3.433 (3.225 to 4.080)
+     - 2.125 (1.992 to 2.519)
+     - 1.393 (1.302 to 1.652)
+     - pending
+   * - ``ring_clk`` tree, 385 register pins
+     - 1.165 (1.150 to 1.175)
+     - 0.725 (0.712 to 0.731)
+     - 0.482 (0.471 to 0.486)
+     - pending
+   * - Converter branch, run signoff-7 with sign-off's own parasitics
+     - 1.084 (latest 1.121)
+     - not recorded
+     - not recorded
+     - pending
+
+The ports other than the converter's count their budgets from the mean clock
+arrival at the block's registers, so the chip's clock to the sequencer, the
+status receivers and the ring controller must be balanced to the main tree's
+mean insertion above (the ``ring_clk`` tree's for the ring ports).
 
 Resets
 ------
 
 Both resets are active low, asserted asynchronously and released through a
-synchronizer inside the block. They have no required order.
+two-flop synchronizer in their own domain. They have no required order. The
+block's SDC bounds the path from each reset pin to every register that it
+clears to one core clock and gives it no hold check, and the chip should
+constrain the reset nets the same way.
 
-==============  ============================================================
+==============  ==============================================================
 Reset           Minimum length
-==============  ============================================================
-``rst_n``       4 ``ring_clk`` and 4 ``clk`` periods, 200 ns at the
-                functional clocks
-``ring_rst_n``  4 ``ring_clk`` and 4 ``clk`` periods, 200 ns at the
-                functional clocks
-==============  ============================================================
+==============  ==============================================================
+``rst_n``       4 ``ring_clk`` and 4 ``clk`` periods (200 ns at the
+                functional clocks), with both clocks running
+``ring_rst_n``  4 ``ring_clk`` and 4 ``clk`` periods, with both clocks running
+==============  ==============================================================
 
 At power-up both resets are asserted together with both clocks running, and
 released in either order. After ``rst_n`` is released the core initializes its
 tables for about 520 clocks (4.3 us), and ``status_ready`` then rises. A ring
 command written before ready is seen in the ring is refused, so software
 polls the ready bit of RING_STATUS first. Either reset can be asserted alone
-at any time. Its effect on the other domain is given in the interface manual,
-section Resets.
+at any time, and its effect on the other domain is given in Brioude-CAL
+interface, section Resets.
 
-I/O timing
-----------
+Port timing
+-----------
 
 The budgets below are the time taken outside the block within one period,
 with a minimum of 0 ns on every port. Input budgets give the latest arrival at
 the pin after the clock edge, and output budgets the time that the outside
 path needs before the next edge. The converter ports count from the edge at
 the block's ``clk`` pin. The other ports count from the mean clock arrival at
-the block's registers, which the block's Liberty view includes.
+the block's registers, which the hand-off SDC names as one reference register
+per clock (the register clocked nearest the mean at the slow corner,
+``u_estimator.g_mem_base[13]$_DFFE_PP0P_/CLK`` for ``clk`` and
+``u_ring.reply_q[24]$_DFFE_PP0P_/CLK`` for ``ring_clk``).
 
-======================  ======  =====  ==========  ============================
-Ports                   Edge    Dir    Budget      Reference
-======================  ======  =====  ==========  ============================
-``seq_data``,           west    in     3.75 ns     mean arrival of ``clk``
-``seq_valid``
-``dac_data``,           east    out    5.4 ns      ``clk`` pin
-``dac_valid``
-``adc_data``            east    in     5.4 ns      ``clk`` pin
-``status_*``            south   out    3.3 ns      mean arrival of ``clk``
-``ring_in``,            south   in     20 ns       mean arrival of ``ring_clk``
-``ring_shift``,                        (40%)
-``ring_update``
-``ring_out``            south   out    20 ns       mean arrival of ``ring_clk``
-                                       (40%)
-``scan_in``,            south   both   16 ns in    mean arrival of ``clk``
-``scan_out``,                          shift       (chains 0 to 6) or
-``scan_en``,                           (40%)       ``ring_clk`` (chain 7)
-``test_mode``
-``rst_n``,              south   in     none        asynchronous
-``ring_rst_n``
-======================  ======  =====  ==========  ============================
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 8 22 32
 
-The DAC data are therefore valid at the pins by 2.93 ns after the edge at the
-``clk`` pin, and the ADC sample must arrive within 5.4 ns of that edge. Every
-input is characterized as driven by ``sg13g2_buf_2``, and every output as
-loaded by 10 fF. The reset inputs are constrained to reach every register
-within one core clock.
+   * - Ports
+     - Edge
+     - Dir
+     - Budget
+     - Reference
+   * - ``seq_data``, ``seq_valid``
+     - west
+     - in
+     - 3.75 ns
+     - mean arrival of ``clk``
+   * - ``dac_data``, ``dac_valid``
+     - east
+     - out
+     - 5.4 ns
+     - ``clk`` pin
+   * - ``adc_data``
+     - east
+     - in
+     - 5.4 ns
+     - ``clk`` pin
+   * - ``status_*``
+     - south
+     - out
+     - 3.3 ns
+     - mean arrival of ``clk``
+   * - ``ring_in``, ``ring_shift``, ``ring_update``
+     - south
+     - in
+     - 20 ns (40%)
+     - mean arrival of ``ring_clk``
+   * - ``ring_out``
+     - south
+     - out
+     - 20 ns (40%)
+     - mean arrival of ``ring_clk``
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - south
+     - both
+     - 40% of the period
+     - mean arrival of ``clk`` (chains 0 to 6) or ``ring_clk`` (chain 7)
+   * - ``rst_n``, ``ring_rst_n``
+     - south
+     - in
+     - none
+     - asynchronous, one core clock to the registers
 
-Power
------
+The SDC characterizes every input as driven by ``sg13g2_buf_2`` and every
+output as loaded by 10 fF.
 
-The block's supply pins are its vertical TopMetal1 straps, 10 um wide at a
-pitch of 100 um per net, 27 each for VDD and VSS in the provisional
-outline. The macros' array supply is
-tied to VDD inside the block. The chip's TopMetal2 feeds each rail through six
-taps, three on each of the block's quarter lines y = H/4 and y = 3H/4, at the
-TopMetal1 strap of that rail nearest x = W/6, W/2 and 5W/6. With the
-provisional outline of 2,700.48 by 1,701.00 um, these points lie at
-y = 425.3 um and 1,275.8 um, and x = 450.1 um, 1,350.2 um and 2,250.4 um from
-the block's lower left corner. They move with the outline, which is fixed at
-RTL freeze.
+The Liberty views give the same requirements at the pins, counted from the
+clock edge at the clock pin. The table gives the worst port of each group
+from the read-back of ``make views`` on the layout of run signoff-7, for
+inputs the setup and hold time and for outputs the latest and earliest
+clock-to-output time at 10 fF, all in ns. A negative setup time means that
+the input may arrive after the edge, and a negative hold time that it may
+change before the edge.
 
-At 1.25 times an estimated 135 mW each rail carries about 141 mA, or about
-23 mA per tap (estimate). The TopVia2 array of each tap is the chip's. Under
-the block's derating, 35% of the technology's 10 mA per cut, it needs at
-least seven cuts. The
-block's static drop limit, 2% of the supply at 1.25 times the peak power,
-counts from the taps. The chip's drop up to the taps adds to it and must be
-budgeted at the chip level. The block routes signals and supplies on Metal1
-to TopMetal1, so the chip may cross it on TopMetal2 only.
+==================  ========  ==============  ==============  ==============  ===========
+Port                Clock     Slow            Typical         Fast            Final run
+==================  ========  ==============  ==============  ==============  ===========
+``seq_data``        clk       0.419 / 2.518   0.136 / 1.555   -0.041 / 1.022  pending
+``seq_valid``       clk       -1.977 / 2.504  -1.218 / 1.548  -0.806 / 1.017  pending
+``adc_data``        clk       1.302 / -0.744  0.802 / -0.462  0.520 / -0.316  pending
+``ring_in``         ring_clk  0.205 / 0.201   0.098 / 0.149   0.039 / 0.120   pending
+``ring_shift``      ring_clk  5.471 / 0.239   3.307 / 0.165   2.138 / 0.128   pending
+``ring_update``     ring_clk  3.738 / 0.197   2.250 / 0.134   1.444 / 0.110   pending
+``scan_in[6:0]``    clk       1.120 / 2.058   0.647 / 1.350   0.375 / 0.930   pending
+``scan_in[7]``      ring_clk  0.259 / 0.131   0.101 / 0.134   0.021 / 0.127   pending
+``dac_data``        clk       1.463 / 1.301   0.908 / 0.810   0.603 / 0.542   pending
+``dac_valid``       clk       1.444 / 1.410   0.896 / 0.872   0.593 / 0.576   pending
+``status_*``        clk       4.224 / 4.030   2.596 / 2.482   1.699 / 1.626   pending
+``ring_out``        ring_clk  2.501 / 2.344   1.511 / 1.400   0.960 / 0.901   pending
+==================  ========  ==============  ==============  ==============  ===========
+
+One bit, ``seq_data[31]``, needs 2.2 ns more setup than the other 63 at the
+slow corner, and sets the group's figure. In the flat block with on-chip
+variation, ``dac_data`` changes between 1.24 and 1.54 ns after the edge at
+the ``clk`` pin at the slow corner, inside the 2.93 ns that the converter's
+budget leaves, and the ADC sample needs no hold time after the edge.
+
+Register ring and BIST
+----------------------
+
+The ring is a 40-bit shift register on ``ring_clk``, and several blocks may
+be chained on one ring, each with its own 40 bits. A frame is ``{write,
+address[6:0], data[31:0]}``, most significant bit first. While ``ring_shift``
+is high, each rising edge shifts ``ring_in`` into bit 0, and ``ring_out``
+shows bit 39. A rising edge with ``ring_update`` high and ``ring_shift`` low
+executes the frame. A write frame writes ``data`` to the register at
+``address``, and every executed frame is then replaced by ``{0, address,
+value}``, where ``value`` is the register after the write.
+
+* A register is written by shifting in ``{1, address, data}`` and pulsing
+  ``ring_update``.
+* A register is read by shifting in ``{0, address, any}``, pulsing
+  ``ring_update`` and shifting the 40 bits out.
+* A command is issued by writing its code to COMMAND (0x04). Software then
+  reads RING_STATUS (0x05) until busy is low, checks done and the sticky
+  bits, and clears the sticky bits by writing 0x78 before the next command.
+  The core's state and results are read after a SNAPSHOT command (code 0).
+
+The registers, commands and their outcomes when they meet are specified in
+Brioude-CAL interface, sections Register ring, Registers and Commands.
+
+BIST tests all fourteen macros with March C- and leaves the tables at the
+identity and the buffers undefined, so tables that must be kept are read out
+first with TABLE_READ.
+
+1. Read RING_STATUS until ready is high, then clear its sticky bits by
+   writing 0x78.
+2. Write 7 (BIST) to COMMAND. The command is acknowledged at once. Ready then
+   falls, ``dac_valid`` goes low and ``dac_data`` holds mid-scale, any
+   record, search or walk stops, and ``status_bist`` rises.
+3. Read RING_STATUS until ready is high again. Commands written meanwhile are
+   refused with refused_not_ready. In the gate-level run of the simulation
+   netlist, ``status_bist`` stays high for 20,515 core clocks (170.9 us at
+   8.33 ns), and the ring sees ready again 178.3 us after the command.
+4. Issue SNAPSHOT and read CORE_STATUS (0x06). Bit 4 (BIST done) must be 1.
+   Bit 5, like ``status_fail``, is set if a fault was found, and BIST_FAIL
+   (0x09) gives the fail bit of each macro port.
+5. Restore the tables if needed. The lag is no longer valid, so a record,
+   swap and search of the calibration record come before the next walk.
+
+``make bist-sim`` runs this procedure through the ring on the final netlist
+(run signoff-7), and ``make views`` on the simulation netlist of that layout.
+Both find all 14 macros passing.
 
 Calibration procedure
 ---------------------
 
-Every step is a ring access. A register is written by shifting in a 40-bit
-frame and pulsing ``ring_update``, and read by shifting in its address,
-pulsing ``ring_update`` and shifting the frame out (interface manual, section
-Register ring). A command is issued by writing its code to COMMAND. Software
-then reads RING_STATUS until busy is low and checks done and the sticky bits,
-which it clears by writing 0x78 before the next command. The state of the
-core and the results are read after a SNAPSHOT command. ``status_record``,
-``status_search`` and ``status_walk`` show the same state at the pins.
+Every step is a ring access. ``status_record``, ``status_search`` and
+``status_walk`` show the core's state at the pins as well.
 
 1. Wait for ready after reset.
 2. Let the sequencer play the pseudo-random calibration record in a loop,
-   with ``seq_valid`` high. The record is defined in the specification,
-   section Correlator.
+   with ``seq_valid`` high. The record is defined in Brioude-CAL
+   specification, section Calibration record.
 3. Write CONFIG with the phase that the loopback ADC watches and the shifts
    ko = ks = km = 7.
 4. Issue RECORD and wait until the record has ended, 512 valid words later
@@ -142,75 +402,150 @@ core and the results are read after a SNAPSHOT command. ``status_record``,
    RECORD again. The last search's lag stays valid, so later records are
    walked without a new search.
 9. Repeat step 8 until the error, measured outside the block, is small
-   enough. In the reference model the calibration record at shift 7 goes
-   from 26.6 codes to 0.39 codes rms in 1,000 records.
+   enough.
 
-This is overlapped operation. A record is taken while the previous one is
-walked, so every walk corrects tables that are one walk old. The shifts must
-therefore follow the stability rule of the specification, section Stability
-of the estimator loop. Count n, the largest number of visits of one SNL entry
-(index code[15:7]) or memory entry (index {code[15:11], previous
-code[15:12]}) among the walked samples of the chosen phase, and take the
-smallest shift k with 3n / 2^k <= 0.5. The calibration record has n = 12 and
-needs 7. A plateau can have n = 512 and needs 12, the reset value.
-
-A plateau or a tone cannot be aligned, because a periodic record gives equal
+A record is taken while the previous one is walked, so every walk corrects
+tables that are one walk old, and the shifts must follow the stability rule
+of Brioude-CAL specification, section Stability of the estimator loop. The
+calibration record needs shift 7, and a plateau needs 12, the reset value. A
+plateau or a tone cannot be aligned, because a periodic record gives equal
 peaks one period apart. To walk one, align first with the calibration record
 (steps 2 to 6), then let the sequencer play the plateau or tone, and continue
-from step 7 with the shifts that its n requires.
+from step 7 with the shifts that it requires.
 
-Commands that cannot run now are answered as follows. A SWAP while a record,
-search or walk runs is pending and executes as soon as none runs. SEARCH and
-WALK are rejected while either runs or a swap is pending, and WALK also when
-no search has found a lag since reset or BIST. A command written while
-another is in flight is refused with refused_busy. Tables can be saved and
-restored entry by entry with TABLE_READ and TABLE_WRITE, which wait for a
-running walk to end.
+Modes
+-----
 
-BIST procedure
---------------
+The block has three timing modes, each with its own SDC.
 
-BIST tests all fourteen macros and leaves the tables at the identity and the
-buffers undefined, so tables that must be kept are read out first.
-
-1. Clear the sticky bits of RING_STATUS and write 7 to COMMAND.
-2. The command is acknowledged at once. Ready then falls, ``dac_valid`` goes
-   low and ``dac_data`` holds mid-scale, any record, search or walk stops,
-   and ``status_bist`` rises.
-3. Read RING_STATUS until ready is high again. Commands written meanwhile are
-   refused. The test and the following initialization take about 21,000
-   clocks (175 us), counted from the RTL's sequence.
-4. Issue SNAPSHOT. CORE_STATUS bit 4 (BIST done) must be 1. Bit 5, like
-   ``status_fail``, is set if a fault was found, and BIST_FAIL gives the fail
-   bit of every macro port.
-5. Restore the tables if needed. The lag is no longer valid, so a record,
-   swap and search of the calibration record come before the next walk.
-
-Test
-----
+=====  =============  ===========  ===============================================
+Mode   ``test_mode``  ``scan_en``  Entered by
+=====  =============  ===========  ===============================================
+func   0              0            Releasing the resets. Normal operation.
+bist   0              0            The BIST command through the ring, which sets
+                                   the macro collars' registered BIST enables
+                                   until the test ends.
+shift  1              1            The tester, with both clocks at 25 MHz. The
+                                   clock gates are open and the reset
+                                   synchronizers bypassed.
+=====  =============  ===========  ===============================================
 
 Scan is full, with eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``.
-Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``ring_clk``, and both
-clocks are driven at 25 MHz in shift mode. ``test_mode`` high opens the clock
-gates and bypasses the reset synchronizers, and ``scan_en`` selects shift. In
-functional operation both must be low. Until the chains are stitched,
-``scan_out`` is tied low.
+Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``ring_clk``. With
+``test_mode`` high the core registers are reset by ``rst_n`` and the ring
+registers by ``ring_rst_n`` directly. Capture is ``scan_en`` low with
+``test_mode`` high. In functional operation both must be held low, and
+``scan_out`` is then constant.
 
 Hand-off views
 --------------
 
-None of the views exists yet. The Makefile produces them from the final
-database once the layout is complete.
+``make views`` builds the views from the committed files and the final
+database into ``build/views``, which is never committed. It extracts the
+parasitics once a corner and writes each corner's Liberty view in a session
+of its own, because a session with several corners loaded gives the fast
+view the slow corner's clock-to-output. The timing views rest on the kit's
+characterized Liberty views of the four SRAM macros at all three corners, so
+none of them is an estimate. The kit has no -40 C view of the macros, and the
+fast corner pairs the cells at -40 C with the macros at -55 C, where the
+macros are slightly faster. This makes the fast corner's hold checks at the
+macros slightly pessimistic.
 
-=========  ====================================================================
-View       Content
-=========  ====================================================================
-GDS        Final layout with fill
-LEF        Abstract with outline, pins, TopMetal1 supply pins and obstructions
-           from Metal1 to TopMetal1
-Liberty    Port timing at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
-           corners
-Netlist    Final gate-level netlist with the scan chains
-SPEF       Extracted parasitics at each corner
-SDC        Constraints for func, shift and bist, with the port budgets above
-=========  ====================================================================
+=====================================  ===========================================  ===========================
+File                                   Content                                      Corners
+=====================================  ===========================================  ===========================
+``brioude_cal.gds``                    The merged layout with the kit's cell and
+                                       SRAM layouts, the file that sign-off's DRC
+                                       and LVS read
+``brioude_cal.lef``                    Abstract: outline, signal pins with antenna
+                                       data, the twelve supply taps, obstructions
+                                       on Metal1 to TopMetal1 open over the taps
+``brioude_cal_CORNER.lib``             Port timing of the routed block in the       slow_1p08V_125C,
+                                       functional mode                              typ_1p20V_25C,
+                                                                                    fast_1p32V_m40C
+``brioude_cal.v``                      Final netlist with scan, as sign-off reads
+                                       it
+``brioude_cal_sim.v``                  The same without the fill cells (and any
+                                       decap, tap or antenna cells), for
+                                       simulation
+``brioude_cal_CORNER.spef``            Parasitics of the final layout, capacitance  all three
+                                       times 1.12 at slow and 0.88 at fast, as
+                                       sign-off scales it
+``sdc/brioude_cal_MODE.sdc``           Constraints of func, shift and bist, each
+                                       sourcing ``brioude_cal_common.sdc``
+``pins.txt``, ``readback.txt``         Pins by edge, and the read-back's tables
+=====================================  ===========================================  ===========================
+
+The simulation netlist runs with the kit's Verilog models of the cells and
+of the SRAM macros with their behavioural cores, as the gate-level runs read
+them (``tests/netlist/cells.f``). Neither netlist carries delays.
+``make views`` runs the reset and BIST gate-level runs on it, and on the
+layout of run signoff-7 both pass.
+
+The read-back at the end of ``make views`` (``scripts/check_views.py``) reads
+every view as integration would and fails on a mismatch. It holds the LEF and
+the GDS to the final DEF for the outline and every pin's layer and rectangle,
+checks the taps against the sign-off configuration and the layout, reads each
+mode's SDC with the netlist and SPEF in the timer at every corner, and
+compares every port's figures in each Liberty view with the flat block
+(netlist, SPEF and SDC) at the same corner. Its full tables are in
+``build/views/readback.txt``, and the self-test of the project's checks moves
+one pin of the abstract and sees it fail.
+
+On the layout of run signoff-7 every item passed (2,535). Input setup and
+hold in the Liberty views match the flat block within 6 ps at every corner,
+because the views include the SDC's on-chip variation of 5%. The views'
+clock-to-output times leave that variation out, so they differ from the flat
+figures by up to 0.209 ns (``status_*`` at the slow corner, 2.5% of the
+period). No port differs by more than 5% of its clock's period. The reset
+inputs and the ports that are constant in the functional mode are described
+under "What is not modelled".
+
+=====  =================  =================  ==================  ===========
+Mode   Corner             Hand-off views     Sign-off,           Final run
+                          setup / hold (ns)  run signoff-7
+=====  =================  =================  ==================  ===========
+func   slow_1p08V_125C    -0.049 / +0.151    +0.047 / +0.170     pending
+func   typ_1p20V_25C      +1.570 / +0.097    +1.608 / +0.110     pending
+func   fast_1p32V_m40C    +1.957 / +0.055    +1.981 / +0.059     pending
+bist   every corner       as func            as func             pending
+shift  slow_1p08V_125C    +16.938 / +0.151   +17.272 / +0.170    pending
+shift  typ_1p20V_25C      +19.631 / +0.097   +19.850 / +0.110    pending
+shift  fast_1p32V_m40C    +21.083 / +0.055   +21.248 / +0.059    pending
+=====  =================  =================  ==================  ===========
+
+The worst slack of each mode with the hand-off SDC, netlist and SPEF is
+given above beside sign-off's. Sign-off extracts its own parasitics, while the
+hand-off SPEF is the router's extraction scaled as the flow scales it, and it
+is slightly more pessimistic. At the slow corner it puts one internal path
+(into ``u_buffers.g_pair[0].u_hist.write_data[61]``) 0.049 ns short, where
+sign-off found every path met.
+
+``make views`` took 108 s on the layout of run signoff-7, 8 to 9 s for each
+corner's session, 70 to 80 s for the read-back, which runs the timer sessions
+three at a time, and 6 s for the two gate-level runs.
+
+What is not modelled
+--------------------
+
+* The Liberty views cover the functional mode only. Shift and BIST timing is
+  available through the netlist, SPEF and SDC.
+* The Liberty views' input checks include the block's 5% on-chip variation,
+  but their clock-to-output times do not. The chip should derate the output
+  arcs and leave the input checks as they are.
+* The reset inputs carry a setup arc to their clock in the Liberty views (the
+  recovery check of the registers that the pin resets) and no hold arc. The
+  block's SDC bounds them by one core clock instead, and the chip should time
+  them as asynchronous inputs.
+* The functional SDC holds ``test_mode`` and ``scan_en`` at 0, and
+  ``scan_out[7:0]`` is then constant, so the Liberty views give these ports
+  no arcs. ``scan_in[7:0]`` keeps the setup and hold of each chain's first
+  flop.
+* The router's timing-model writer leaves out exceptions given with ``-to``
+  or ``-through``. The block's exceptions of that kind are the crossings
+  between its two clocks, which no port path passes, and the read-back finds
+  every input figure of the Liberty views equal to the flat one.
+* The views carry no power, no noise and no signal-integrity data, and the
+  netlists carry no delays. The power of the workload is given under Power.
+* The flow adds no metal fill, so the chip's fill step must cover the block.
+* Scan capture has no SDC mode of its own.
