@@ -52,7 +52,7 @@ if {![string match slow* $corner]} {
 # port budgets' reference registers
 # The SDC counts most port budgets from the register clocked nearest the mean
 # arrival. The hand-off SDC names the one found here, at the slow corner, so
-# that it reads without the sign-off command's helpers.
+# that it reads without the sign-off command's SDC procedures.
 set references {}
 foreach clock {clk ring_clk} {
   set option [at_mean_arrival $clock]
@@ -79,7 +79,7 @@ foreach path [glob $root_dir/constraints/${design}_*.sdc] {
       "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
   }
   if {[regexp {at_mean_arrival|/signoff/} $text]} {
-    error "views: [file tail $path] still needs the sign-off command's helpers"
+    error "views: [file tail $path] still needs the sign-off command's SDC procedures"
   }
   set handle [open $views_dir/sdc/[file tail $path] w]
   puts -nonewline $handle $text
