@@ -483,8 +483,9 @@ them (``tests/netlist/cells.f``). Neither netlist carries delays.
 layout of run signoff-7 both pass.
 
 The read-back at the end of ``make views`` (``scripts/check_views.py``) reads
-every view as integration would and fails on a mismatch. It holds the LEF and
-the GDS to the final DEF for the outline and every pin's layer and rectangle,
+every view as integration would and fails on a mismatch. It holds the LEF,
+parsed and also read by KLayout's LEF reader, and the GDS to the final DEF for
+the outline and every pin's layer and rectangle,
 checks the taps against the sign-off configuration and the layout, reads each
 mode's SDC with the netlist and SPEF in the timer at every corner, and
 compares every port's figures in each Liberty view with the flat block
@@ -492,7 +493,7 @@ compares every port's figures in each Liberty view with the flat block
 ``build/views/readback.txt``, and the self-test of the project's checks moves
 one pin of the abstract and sees it fail.
 
-On the layout of run signoff-7 every item passed (2,535). Input setup and
+On the layout of run signoff-7 every item passed (2,716). Input setup and
 hold in the Liberty views match the flat block within 6 ps at every corner,
 because the views include the SDC's on-chip variation of 5%. The views'
 clock-to-output times leave that variation out, so they differ from the flat
@@ -521,7 +522,7 @@ is slightly more pessimistic. At the slow corner it puts one internal path
 (into ``u_buffers.g_pair[0].u_hist.write_data[61]``) 0.049 ns short, where
 sign-off found every path met.
 
-``make views`` took 108 s on the layout of run signoff-7, 8 to 9 s for each
+``make views`` took 87 to 108 s on the layout of run signoff-7, 6 to 9 s for each
 corner's session, 70 to 80 s for the read-back, which runs the timer sessions
 three at a time, and 6 s for the two gate-level runs.
 

@@ -118,6 +118,37 @@ def read_lef(path):
             "pins": pins, "obstructions": obstructions}
 
 
+def read_lef_layout(path):
+    import klayout.db as db
+    config = db.LEFDEFReaderConfiguration()
+    config.produce_lef_pins = True
+    config.produce_obstructions = True
+    options = db.LoadLayoutOptions()
+    options.lefdef_config = config
+    layout = db.Layout()
+    layout.read(path, options)
+    result = {"outline": None, "pins": {}, "labels": [], "obstructions": {}}
+    cell = layout.cell(DESIGN)
+    if cell is None:
+        return result
+    scale = layout.dbu
+    for index in layout.layer_indexes():
+        name = layout.get_info(index).name
+        layer, _, kind = name.partition(".")
+        for shape in cell.shapes(index).each():
+            box = shape.bbox()
+            box = (box.left * scale, box.bottom * scale, box.right * scale, box.top * scale)
+            if name == "OUTLINE":
+                result["outline"] = box
+            elif kind == "PIN":
+                result["pins"].setdefault(layer, []).append(box)
+            elif kind == "LABEL" and shape.is_text():
+                result["labels"].append((layer, shape.text_string, shape.text_pos.x * scale, shape.text_pos.y * scale))
+            elif kind == "OBS":
+                result["obstructions"].setdefault(layer, []).append(box)
+    return result
+
+
 def read_gds(path, map_file):
     import klayout.db as db
     pin_layers, text_layers = {}, {}
@@ -241,6 +272,23 @@ def check_layout(arguments, die, def_pins):
             overlap = [box_text(tap) for tap in tap_boxes for box in boxes
                        if min(tap[2], box[2]) - max(tap[0], box[0]) > POSITION_TOLERANCE and min(tap[3], box[3]) - max(tap[1], box[1]) > POSITION_TOLERANCE]
             check(not overlap, "lef taps open in the TopMetal1 obstruction", ", ".join(overlap[:3]))
+
+    # the abstract again, as a LEF reader sees it
+    reader = read_lef_layout(arguments.lef)
+    check(reader["outline"] is not None and same_box(reader["outline"], die), "lef outline as read",
+          f"{reader['outline'] and box_text(reader['outline'])} against {box_text(die)}")
+    for name, pin in sorted(signals.items()):
+        for layer, box in pin["boxes"]:
+            shapes = [shape for shape in reader["pins"].get(layer, []) if same_box(shape, box)]
+            labels = [label for label in reader["labels"] if label[0] == layer and label[1] == name
+                      and box[0] - POSITION_TOLERANCE <= label[2] <= box[2] + POSITION_TOLERANCE
+                      and box[1] - POSITION_TOLERANCE <= label[3] <= box[3] + POSITION_TOLERANCE]
+            check(shapes and labels, f"lef pin {name} as read", f"no {layer} pin shape {box_text(box)} with its name")
+    read_taps = sorted(reader["pins"].get("TopMetal1", []))
+    check(len(read_taps) == len(tap_boxes) and all(same_box(a, b) for a, b in zip(read_taps, sorted(tap_boxes))),
+          "lef taps as read", f"{len(read_taps)} TopMetal1 pin shapes")
+    check(sorted(reader["obstructions"]) == sorted(OBSTRUCTED), "lef obstruction layers as read",
+          " ".join(sorted(reader["obstructions"])))
 
     # merged layout, the file that sign-off's DRC and LVS read
     digest = [hashlib.sha256(open(path, "rb").read()).hexdigest() if os.path.exists(path) else path
