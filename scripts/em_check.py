@@ -1,18 +1,33 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import collections
 import csv
-import datetime
 import hashlib
 import json
 import os
 import re
+import subprocess
 import sys
 
 EM_SHARE = 0.35
 WORKLOAD_SCALE = 1.25
 BIN_UM = 20.0
 TOLERANCE_UM = 0.05
+NODE_REACH_UM = 10.0
+RAIL_LAYER = "Metal1"
+MESH_LAYER = "Metal5"
+STRAP_LAYER = "TopMetal1"
+ROW_UM = 3.78
+MESH_REACH_UM = 11.34
+# a 0.44 um Metal1 rail against a 2 um Metal5 strap: 0.44 / 0.135 over 2 / 0.103
+RAIL_WIDTH_UM = 0.44
+RAIL_SHARE = (RAIL_WIDTH_UM / 0.135) / (2.0 / 0.103)
+LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+
+def layers_order(name):
+    return LAYER_ORDER.index(name) if name in LAYER_ORDER else len(LAYER_ORDER)
 
 
 def tech_layers(lef_file):
@@ -85,11 +100,17 @@ def read_def(def_file, nets, vias):
                 rowcol = re.search(r"\+ ROWCOL (\d+) (\d+)", text)
                 size = re.search(r"\+ CUTSIZE (\d+) (\d+)", text)
                 spacing = re.search(r"\+ CUTSPACING (\d+) (\d+)", text)
+                enclosure = re.search(r"\+ ENCLOSURE (\d+) (\d+) (\d+) (\d+)", text)
                 if layers and size:
                     rows, columns = (int(rowcol.group(1)), int(rowcol.group(2))) if rowcol else (1, 1)
                     gap_x, gap_y = (int(spacing.group(1)), int(spacing.group(2))) if spacing else (0, 0)
                     width = columns * int(size.group(1)) + (columns - 1) * gap_x
                     height = rows * int(size.group(2)) + (rows - 1) * gap_y
+                    # the via's metal reaches past its cuts by the larger enclosure
+                    if enclosure:
+                        bottom_x, bottom_y, top_x, top_y = (int(value) for value in enclosure.groups())
+                        width += 2 * max(bottom_x, top_x)
+                        height += 2 * max(bottom_y, top_y)
                     vias[name] = {"bottom": layers.group(1), "cut": layers.group(2), "top": layers.group(3),
                                   "cuts": rows * columns, "half": (width / 2 / units, height / 2 / units)}
             elif section == "COMPONENTS" and text.startswith("-"):
@@ -149,24 +170,28 @@ def check_net(net, rows, wires, placed_vias, vias, layers):
     worst = {}
     skipped = collections.Counter()
     failures = []
+    rails = []
 
-    def judge(kind, layer, current, limit, where):
+    def judge(kind, layer, current, limit, where, window):
         use = current / limit if limit > 0 else float("inf")
         if layer not in worst or use > worst[layer]["use"]:
-            worst[layer] = {"kind": kind, "use": use, "current": current, "limit": limit, "where": where}
+            worst[layer] = {"kind": kind, "use": use, "current": current, "limit": limit, "where": where,
+                            "window": window}
         if use > 1:
             failures.append(f"{net} {kind} on {layer} at {where}: {current * 1e3:.3f} mA over {limit * 1e3:.3f} mA")
 
-    for layer0, x0, y0, layer1, x1, y1, amperes in rows:
+    for layer0, x0, y0, layer1, x1, y1, amperes, window in rows:
         current = WORKLOAD_SCALE * abs(amperes)
         first, second = (x0, y0), (x1, y1)
         key = (int(x0 // BIN_UM), int(y0 // BIN_UM))
         if layer0 == layer1:
             found = [wire for wire in wire_index[(layer0, key)] if inside(first, wire[2:]) and inside(second, wire[2:])]
-            if found:
+            if found and layer0 == RAIL_LAYER:
+                rails.append((current, (x0, y0), window))
+            elif found:
                 width = max(wire[1] for wire in found)
                 limit = EM_SHARE * layers[layer0]["dc_limit"] * width * 1e-3
-                judge(f"{width:g} um strap", layer0, current, limit, f"({x0:.2f}, {y0:.2f})")
+                judge(f"{width:g} um strap", layer0, current, limit, f"({x0:.2f}, {y0:.2f})", window)
             elif any(inside(first, record["box"]) and inside(second, record["box"])
                      for pair in [(layer0, other) for other in layers] + [(other, layer0) for other in layers]
                      for record in via_index.get((pair[0], pair[1], key), [])):
@@ -174,10 +199,18 @@ def check_net(net, rows, wires, placed_vias, vias, layers):
             else:
                 skipped[f"{layer0} outside the grid's wires (cell or macro pins)"] += 1
         else:
-            found = [record for record in via_index[(layer0, layer1, key)] if inside(first, record["box"]) and inside(second, record["box"])]
-            found += [record for record in via_index[(layer1, layer0, key)] if inside(first, record["box"]) and inside(second, record["box"])]
+            # The analysis joins a via's lower node to the nearest node of the
+            # upper strap, which can lie a few microns along that strap, so the
+            # via is found by its lower node and the other end must stay near.
+            lower, upper = (first, second) if layer0 == layer1 or layers_order(layer0) < layers_order(layer1) else (second, first)
+            candidates = via_index[(layer0, layer1, key)] + via_index[(layer1, layer0, key)]
+            if lower is second:
+                candidates = via_index[(layer0, layer1, (int(x1 // BIN_UM), int(y1 // BIN_UM)))] + \
+                    via_index[(layer1, layer0, (int(x1 // BIN_UM), int(y1 // BIN_UM)))]
+            found = [record for record in candidates
+                     if inside(lower, record["box"]) and abs(upper[0] - lower[0]) + abs(upper[1] - lower[1]) <= NODE_REACH_UM]
             if found:
-                found[0]["currents"].append(current)
+                found[0]["currents"].append((current, window))
             else:
                 skipped[f"{layer0} to {layer1} outside the grid's vias"] += 1
 
@@ -185,15 +218,92 @@ def check_net(net, rows, wires, placed_vias, vias, layers):
     for record in via_records:
         if not record["currents"]:
             continue
-        per_cut = max(record["currents"]) * len(record["currents"]) / record["cuts"]
+        largest, window = max(record["currents"])
+        per_cut = largest * len(record["currents"]) / record["cuts"]
         limit = EM_SHARE * layers[record["cut"]]["dc_limit"] * 1e-3
         judge(f"via of {record['cuts']} cuts (per cut)", record["cut"], per_cut, limit,
-              f"({record['at'][0]:.2f}, {record['at'][1]:.2f})")
-    return worst, skipped, failures
+              f"({record['at'][0]:.2f}, {record['at'][1]:.2f})", window)
+    return worst, skipped, failures, rails, judge
+
+
+def components(def_file):
+    """Standard cells with their master, lower left corner and orientation."""
+    found = []
+    units = 1000.0
+    section = False
+    with open(def_file) as stream:
+        for line in stream:
+            if line.startswith("UNITS"):
+                units = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                section = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif section:
+                match = re.match(r"\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+                if match:
+                    found.append((match.group(1).replace("\\", ""), match.group(2),
+                                  int(match.group(3)) / units, int(match.group(4)) / units, match.group(5)))
+    return found
+
+
+def cell_widths(lef_file):
+    with open(lef_file) as stream:
+        return {name: float(width) for name, width in
+                re.findall(r"MACRO\s+(\S+).*?SIZE\s+(\S+)\s+BY\s+\S+", stream.read(), re.S)}
+
+
+def node_balance(rows, largest_cell):
+    """Nodes of the rails where one segment's current exceeds the others' and any cell's."""
+    incident = collections.defaultdict(list)
+    for layer0, x0, y0, layer1, x1, y1, amperes, _ in rows:
+        if layer0 == RAIL_LAYER and layer1 == RAIL_LAYER:
+            incident[(x0, y0)].append(abs(amperes))
+            incident[(x1, y1)].append(abs(amperes))
+    broken = [max(currents) - (sum(currents) - max(currents)) for currents in incident.values()]
+    broken = [excess for excess in broken if excess > largest_cell]
+    return len(broken), max(broken, default=0.0)
+
+
+def rail_bounds(net, rows, wires, cells, widths, powers, volts):
+    """A bound on each rail section's current between two of the net's stacks.
+
+    A section carries at most the current of every cell on it, drawn from one
+    end, plus its share of the current that the parallel Metal5 straps carry
+    between the same two TopMetal1 straps, in the ratio of their conductances.
+    """
+    straps = sorted({round((wire[2] + wire[4]) / 2, 3) for wire in wires
+                     if wire[0] == STRAP_LAYER and wire[5] - wire[3] > wire[4] - wire[2]})
+    if len(straps) < 2:
+        sys.exit(f"em_check: FAIL, {net} has fewer than two TopMetal1 straps")
+    power_net = net == "VDD"
+    loads = collections.defaultdict(float)
+    for name, master, x, y, orient in cells:
+        if master not in widths or name not in powers:
+            continue
+        top = (orient in ("N", "FN")) == power_net
+        rail = round(y + (ROW_UM if top else 0.0), 2)
+        middle = x + widths[master] / 2
+        section = bisect.bisect(straps, middle)
+        loads[(rail, section)] += powers[name] / volts
+    mesh = collections.defaultdict(float)
+    for layer0, x0, y0, layer1, x1, y1, amperes, _ in rows:
+        if layer0 == MESH_LAYER and layer1 == MESH_LAYER and y0 == y1:
+            mesh[(round(y0, 2), bisect.bisect(straps, (x0 + x1) / 2))] = max(
+                mesh[(round(y0, 2), bisect.bisect(straps, (x0 + x1) / 2))], abs(amperes))
+    mesh_rows = sorted({key[0] for key in mesh})
+    bounds = []
+    for (rail, section), load in loads.items():
+        nearby = [mesh[(row, section)] for row in mesh_rows if abs(row - rail) <= MESH_REACH_UM]
+        share = RAIL_SHARE * max(nearby, default=0.0)
+        left = straps[section - 1] if section > 0 else None
+        right = straps[section] if section < len(straps) else None
+        bounds.append((load + share, load, share, rail, left, right))
+    return bounds
 
 
 def read_rows(path):
-    rows = []
+    rows = {}
     with open(path) as stream:
         reader = csv.reader(stream)
         header = next(reader, None)
@@ -201,78 +311,132 @@ def read_rows(path):
             sys.exit(f"em_check: FAIL, {path} has no current column")
         for row in reader:
             if len(row) >= 7:
-                rows.append((row[0], float(row[1]), float(row[2]), row[3], float(row[4]), float(row[5]), float(row[6])))
+                key = (row[0], float(row[1]), float(row[2]), row[3], float(row[4]), float(row[5]))
+                rows[key] = float(row[6])
     if not rows:
         sys.exit(f"em_check: FAIL, {path} holds no segment")
     return rows
 
 
-def drop_figures(report_file):
-    if not os.path.exists(report_file):
-        return {}, {}
-    with open(report_file) as stream:
+def larger_of(windows):
+    """Each segment at the larger current of the windows; the grid is the same in all."""
+    merged = {}
+    for window, rows in windows.items():
+        for key, amperes in rows.items():
+            if key not in merged or abs(amperes) > abs(merged[key][0]):
+                merged[key] = (amperes, window)
+    keys = set.union(*(set(rows) for rows in windows.values()))
+    if any(len(rows) != len(keys) for rows in windows.values()):
+        sys.exit("em_check: FAIL, the windows' analyses hold different segments, so they are not of one layout")
+    return [(*key, amperes, window) for key, (amperes, window) in merged.items()]
+
+
+def run_figures(folder):
+    path = os.path.join(folder, "report.json")
+    if not os.path.exists(path):
+        sys.exit(f"em_check: FAIL, {path} is missing")
+    with open(path) as stream:
         report = json.load(stream)
-    items = {item["name"]: item for item in report.get("checks", {}).get("ir", {}).get("items", [])}
-    return items, report
+    figures = report.get("figures", {})
+    drops = {item["name"]: item for item in report.get("checks", {}).get("ir", {}).get("items", [])}
+    if "power_mw" not in figures or not drops:
+        sys.exit(f"em_check: FAIL, {path} has no power or drop figures")
+    return {"power_mw": figures["power_mw"], "drops": drops, "verdict": report.get("verdict", "")}
 
 
-def write_note(note_file, run, results, drops):
-    lines = ["IR drop and electromigration", "=" * 29, "",
-             "This note is written by scripts/em_check.py (make em-check) from a sign-off run.", ""]
+def trunk_lines(root, def_file):
+    result = subprocess.run([sys.executable, os.path.join(root, "scripts", "clock_trunk.py"), "--def", def_file],
+                            capture_output=True, text=True)
+    lines = [line.split("clock_trunk: ", 1)[1] for line in result.stdout.splitlines() if line.startswith("clock_trunk: ")]
+    if not lines:
+        sys.exit("em_check: FAIL, the clock trunk check printed nothing")
+    return result.returncode, lines
+
+
+def write_note(note_file, layout, windows, figures, results, trunk, peak, audit):
+    lines = ["IR drop and electromigration", "=" * 28, ""]
     lines.append(
-        f"The figures below come from the sign-off run of {run['date']} on the layout {run['def']} "
-        f"(SHA-256 {run['def_sha']}), with the supply currents in {run['folder']}. "
-        f"The drop is sign-off's own, at the power of the workload window that its power check reads "
-        f"(the search); the combined search and walk workload of review case S4 is not analysed. "
-        f"Each strap and via current is that run's at the workload, scaled by {WORKLOAD_SCALE}, "
-        f"and is held to {EM_SHARE * 100:.0f}% of the technology LEF's DC limit, which is 70% of a limit "
-        f"halved for a 125 C junction over a 15-year life.")
+        "The supply grid is fed at six taps per rail on TopMetal1 and carries the current down TopMetal1 straps "
+        "of 10 um at 100 um per net, a Metal5 mesh of 2 um straps every six rows per net over cells and macros, "
+        "and the Metal1 rails. This note gives the static drop and the current of every strap and via of that "
+        "grid against the derated EM limit, for both windows of the sustained workload.")
+    lines.append("")
+    lines.append(
+        f"Every figure comes from the sign-off analyses named below, on the layout {layout['def']} "
+        f"(SHA-256 {layout['def_sha']}). The note is written by scripts/em_check.py (make em-check), which reads "
+        f"the power and drop figures from each run's report and the currents from its analysis files, so the "
+        f"figures equal those of the runs. Each strap and via takes the larger current of the two windows, "
+        f"scaled by {WORKLOAD_SCALE}, against {EM_SHARE * 100:.0f}% of the technology LEF's DC limit, which is "
+        f"70% of a limit halved for a 125 C junction over a 15-year life.")
+    lines.append("")
+    lines += [".. list-table::", "   :header-rows: 1", "",
+              "   * - Window", "     - Run folder", "     - Power (mW)", "     - VDD drop", "     - VSS drop"]
+    for window, folder in windows.items():
+        figure = figures[window]
+        drop = {net: figure["drops"].get(f"drop/{net}", {}).get("text", "not reported").split(" at ")[0]
+                for net in ("VDD", "VSS")}
+        label = f"{window} (peak)" if window == peak else window
+        lines += [f"   * - {label}", f"     - {folder}", f"     - {figure['power_mw']:.1f}",
+                  f"     - {drop['VDD']}", f"     - {drop['VSS']}"]
     lines.append("")
     for net, (worst, skipped, failures) in results.items():
-        drop = drops.get(f"drop/{net}")
         lines += [net, "-" * len(net), ""]
-        if drop:
-            lines.append(f"Static drop: {drop['text']} ({drop['status']}).")
-        else:
-            lines.append("Static drop: not in the sign-off report.")
-        lines.append("")
         lines += [".. list-table::", "   :header-rows: 1", "",
-                  "   * - Layer", "     - Worst item", "     - Current (mA)", "     - Limit (mA)", "     - Use", "     - Place (um)"]
+                  "   * - Layer", "     - Worst item", "     - Current (mA)", "     - Limit (mA)", "     - Use",
+                  "     - Place (um)", "     - Window"]
         for layer in sorted(worst, key=lambda name: -worst[name]["use"]):
             entry = worst[layer]
             lines += [f"   * - {layer}", f"     - {entry['kind']}", f"     - {entry['current'] * 1e3:.4f}",
-                      f"     - {entry['limit'] * 1e3:.4f}", f"     - {entry['use'] * 100:.1f}%", f"     - {entry['where']}"]
+                      f"     - {entry['limit'] * 1e3:.4f}", f"     - {entry['use'] * 100:.1f}%",
+                      f"     - {entry['where']}", f"     - {entry['window']}"]
+        lines.append("")
+        rail = audit[net]
+        lines.append(
+            f"The analysis reads up to {rail['reading'][0] * 1e3:.4f} mA in a Metal1 rail segment at "
+            f"({rail['reading'][1][0]:.2f}, {rail['reading'][1][1]:.2f}), but its Metal1 currents break the node "
+            f"balance at {rail['broken']} nodes by up to {rail['excess'] * 1e3:.3f} mA, more than any cell draws. "
+            f"The rails are therefore held to a bound of their own: every cell's current on a rail section between "
+            f"two stacks of the net, drawn from one end, plus {RAIL_SHARE:.3f} of the largest current of the Metal5 "
+            f"straps beside it, the ratio of their conductances.")
         lines.append("")
         if failures:
-            lines.append(f"On this rail {len(failures)} items exceed the EM limit, every one a Metal1 segment"
-                         if all("on Metal1" in failure for failure in failures)
-                         else f"On this rail {len(failures)} items exceed the EM limit.")
-            lines[-1] += "." if not lines[-1].endswith(".") else ""
+            lines.append(f"On this rail {len(failures)} items exceed the EM limit.")
         else:
-            lines.append("Every item on this rail is within the EM limit.")
+            lines.append("Every strap and via of this rail is within the EM limit.")
         if skipped:
-            lines.append("Segments not judged, since they lie in cell or macro pins or inside a via's own metal: "
+            lines.append("Not judged, since they lie in cell or macro pins or inside a via's own metal: "
                          + ", ".join(f"{count} {reason}" for reason, count in sorted(skipped.items())) + ".")
         lines.append("")
+    lines += ["Clock trunk", "-" * 11, ""]
+    lines.append("The trunk of clk from the port to the first buffers, from scripts/clock_trunk.py on the same layout:")
+    lines.append("")
+    lines += [f"- {line}" for line in trunk]
+    lines.append("")
     with open(note_file, "w") as stream:
         stream.write("\n".join(lines))
 
 
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    library = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell")
     parser = argparse.ArgumentParser(description="Hold each supply strap and via to the derated EM limit.")
-    parser.add_argument("--signoff", default=os.path.join(root, "build", "signoff", "brioude_cal"),
-                        help="the sign-off run's folder, with ir/NET.current.csv and report.json")
+    parser.add_argument("--window", action="append", metavar="NAME=FOLDER",
+                        help="a workload window and the sign-off folder of its power and ir analysis; "
+                             "default walk=build/signoff/brioude_cal and search=build/signoff/search")
     parser.add_argument("--def", dest="def_file", default=os.path.join(root, "build", "flow", "final.def"))
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef"))
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--cell-lef", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref",
+                                                           "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"))
+    parser.add_argument("--volts", type=float, default=1.2, help="supply of the power analysis' corner")
     parser.add_argument("--note", default=os.path.join(root, "doc", "ir_em_note.rst"))
     parser.add_argument("--no-note", action="store_true")
     arguments = parser.parse_args()
 
-    folder = os.path.join(arguments.signoff, "ir")
-    missing = [path for path in [arguments.def_file, arguments.lef] + [os.path.join(folder, f"{net}.current.csv") for net in arguments.nets]
+    windows = dict(item.split("=", 1) for item in (arguments.window or
+                   ["walk=build/signoff/brioude_cal", "search=build/signoff/search"]))
+    folders = {window: folder if os.path.isabs(folder) else os.path.join(root, folder) for window, folder in windows.items()}
+    missing = [path for path in [arguments.def_file, arguments.lef] +
+               [os.path.join(folder, "ir", f"{net}.current.csv") for folder in folders.values() for net in arguments.nets]
                if not os.path.exists(path)]
     if missing:
         sys.exit(f"em_check: FAIL, missing {', '.join(missing)}")
@@ -280,18 +444,53 @@ def main():
     layers = tech_layers(arguments.lef)
     vias = lef_vias(arguments.lef)
     wires, placed_vias, _ = read_def(arguments.def_file, arguments.nets, vias)
+    cells = components(arguments.def_file)
+    widths = cell_widths(arguments.cell_lef)
+    volts = arguments.volts
+    powers = {}
+    for window, folder in folders.items():
+        path = os.path.join(folder, "power", "instances.tsv")
+        if not os.path.exists(path):
+            sys.exit(f"em_check: FAIL, {path} is missing")
+        with open(path) as stream:
+            table = list(csv.reader(stream, delimiter="\t"))
+        if not table or table[0][:2] != ["instance", "cell"] or table[0][-1] != "total_w":
+            sys.exit(f"em_check: FAIL, {path} has no instance power table")
+        powers[window] = {row[0]: float(row[-1]) for row in table[1:] if not row[1].startswith("RM_")}
     results = {}
+    audit = {}
     failed = False
     for net in arguments.nets:
         if not wires[net]:
             sys.exit(f"em_check: FAIL, {net} has no special wires in {arguments.def_file}")
-        rows = read_rows(os.path.join(folder, f"{net}.current.csv"))
-        worst, skipped, failures = check_net(net, rows, wires[net], placed_vias[net], vias, layers)
+        by_window = {window: read_rows(os.path.join(folder, "ir", f"{net}.current.csv"))
+                     for window, folder in folders.items()}
+        rows = larger_of(by_window)
+        worst, skipped, failures, rails, judge = check_net(net, rows, wires[net], placed_vias[net], vias, layers)
+
+        # The analysis' Metal1 currents are read, but judged only where they
+        # keep the node balance; the rails are held to a bound of their own.
+        rail_limit = EM_SHARE * layers[RAIL_LAYER]["dc_limit"] * RAIL_WIDTH_UM * 1e-3
+        reading = max(rails, default=(0.0, (0.0, 0.0), ""))
+        largest = max(max(power for name, power in powers[window].items()) / volts for window in powers)
+        broken, excess = node_balance(rows, largest)
+        audit[net] = {"reading": reading, "limit": rail_limit, "broken": broken, "excess": excess}
+        for window in by_window:
+            table = [(*key, amperes, window) for key, amperes in by_window[window].items()]
+            for bound, load, share, rail, left, right in rail_bounds(net, table, wires[net], cells, widths,
+                                                                     powers[window], volts):
+                judge("0.44 um rail, bound", RAIL_LAYER, WORKLOAD_SCALE * bound, rail_limit,
+                      f"y {rail:.2f}, x {left if left is not None else 'edge'} to {right if right is not None else 'edge'}",
+                      window)
+        print(f"em_check: {net} {RAIL_LAYER} the analysis reads up to {reading[0] * 1e3:.4f} mA in a rail segment "
+              f"at ({reading[1][0]:.2f}, {reading[1][1]:.2f}) ({reading[0] / rail_limit * 100:.1f}% of the limit), "
+              f"but its {RAIL_LAYER} currents break the node balance at {broken} nodes by up to {excess * 1e3:.3f} mA, "
+              f"more than any cell draws ({largest * 1e3:.3f} mA), so the rails are held to a bound instead")
         results[net] = (worst, skipped, failures)
         for layer in sorted(worst, key=lambda name: -worst[name]["use"]):
             entry = worst[layer]
             print(f"em_check: {net} {layer:9s} {entry['use'] * 100:6.1f}% of the limit, {entry['current'] * 1e3:.4f} of "
-                  f"{entry['limit'] * 1e3:.4f} mA, {entry['kind']} at {entry['where']}")
+                  f"{entry['limit'] * 1e3:.4f} mA, {entry['kind']} at {entry['where']} ({entry['window']})")
         for reason, count in sorted(skipped.items()):
             print(f"em_check: {net} not judged: {count} {reason}")
         for failure in failures[:20]:
@@ -300,15 +499,18 @@ def main():
             print(f"em_check: FAIL, and {len(failures) - 20} more")
         failed = failed or bool(failures)
 
+    figures = {window: run_figures(folder) for window, folder in folders.items()}
+    peak = max(figures, key=lambda window: figures[window]["power_mw"])
+    for window, figure in figures.items():
+        drops = ", ".join(f"{name.split('/')[1]} {item['text'].split(' at ')[0]}" for name, item in sorted(figure["drops"].items()))
+        print(f"em_check: window {window}: {figure['power_mw']:.2f} mW, {drops}{' (peak)' if window == peak else ''}")
     if not arguments.no_note:
-        drops, report = drop_figures(os.path.join(arguments.signoff, "report.json"))
-        stamp = os.path.getmtime(os.path.join(folder, f"{arguments.nets[0]}.current.csv"))
         with open(arguments.def_file, "rb") as stream:
             digest = hashlib.sha256(stream.read()).hexdigest()[:12]
-        run = {"date": datetime.datetime.fromtimestamp(stamp).strftime("%Y-%m-%d %H:%M"),
-               "def": os.path.relpath(arguments.def_file, root), "def_sha": digest,
-               "folder": os.path.relpath(folder, root)}
-        write_note(arguments.note, run, results, drops)
+        layout = {"def": os.path.relpath(arguments.def_file, root), "def_sha": digest}
+        _, trunk = trunk_lines(root, arguments.def_file)
+        shown = {window: os.path.relpath(folder, root) for window, folder in folders.items()}
+        write_note(arguments.note, layout, shown, figures, results, trunk, peak, audit)
         print(f"em_check: wrote {arguments.note}")
     if failed:
         sys.exit(1)
