@@ -48,7 +48,7 @@ ROUTE_SCRIPTS := flow/load.tcl flow/route.tcl flow/join_regions.tcl
 ECO_SCRIPTS := flow/load.tcl flow/eco.tcl flow/join_regions.tcl flow/trunk_access.tcl scripts/scale_spef.py
 VIEW_SCRIPTS := flow/views.tcl scripts/abstract_lef.py scripts/scale_spef.py scripts/check_views.py scripts/check_views.tcl
 
-.PHONY: all synth floorplan place cts route eco gds flow picture doc-picture clock-report clock-trunk em-check signoff-walk views \
+.PHONY: all synth floorplan place cts route eco gds flow picture doc-picture clock-report clock-trunk em-check signoff-search views \
         scan-sim reset-sim bist-sim netlist-sims selftest \
         equiv equiv-synth bench model early check-targets ci ci-signoff signoff versions clean FORCE
 
@@ -149,12 +149,12 @@ clock-trunk: $(FINAL_DEF)
 	python3 scripts/clock_trunk.py --def $(FINAL_DEF)
 
 em-check: $(FINAL_DEF)
-	python3 scripts/em_check.py --def $(FINAL_DEF) --window search=$(BUILD)/signoff/$(TOP) --window walk=$(BUILD)/signoff/walk
+	python3 scripts/em_check.py --def $(FINAL_DEF) --window walk=$(BUILD)/signoff/$(TOP) --window search=$(BUILD)/signoff/search
 
-# power and drop in the estimator's walk window, beside the search window of the
-# whole run, since the correlator and the estimator never run together
-signoff-walk: $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) --only power,ir -D window=walk --out $(BUILD)/signoff/walk
+# power and drop in the correlator's search window, beside the estimator's walk
+# window of the whole run, since the two never run together
+signoff-search: $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D window=search --out $(BUILD)/signoff/search
 
 # gate-level runs of the final netlist: a pattern through every scan chain, a
 # four-state reset, and memory BIST on all fourteen macros started through the ring
@@ -280,7 +280,7 @@ PROJECT_CHECKS := scan-sim reset-sim bist-sim clock-report clock-trunk em-check 
 
 signoff: $(FINAL_GDS) equiv
 	@failed=0; signoff run $(SIGNOFF_CONFIG) --record || failed=1; \
-	$(MAKE) --no-print-directory signoff-walk || failed=1; \
+	$(MAKE) --no-print-directory signoff-search || failed=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
 	exit $$failed
 

@@ -1,9 +1,10 @@
 include = "signoff/brioude_cal.limits.toml"
 design = "design.json"
 
-# the workload window that power and drop read: search or walk
+# The workload window that power and drop read: the walk, whose power is the
+# higher of the two; make signoff runs the search window as well.
 [vars]
-window = "search"
+window = "walk"
 
 [files]
 synth = "build/synth/brioude_cal.v"
