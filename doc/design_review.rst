@@ -166,13 +166,15 @@ with ``make bench``.
        percent, although a walk lasts long enough to load the grid
        statically, so the IR check could pass below the real peak.
      - medium
-     - Power for IR and EM is taken as playback plus the correlator at its
-       search activity plus the estimator and table writes at their walk
-       activity.
-     - No test yet, listed as open. The ``workload`` run prints the start and
-       end of a search and a walk for the activity windows, but sign-off's
-       power and IR checks read the search window only, and the run that
-       combines both windows is not built.
+     - The correlator and the estimator never run together, so the peak is
+       the higher of the sustained run's two windows, the search and the
+       walk, each long enough to act as a static load. Power and IR run on
+       both, and the EM check takes the larger current of the two at every
+       strap and via.
+     - Closed. ``make signoff`` runs power and IR on both windows: the walk
+       window is the peak (142.4 mW against 97.5 mW, drop at most 0.513%),
+       and the recorded sign-off run reads it (runs record "Peak workload
+       for IR and EM").
    * - S5
      - The ring's synchronized ready flag still showed ready for up to 100 ns
        after core reset began, so a command could be accepted while the core

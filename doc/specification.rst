@@ -712,14 +712,17 @@ at the workload's own power. Every strap and via must stay under 35% of the
 DC limit of the technology LEF, which is 70% of a limit halved for a 125 C
 junction over a 15-year life.
 
-The peak workload is taken as full-rate playback and recording, plus the
-correlator at its search activity, plus the estimator, the write bus and the
-table writes at their walk activity. The correlator and the estimator share
-the read port of the inactive pair and never run together, but the average
-activity of the sustained run would count the walk at a few percent, while
-each walk lasts long enough to act as a static load.
+The correlator and the estimator share the read port of the inactive record
+pair and never run together, so the peak workload is the higher of the two
+windows of the sustained run: the search, with playback, recording and the
+correlator, and the walk, with playback, recording, the estimator, the write
+bus and the table writes. Each window lasts several microseconds, long
+against the grid's own time constants, so each acts as a static load. Power
+and drop are analysed in both windows, and every strap and via is held to the
+larger current of the two. The walk is the higher (runs record "Peak
+workload for IR and EM").
 
-The power of that workload is estimated at 135 mW. Each rail then carries
+Before layout, the power of the peak workload was estimated at 135 mW. Each rail then carries
 112.5 mA, and 140.6 mA at 1.25 times. The grid is checked against this
 estimate below, and every figure in the table is an estimate.
 
