@@ -20,9 +20,9 @@ The read is now a select that names each unit and gives 0 elsewhere (commit
 Synthesis then gives 31,510 cells (31,571 before), and the check proves the
 placed netlist equal to the RTL, with scan_en held at 0, in 8 s.
 
-================================  ==============  ==============
-Figure                            Indexed read    Select
-================================  ==============  ==============
-cells after synthesis             31,571          31,510
-equivalence of the placed netlist no proof        proved
-================================  ==============  ==============
+==================================  ==============  ==============
+Figure                              Indexed read    Select
+==================================  ==============  ==============
+cells after synthesis               31,571          31,510
+equivalence of the placed netlist   no proof        proved
+==================================  ==============  ==============

@@ -42,21 +42,21 @@ Each row is the tree stage and the global route with repair, at 4 threads,
 from one floorplan; "over" is the tracks above the reserves in the first
 global route, the slack the slow corner's after repair, on global routes.
 
-==============================================  =========  ========  ==========
-Floorplan and route settings                    Over       Setup     Hold fast
-                                                (tracks)   (ns)      (ns)
-==============================================  =========  ========  ==========
-channel AB 200, lane channel 80 (first run)     3,581      -0.116    -0.056
-channel AB 260 (middle band 450 -> 390)         1,499      -0.354    -0.062
-  and lane channel 160                          708        +0.484    +0.066
-  and lane channel 240                          200        -0.822    +0.064
-  and lane channel 200, BIST controller fenced  956        +0.792    +0.063
-    without the fence                           922        +0.736    +0.071
-    lane channel reserve 0.1 on Metal2-4        1,875      +0.645    +0.064
-    reserves 0.2/0.3/0.1/0.15/0.05 (Metal2-TM1) 222        +0.663    +0.023
-    and the hold buffers joined to the regions  30         +0.279    -0.008
-    and a full global route after repair        30 / 43    +0.272    +0.006
-==============================================  =========  ========  ==========
+==================================================  =========  ========  ==========
+Floorplan and route settings                        Over       Setup     Hold fast
+                                                    (tracks)   (ns)      (ns)
+==================================================  =========  ========  ==========
+channel AB 200, lane channel 80 (first run)         3,581      -0.116    -0.056
+channel AB 260 (middle band 450 -> 390)             1,499      -0.354    -0.062
+  and lane channel 160                              708        +0.484    +0.066
+  and lane channel 240                              200        -0.822    +0.064
+  and lane channel 200, BIST controller fenced      956        +0.792    +0.063
+    without the fence                               922        +0.736    +0.071
+    lane channel reserve 0.1 on Metal2-4            1,875      +0.645    +0.064
+    reserves 0.2/0.3/0.1/0.15/0.05 (Metal2-TM1)     222        +0.663    +0.023
+    and the hold buffers joined to the regions      30         +0.279    -0.008
+    and a full global route after repair            30 / 43    +0.272    +0.006
+==================================================  =========  ========  ==========
 
 The lane channel is taken at 200 um: 240 um gave less overflow but left
 row B's lanes so close to the edges that the history read path into the

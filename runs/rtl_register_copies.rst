@@ -29,13 +29,13 @@ The register copies are now listed under ``[[retimed]]`` in the sign-off
 configuration with that reason. The check then compares the sums over its
 random runs instead of pairing the copies by name.
 
-=====================================  ====================  ====================
-Figure                                 Before                After
-=====================================  ====================  ====================
-registers whose next state is proved  not reported          6662 of 7310
-registers that differ                  600                   0
-random runs (64 of 20,000 cycles)      differ                0 differences
-compare points resting on random runs  not reported          648 of 25,234
-=====================================  ====================  ====================
+======================================  ====================  ====================
+Figure                                  Before                After
+======================================  ====================  ====================
+registers whose next state is proved    not reported          6662 of 7310
+registers that differ                   600                   0
+random runs (64 of 20,000 cycles)       differ                0 differences
+compare points resting on random runs   not reported          648 of 25,234
+======================================  ====================  ====================
 
 The pending row for the item is removed. The RTL is unchanged.

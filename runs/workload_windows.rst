@@ -15,15 +15,15 @@ The sign-off configuration now reads the window as a variable, and
 flow built after the clock and ECO changes of this round (power and ir of
 each window, with their own output folders):
 
-=========================  ===============  ===============
-Figure                     Search window    Walk window
-=========================  ===============  ===============
-activity from, to (ns)     244,602, 291,842 317,056, 321,271
-power                      97.5 mW          142.4 mW
-macros' share              38.8 mW          84.0 mW
-static drop, VDD           0.399% (4.79 mV) 0.513% (6.16 mV)
-static drop, VSS           0.427% (5.13 mV) 0.498% (5.97 mV)
-=========================  ===============  ===============
+=========================  ==================  ==================
+Figure                     Search window       Walk window
+=========================  ==================  ==================
+activity (ns)              244,602 to 291,842  317,056 to 321,271
+power                      97.5 mW             142.4 mW
+macros' share              38.8 mW             84.0 mW
+static drop, VDD           0.399% (4.79 mV)    0.513% (6.16 mV)
+static drop, VSS           0.427% (5.13 mV)    0.498% (5.97 mV)
+=========================  ==================  ==================
 
 The walk is the peak: every lane's SNL table is written and read in it
 (9.35 mW each against 4.4 mW in the search). The recorded sign-off run reads
