@@ -405,6 +405,61 @@ until a running walk has written its last update, and a walk cannot start
 while a ring table access is in flight, because the core executes one ring
 command at a time.
 
+Macro ports
+-----------
+
+Every enable costs a macro access, so a port of a macro is enabled only in
+the clocks whose word is used. A read is issued only for a word that its
+requester takes, and a write only for a word that is stored. In every other
+clock the port's memory enable is low, whatever its address and data pins
+carry. The lanes are the one exception, described below. With L the lag of a
+walk, each operation enables the ports as follows.
+
+=============================  ==========================================  ============================
+Port                           Enabled for                                 Enables
+=============================  ==========================================  ============================
+Lane copies, port A            Every clock outside core reset and BIST     One per clock
+Estimator SNL copy, port A     Each walked sample, each TABLE_READ of the  512 - L per walk, 1 per read
+                               SNL kind
+Estimator MEM copy, port A     Each walked sample with a previous code,    512 - L per walk (511 - L at
+                               each TABLE_READ of the MEM kind             phase 0), 1 per read
+SNL copies, port B             Each initialization entry, walked sample    512 per initialization,
+                               and TABLE_WRITE of the SNL kind             512 - L per walk, 1 per write
+MEM copies, port B             Each initialization entry, walked sample    512 per initialization,
+                               with a previous code and TABLE_WRITE of     512 - L per walk (511 - L at
+                               the MEM kind                                phase 0), 1 per write
+Buffers of the active pair     Each word and sample taken by a record      512 per record
+History buffer, inactive pair  Each history word multiplied in a search    4,312 per search,
+                               pass, each walked sample                    512 - L per walk
+Capture buffer, inactive pair  Each capture sample of a search pass, each  5,632 per search,
+                               walked sample                               512 - L per walk
+=============================  ==========================================  ============================
+
+The lanes read both tables on every clock, whether or not the word at the
+port flops is valid, because they do not look at ``seq_valid``. The DAC port
+drives mid-scale for a word that is not valid, so the reads of such a word
+are not used.
+
+Pass p of a search multiplies capture sample j with history word j - 24p,
+and reads only history words 0 to 511 - 24p, because the history samples
+before the start of the record count as zero. At 24 lags a search of 11
+passes therefore reads 4,312 history words and 5,632 capture samples.
+
+The estimator reads its copies once for every walked sample, also when the
+entry is then taken from a result in flight (section Estimator pipeline),
+because that choice is made at clock 10, after the word has arrived. The MEM
+copy is not read for sample 0 at phase 0, whose MEM update is skipped. A
+record writes every word that it takes, 512 when ``seq_valid`` has no gap,
+and more when a gap restarts it. A core reset or a BIST stops a record, a
+search or a walk, which issues no enable after that.
+
+BIST holds every functional enable low and enables each port only for its
+own operations. Port A of a table copy is not enabled while port B is tested,
+and port B not while port A is. A complete BIST runs the March C- of the
+interface manual (section Memory BIST) with both backgrounds on every port,
+port A and port B of the ten table copies and the single port of the four
+buffers, which gives each port 5,120 reads and 5,120 writes.
+
 Clocks, resets and modes
 ------------------------
 
@@ -795,6 +850,8 @@ Verification
      - Testbench run ``converge``
    * - Memory BIST started and read through the ring
      - Testbench run ``bist``
+   * - Macro port enables, by port, read and write, functional and BIST
+     - Every testbench run, counted in the macro models
    * - Each reset alone and together, at minimum length, in mid-traffic and
        in each part of a ring transfer
      - Testbench runs ``resets_core``, ``resets_ring`` and ``resets_both``
