@@ -90,12 +90,26 @@ set ::clock_tree_built 1
 read_sdc $root_dir/constraints/${design}_$mode.sdc
 set_propagated_clock [all_clocks]
 
-# parasitics of the last sign-off run, else extracted here
+# parasitics of the last sign-off run where that run read this layout, else
+# extracted here
+proc signoff_of_this_layout {parasitics_dir def_file} {
+  set report [file join [file dirname $parasitics_dir] report.json]
+  if {![file exists $report] || ![file exists $def_file]} {
+    return 0
+  }
+  set digest [lindex [exec sha256sum $def_file] 0]
+  set found [exec python3 -c {
+import json, sys
+inputs = json.load(open(sys.argv[1])).get("inputs", {})
+print(int(any(name.endswith("final.def") and value == sys.argv[2] for name, value in inputs.items())))
+} $report $digest]
+  return [expr {$found eq "1"}]
+}
 if {$estimate} {
   set_wire_rc -signal -layer Metal3
   set_wire_rc -clock -layer Metal4
   estimate_parasitics -placement
-} elseif {[file exists $parasitics_dir/$corner.spef]} {
+} elseif {[file exists $parasitics_dir/$corner.spef] && [signoff_of_this_layout $parasitics_dir $results_dir/final.def]} {
   read_spef $parasitics_dir/$corner.spef
 } else {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
