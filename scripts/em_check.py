@@ -266,18 +266,20 @@ def node_balance(rows, largest_cell):
 
 
 def rail_bounds(net, rows, wires, cells, widths, powers, volts):
-    """A bound on each rail section's current between two of the net's stacks.
+    """The current at each end of a rail section between two of the net's stacks.
 
-    A section carries at most the current of every cell on it, drawn from one
-    end, plus its share of the current that the parallel Metal5 straps carry
-    between the same two TopMetal1 straps, in the ratio of their conductances.
+    Each cell's current divides between the two stacks in inverse proportion
+    to its distance from each, as on a uniform line fed at both ends. On top
+    comes the section's share of the current that the parallel Metal5 straps
+    carry between the same two TopMetal1 straps, in the ratio of their
+    conductances, taken at the largest Metal5 current beside the section.
     """
     straps = sorted({round((wire[2] + wire[4]) / 2, 3) for wire in wires
                      if wire[0] == STRAP_LAYER and wire[5] - wire[3] > wire[4] - wire[2]})
     if len(straps) < 2:
         sys.exit(f"em_check: FAIL, {net} has fewer than two TopMetal1 straps")
     power_net = net == "VDD"
-    loads = collections.defaultdict(float)
+    loads = collections.defaultdict(lambda: [0.0, 0.0, 0.0])
     for name, master, x, y, orient in cells:
         if master not in widths or name not in powers:
             continue
@@ -285,7 +287,20 @@ def rail_bounds(net, rows, wires, cells, widths, powers, volts):
         rail = round(y + (ROW_UM if top else 0.0), 2)
         middle = x + widths[master] / 2
         section = bisect.bisect(straps, middle)
-        loads[(rail, section)] += powers[name] / volts
+        current = powers[name] / volts
+        # a cell's current divides between the section's two stacks in
+        # inverse proportion to its distance from each (a section at the
+        # core's edge has one stack, which carries all)
+        left = straps[section - 1] if section > 0 else None
+        right = straps[section] if section < len(straps) else None
+        if left is None or right is None:
+            share_left = 1.0 if right is None else 0.0
+        else:
+            share_left = (right - middle) / (right - left)
+        entry = loads[(rail, section)]
+        entry[0] += current
+        entry[1] += current * share_left
+        entry[2] += current * (1.0 - share_left)
     mesh = collections.defaultdict(float)
     for layer0, x0, y0, layer1, x1, y1, amperes, _ in rows:
         if layer0 == MESH_LAYER and layer1 == MESH_LAYER and y0 == y1:
@@ -293,11 +308,12 @@ def rail_bounds(net, rows, wires, cells, widths, powers, volts):
                 mesh[(round(y0, 2), bisect.bisect(straps, (x0 + x1) / 2))], abs(amperes))
     mesh_rows = sorted({key[0] for key in mesh})
     bounds = []
-    for (rail, section), load in loads.items():
+    for (rail, section), (total, from_left, from_right) in loads.items():
         nearby = [mesh[(row, section)] for row in mesh_rows if abs(row - rail) <= MESH_REACH_UM]
         share = RAIL_SHARE * max(nearby, default=0.0)
         left = straps[section - 1] if section > 0 else None
         right = straps[section] if section < len(straps) else None
+        load = max(from_left, from_right)
         bounds.append((load + share, load, share, rail, left, right))
     return bounds
 
