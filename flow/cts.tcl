@@ -62,6 +62,11 @@ $converter_root setLocation [expr {round(($port_x - 40.0) * $units)}] [expr {rou
 $converter_root setPlacementStatus PLACED
 clock_tree_synthesis -sink_clustering_size $fanout_limit -sink_clustering_max_diameter 60 \
   -buf_list $tree_buffers -distance_between_buffers $tree_distance -max_slew $tree_slew -max_sink_slew $tree_slew -clk_nets [list [$converter_net getName]]
+
+# Clock buffers keep two free sites on each side. Packed side by side beside
+# the macros' pin edges, 20 of them drew 0.26 mW from 50 um of two rows, more
+# than the rails there carry to their stacks within the EM limit.
+set_placement_padding -instances [get_cells {clkbuf_* clk_converter_root}] -left 2 -right 2
 source $flow_dir/join_regions.tcl
 detailed_placement
 
@@ -110,12 +115,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners tree
 
-# Tables whose clock comes within 0.2 ns of their first data-out register have
-# their clock pins moved one level up the tree, to the net that drives their
-# leaf buffer, where that net has room under the fanout limit. Routing added
-# about 0.25 ns to a table against its registers: one estimated 0.1 ns early
-# was 0.14 ns late once extracted.
-set table_margin 0.2
+# Every table has its clock pins moved up the tree, to the net that drives
+# their leaf buffer, or a level further where that net is full. Routing adds
+# about 0.25 ns to a table against its registers: with only the tables within
+# 0.2 ns of their first data-out register moved one level, and four left where
+# the net above was full, four tables were clocked up to
+# 0.2 ns after their registers at the slow corner.
+set table_margin 1.0
 set raised 0
 set tables [lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -167,16 +173,32 @@ foreach inst $tables {
     if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
       continue
     }
+    # one level up, or a level further where that net is full
+    set freed [expr {$other_loads == 0 ? 1 : 0}]
     set upper [[$driver findITerm A] getNet]
-    set upper_loads 0
-    foreach iterm [$upper getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr upper_loads
+    set level_driver $driver
+    set found 0
+    for {set level 1} {$level <= 3 && !$found} {incr level} {
+      set upper_loads 0
+      set upper_driver NULL
+      foreach iterm [$upper getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr upper_loads
+        } elseif {[$iterm isOutputSignal]} {
+          set upper_driver [$iterm getInst]
+        }
+      }
+      set room [expr {$fanout_limit - $upper_loads + ($level == 1 ? $freed : 0)}]
+      if {$room >= [llength $table_iterms]} {
+        set found 1
+      } elseif {$upper_driver ne "NULL" && [string match sg13g2_buf_* [[$upper_driver getMaster] getName]]} {
+        set upper [[$upper_driver findITerm A] getNet]
+      } else {
+        break
       }
     }
-    set freed [expr {$other_loads == 0 ? 1 : 0}]
-    if {$upper_loads - $freed + [llength $table_iterms] > $fanout_limit} {
-      puts "cts: [$inst getName] stays on $leaf_name, [$upper getName] has $upper_loads loads"
+    if {!$found} {
+      puts "cts: [$inst getName] stays on $leaf_name, no net within three levels has room"
       continue
     }
     foreach iterm $table_iterms {
