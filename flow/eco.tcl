@@ -100,6 +100,86 @@ foreach round {1 2} {
       [[lindex $target 0] getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
 
+  # Tables whose clock pins arrive less than 50 ps ahead of their first
+  # data-out register at the slow corner, or 30 ps at the fast one, move up the
+  # tree by one more level where the net there has room. The tree stage moves
+  # every table up on estimated wires, and tables of the routed layout still
+  # came up to 67 ps late at the slow corner and 10 ps at the fast one. The
+  # late arrivals are the slow corner's and the early ones the fast corner's.
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    set table {}
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_clock]} {
+        lappend table $pin
+      }
+    }
+    set capture {}
+    foreach register [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -only_cells] {
+      foreach pin [get_pins -of_objects $register] {
+        if {[get_property $pin is_register_clock]} {
+          lappend capture $pin
+        }
+      }
+    }
+    set late 0
+    foreach {property margin pick} {arrival_max_rise 0.05 max arrival_min_rise 0.03 min} {
+      set table_times [lmap pin $table {
+        set time [get_property $pin $property]
+        if {![string is double -strict $time] || abs($time) > 1e6} continue
+        set time
+      }]
+      set capture_times [lmap pin $capture {
+        set time [get_property $pin $property]
+        if {![string is double -strict $time] || abs($time) > 1e6} continue
+        set time
+      }]
+      if {[llength $table_times] && [llength $capture_times] &&
+          [tcl::mathfunc::max {*}$table_times] > [tcl::mathfunc::min {*}$capture_times] - $margin} {
+        set late 1
+        set table_latest [tcl::mathfunc::max {*}$table_times]
+        set capture_earliest [tcl::mathfunc::min {*}$capture_times]
+      }
+    }
+    if {!$late} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver NULL
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        continue
+      }
+      set upper [[$driver findITerm A] getNet]
+      set upper_loads 0
+      foreach other [$upper getITerms] {
+        if {[$other isInputSignal]} {
+          incr upper_loads
+        }
+      }
+      if {$upper_loads >= 8} {
+        puts "eco: [$inst getName] [[$iterm getMTerm] getName] stays, [$upper getName] has $upper_loads loads"
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $upper
+      lappend rewired $net $upper
+      puts [format "eco: %s %s moved up to %s (%.3f ns against %.3f ns)" [$inst getName] \
+        [[$iterm getMTerm] getName] [$upper getName] $table_latest $capture_earliest]
+    }
+  }
+
   # repair on the routed design
   # Cells that stay keep their places: only new and resized cells move.
   remove_fillers
@@ -220,4 +300,6 @@ report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -
   > $reports_dir/final_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -format end -digits 3 \
   > $reports_dir/final_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_count 10 -corner slow -digits 3 \
+  > $reports_dir/final_limits.rpt
 report_clock_latency
