@@ -11,11 +11,11 @@ proc read_corner_parasitics {spef} {
   }
 }
 
-# Two rounds of repair, each on the extraction of the layout before it. Nets
+# Up to three rounds of repair, each on the extraction of the layout before it. Nets
 # that the first round rerouted can come out longer than their estimate: two
 # register outputs of signoff-7 ended 4% and 5% over the 300 fF limit, which
 # the extraction of that layout showed as well.
-foreach round {1 2} {
+foreach round {1 2 3} {
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $reports_dir/eco_$round.spef
   read_corner_parasitics $reports_dir/eco_$round.spef

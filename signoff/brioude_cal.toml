@@ -95,5 +95,5 @@ mode = "func"
 workload = "test=workload"
 from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"
-sources.VDD = [["TopMetal1", 480.08, 425.25], ["TopMetal1", 1380.08, 425.25], ["TopMetal1", 2280.08, 425.25], ["TopMetal1", 480.08, 1275.75], ["TopMetal1", 1380.08, 1275.75], ["TopMetal1", 2280.08, 1275.75]]
+sources.VDD = [["TopMetal1", 455.08, 425.25], ["TopMetal1", 1355.08, 425.25], ["TopMetal1", 2255.08, 425.25], ["TopMetal1", 455.08, 1275.75], ["TopMetal1", 1355.08, 1275.75], ["TopMetal1", 2255.08, 1275.75]]
 sources.VSS = [["TopMetal1", 430.08, 425.25], ["TopMetal1", 1330.08, 425.25], ["TopMetal1", 2230.08, 425.25], ["TopMetal1", 430.08, 1275.75], ["TopMetal1", 1330.08, 1275.75], ["TopMetal1", 2230.08, 1275.75]]
