@@ -11,15 +11,15 @@ proc read_corner_parasitics {spef} {
   }
 }
 
-# Up to three rounds of repair, each on the extraction of the layout before it. Nets
-# that the first round rerouted can come out longer than their estimate: two
-# register outputs of signoff-7 ended 4% and 5% over the 300 fF limit, which
-# the extraction of that layout showed as well. A fourth round, only where the
-# third left a slew or load over its limit, repairs slews and loads alone: in
-# the clean build of 3fab3f7 two hold buffers that the third round put 280 um
-# from a table's data pins left them at 0.689 and 0.645 ns (limit 0.595). The
-# rounds stop early once an extraction shows no miss.
-foreach round {1 2 3 4} {
+# Up to five rounds of repair, each on the extraction of the layout before it,
+# until an extraction shows no slew, load or timing miss. Nets that a round
+# reroutes can come out longer than their estimate: two register outputs of
+# signoff-7 ended 4% and 5% over the 300 fF limit, and in the clean build of
+# 3fab3f7 two hold buffers of the third and last round left a table's data
+# pins at 0.689 and 0.645 ns (limit 0.595). Each round therefore repairs
+# slews and loads again after its hold buffers, and the rounds after the
+# third repair without moving clock pins.
+foreach round {1 2 3 4 5} {
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $reports_dir/eco_$round.spef
   read_corner_parasitics $reports_dir/eco_$round.spef
@@ -32,10 +32,8 @@ foreach round {1 2 3 4} {
       > $reports_dir/routed_paths.rpt
   } elseif {$limit_misses == 0 && !$timing_misses} {
     break
-  } elseif {$round == 4 && $limit_misses == 0} {
-    break
   }
-  set limits_only [expr {$round == 4}]
+  set moves_clocks [expr {$round <= 3}]
 
   # cells before the edits, to find what they touch
   array unset before
@@ -71,7 +69,7 @@ foreach round {1 2 3 4} {
     }
   }
   set rewired {}
-  foreach pin [expr {$limits_only ? {} : [all_registers -clock_pins]}] {
+  foreach pin [expr {$moves_clocks ? [all_registers -clock_pins] : {}}] {
     if {[get_property $pin slew_max] <= $clock_slew_aim} {
       continue
     }
@@ -118,7 +116,7 @@ foreach round {1 2 3 4} {
   # every table up on estimated wires, and tables of the routed layout still
   # came up to 67 ps late at the slow corner and 10 ps at the fast one. The
   # late arrivals are the slow corner's and the early ones the fast corner's.
-  foreach inst [expr {$limits_only ? {} : [$block getInsts]}] {
+  foreach inst [expr {$moves_clocks ? [$block getInsts] : {}}] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
@@ -197,11 +195,9 @@ foreach round {1 2 3 4} {
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
-  if {!$limits_only} {
-    repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05
-    # hold buffers drive wires of their own: their slews and loads are repaired too
-    repair_design -slew_margin 10 -cap_margin 10
-  }
+  repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05
+  # hold buffers drive wires of their own: their slews and loads are repaired too
+  repair_design -slew_margin 10 -cap_margin 10
   source $flow_dir/join_regions.tcl
 
   # Tie cells of unused macro inputs that stand over 50 um from their pin go

@@ -93,3 +93,36 @@ pdngen -dont_add_pins
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }
+
+# pass 4: a third Metal5 strap of each net every 6 rows, in the band's rows
+# within 175 um of each north tap, where the tap's current spreads out to
+# the other TopMetal1 straps. With two straps the rails there carried up to
+# 109% of the EM limit (their cells' current and 0.168 of the strap beside
+# them); a third strap of each net lowers the straps' current, and the rails'
+# share with it, to 92% at most.
+set die [$block getDieArea]
+set half_window [expr {round(175.0 * $dbu)}]
+set windows {}
+foreach fraction {0.1666667 0.5 0.8333333} {
+  set centre [expr {round([$die xMin] + $fraction * [$die dx])}]
+  lappend windows [list [expr {$centre - $half_window}] [expr {$centre + $half_window}]]
+}
+set keepouts [list \
+  [odb::dbObstruction_create $block $metal5 [$core xMin] [$core yMin] [$core xMax] $band_low] \
+  [odb::dbObstruction_create $block $metal5 [$core xMin] $band_high [$core xMax] [$core yMax]]]
+set from [$core xMin]
+foreach window $windows {
+  lassign $window low high
+  lappend keepouts [odb::dbObstruction_create $block $metal5 $from $band_low $low $band_high]
+  set from $high
+}
+lappend keepouts [odb::dbObstruction_create $block $metal5 $from $band_low [$core xMax] $band_high]
+define_pdn_grid -name tap_windows -voltage_domains CORE
+add_pdn_stripe -grid tap_windows -layer Metal5 -width $mesh_width -pitch $mesh_pitch \
+  -offset [expr {2.5 * $row_height}] -spacing $mesh_spacing -starts_with GROUND
+add_pdn_stripe -grid tap_windows -layer TopMetal1 -width $strap_width -pitch $strap_pitch -spacing $strap_spacing -offset 20.0
+add_pdn_connect -grid tap_windows -layers {Metal5 TopMetal1}
+pdngen -dont_add_pins
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
