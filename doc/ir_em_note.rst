@@ -1,15 +1,32 @@
 IR drop and electromigration
-=============================
+============================
 
-This note is written by scripts/em_check.py (make em-check) from a sign-off run.
+The supply grid is fed at six taps per rail on TopMetal1 and carries the current down TopMetal1 straps of 10 um at 100 um per net, a Metal5 mesh of 2 um straps every six rows per net over cells and macros, and the Metal1 rails. This note gives the static drop and the current of every strap and via of that grid against the derated EM limit, for both windows of the sustained workload.
 
-The figures below come from the sign-off run of 2026-12-24 05:20 on the layout build/flow/final.def (SHA-256 e466c1d4bd27), with the supply currents in build/signoff/brioude_cal/ir. The drop is sign-off's own, at the power of the workload window that its power check reads (the search); the combined search and walk workload of review case S4 is not analysed. Each strap and via current is that run's at the workload, scaled by 1.25, and is held to 35% of the technology LEF's DC limit, which is 70% of a limit halved for a 125 C junction over a 15-year life.
+Every figure comes from the sign-off analyses named below, on the layout build/flow/final.def (SHA-256 8f77df6f53a4). The note is written by scripts/em_check.py (make em-check), which reads the power and drop figures from each run's report and the currents from its analysis files, so the figures equal those of the runs. Each strap and via takes the larger current of the two windows, scaled by 1.25, against 35% of the technology LEF's DC limit, which is 70% of a limit halved for a 125 C junction over a 15-year life.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Run folder
+     - Power (mW)
+     - VDD drop
+     - VSS drop
+   * - walk (peak)
+     - build/signoff/brioude_cal
+     - 142.9
+     - 0.37567 % (at most 1.6), 4.51 mV
+     - 0.31958 % (at most 1.6), 3.83 mV
+   * - search
+     - build/signoff/search
+     - 98.1
+     - 0.28125 % (at most 1.6), 3.37 mV
+     - 0.25108 % (at most 1.6), 3.01 mV
 
 VDD
 ---
 
-Static drop: 0.468 % (at most 1.6), 5.62 mV at clkbuf_leaf_457_clk (1423.66, 1217.65) (pass).
-
 .. list-table::
    :header-rows: 1
 
@@ -19,63 +36,72 @@ Static drop: 0.468 % (at most 1.6), 5.62 mV at clkbuf_leaf_457_clk (1423.66, 121
      - Limit (mA)
      - Use
      - Place (um)
+     - Window
    * - Metal1
-     - 0.44 um strap
-     - 0.2669
+     - 0.44 um rail, bound
+     - 0.1416
      - 0.1540
-     - 173.3%
-     - (2174.33, 1232.28)
+     - 92.0%
+     - y 1224.72, x 1355.08 to 1405.08
+     - walk
    * - Metal5
-     - 5 um strap
-     - 2.2275
-     - 3.5000
-     - 63.6%
-     - (1383.44, 440.35)
-   * - Via3
-     - via of 6 cuts (per cut)
-     - 0.0651
-     - 0.1400
-     - 46.5%
-     - (1380.08, 1217.16)
-   * - Via2
-     - via of 6 cuts (per cut)
-     - 0.0651
-     - 0.1400
-     - 46.5%
-     - (1380.08, 1217.16)
-   * - Via1
-     - via of 6 cuts (per cut)
-     - 0.0651
-     - 0.1400
-     - 46.5%
-     - (1380.08, 1217.16)
-   * - Via4
-     - via of 60 cuts (per cut)
-     - 0.0483
-     - 0.1400
-     - 34.5%
-     - (481.71, 1100.12)
-   * - TopMetal1
-     - 10 um strap
-     - 13.3500
-     - 52.5000
-     - 25.4%
-     - (1380.08, 425.25)
+     - 2 um strap
+     - 1.2016
+     - 1.4000
+     - 85.8%
+     - (1342.37, 432.09)
+     - walk
    * - TopVia1
      - via of 11 cuts (per cut)
-     - 0.1001
+     - 0.2851
      - 0.4900
-     - 20.4%
-     - (1380.08, 1271.97)
+     - 58.2%
+     - (1355.08, 432.81)
+     - walk
+   * - Via4
+     - via of 36 cuts (per cut)
+     - 0.0594
+     - 0.1400
+     - 42.4%
+     - (1359.57, 455.49)
+     - walk
+   * - TopMetal1
+     - 10 um strap
+     - 15.4000
+     - 52.5000
+     - 29.3%
+     - (455.08, 1264.41)
+     - walk
+   * - Via3
+     - via of 6 cuts (per cut)
+     - 0.0280
+     - 0.1400
+     - 20.0%
+     - (1355.08, 1217.16)
+     - walk
+   * - Via2
+     - via of 6 cuts (per cut)
+     - 0.0280
+     - 0.1400
+     - 20.0%
+     - (1355.08, 1217.16)
+     - walk
+   * - Via1
+     - via of 6 cuts (per cut)
+     - 0.0280
+     - 0.1400
+     - 20.0%
+     - (1355.08, 1217.16)
+     - walk
 
-On this rail 71 items exceed the EM limit, every one a Metal1 segment.
-Segments not judged, since they lie in cell or macro pins or inside a via's own metal: 19155 Metal1 outside the grid's wires (cell or macro pins), 330 Metal1 to Metal2 outside the grid's vias, 1760 Metal4 outside the grid's wires (cell or macro pins), 4117 Metal4 to Metal5 outside the grid's vias, 8676 Metal5 to TopMetal1 outside the grid's vias, 5923 metal inside a via.
+The analysis reads up to 0.1525 mA in a Metal1 rail segment at (1353.87, 1232.28), but its Metal1 currents break the node balance at 2249 nodes by up to 0.122 mA, more than any cell draws. The rails are therefore held to a bound of their own: every cell's current on a rail section between two stacks of the net, drawn from one end, plus 0.168 of the largest current of the Metal5 straps beside it, the ratio of their conductances.
+
+Every strap and via of this rail is within the EM limit.
+Not judged, since they lie in cell or macro pins or inside a via's own metal: 20649 Metal1 outside the grid's wires (cell or macro pins), 622 Metal1 to Metal2 outside the grid's vias, 3776 Metal4 outside the grid's wires (cell or macro pins), 29 Metal5 to TopMetal1 outside the grid's vias, 8439 metal inside a via.
 
 VSS
 ---
 
-Static drop: 0.54525 % (at most 1.6), 6.54 mV at clkbuf_leaf_643_clk (1984.68, 208.277) (pass).
-
 .. list-table::
    :header-rows: 1
 
@@ -85,54 +111,88 @@ Static drop: 0.54525 % (at most 1.6), 6.54 mV at clkbuf_leaf_643_clk (1984.68, 2
      - Limit (mA)
      - Use
      - Place (um)
+     - Window
    * - Metal1
-     - 0.44 um strap
-     - 0.2624
+     - 0.44 um rail, bound
+     - 0.1330
      - 0.1540
-     - 170.4%
-     - (1329.37, 1455.30)
+     - 86.3%
+     - y 1273.86, x 380.08 to 430.08
+     - walk
    * - Metal5
-     - 5 um strap
-     - 1.6212
-     - 3.5000
-     - 46.3%
-     - (1315.85, 415.59)
-   * - Via3
-     - via of 6 cuts (per cut)
-     - 0.0485
-     - 0.1400
-     - 34.6%
-     - (1330.08, 1220.94)
-   * - Via2
-     - via of 6 cuts (per cut)
-     - 0.0485
-     - 0.1400
-     - 34.6%
-     - (1330.08, 1220.94)
-   * - Via1
-     - via of 6 cuts (per cut)
-     - 0.0485
-     - 0.1400
-     - 34.6%
-     - (1330.08, 1220.94)
+     - 2 um strap
+     - 1.0839
+     - 1.4000
+     - 77.4%
+     - (1315.85, 420.75)
+     - walk
    * - TopVia1
      - via of 11 cuts (per cut)
-     - 0.0954
+     - 0.2614
      - 0.4900
-     - 19.5%
-     - (2230.08, 1283.31)
+     - 53.3%
+     - (1330.08, 489.51)
+     - walk
    * - TopMetal1
      - 10 um strap
-     - 9.7062
+     - 15.5875
      - 52.5000
-     - 18.5%
-     - (2230.08, 1275.75)
+     - 29.7%
+     - (430.08, 1266.12)
+     - walk
    * - Via4
-     - via of 90 cuts (per cut)
-     - 0.0188
+     - via of 36 cuts (per cut)
+     - 0.0365
      - 0.1400
-     - 13.4%
-     - (1333.05, 465.35)
+     - 26.1%
+     - (1333.05, 489.51)
+     - walk
+   * - Via3
+     - via of 6 cuts (per cut)
+     - 0.0280
+     - 0.1400
+     - 20.0%
+     - (2230.08, 1228.50)
+     - walk
+   * - Via2
+     - via of 6 cuts (per cut)
+     - 0.0280
+     - 0.1400
+     - 20.0%
+     - (2230.08, 1228.50)
+     - walk
+   * - Via1
+     - via of 6 cuts (per cut)
+     - 0.0280
+     - 0.1400
+     - 20.0%
+     - (2230.08, 1228.50)
+     - walk
 
-On this rail 32 items exceed the EM limit, every one a Metal1 segment.
-Segments not judged, since they lie in cell or macro pins or inside a via's own metal: 22941 Metal1 outside the grid's wires (cell or macro pins), 301 Metal1 to Metal2 outside the grid's vias, 2112 Metal4 outside the grid's wires (cell or macro pins), 4016 Metal4 to Metal5 outside the grid's vias, 7450 Metal5 to TopMetal1 outside the grid's vias, 6380 metal inside a via.
+The analysis reads up to 0.1546 mA in a Metal1 rail segment at (2179.39, 1228.50), but its Metal1 currents break the node balance at 1781 nodes by up to 0.123 mA, more than any cell draws. The rails are therefore held to a bound of their own: every cell's current on a rail section between two stacks of the net, drawn from one end, plus 0.168 of the largest current of the Metal5 straps beside it, the ratio of their conductances.
+
+Every strap and via of this rail is within the EM limit.
+Not judged, since they lie in cell or macro pins or inside a via's own metal: 23132 Metal1 outside the grid's wires (cell or macro pins), 552 Metal1 to Metal2 outside the grid's vias, 4240 Metal4 outside the grid's wires (cell or macro pins), 227 Metal4 to Metal5 outside the grid's vias, 54 Metal5 to TopMetal1 outside the grid's vias, 9020 metal inside a via.
+
+Clock trunk
+-----------
+
+The trunk of clk from the port to the first buffers, from scripts/clock_trunk.py on the same layout:
+
+- clk drives 2 cells, 43.0 fF, 17.0 uA at 1.25 times its switching current (1.32 V, 8.33 ns)
+- Metal4        0.96 um  0.400 um wide (special wire)  limit    280.0 uA  ok
+- Metal4      131.34 um  0.400 um wide  limit    280.0 uA  ok
+- Metal4       16.38 um  0.400 um wide  limit    280.0 uA  ok
+- Metal3        0.42 um  0.400 um wide  limit    280.0 uA  ok
+- Metal3        1.44 um  0.400 um wide  limit    280.0 uA  ok
+- Metal3       37.44 um  0.400 um wide  limit    280.0 uA  ok
+- Metal3       22.56 um  0.400 um wide  limit    280.0 uA  ok
+- Metal3       47.28 um  0.400 um wide  limit    280.0 uA  ok
+- Metal3        0.24 um  0.200 um wide (access into clkbuf_0_clk/A, left out)  limit    140.0 uA  ok
+- Metal2        0.42 um  0.200 um wide (access into clk_converter_root/A, left out)  limit    140.0 uA  ok
+- Metal2        0.96 um  0.200 um wide (access into clk_converter_root/A, left out)  limit    140.0 uA  ok
+- Metal2        1.14 um  0.400 um wide  limit    280.0 uA  ok
+- Via1_XY      1 cuts on Via1  limit    140.0 uA  ok
+- Via2_YX      1 cuts on Via2  limit    140.0 uA  ok
+- Via3_XY      1 cuts on Via3  limit    140.0 uA  ok
+- pass
