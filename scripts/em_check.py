@@ -373,8 +373,9 @@ def write_note(note_file, layout, windows, figures, results, trunk, peak, audit)
     lines = ["IR drop and electromigration", "=" * 28, ""]
     lines.append(
         "The supply grid is fed at six taps per rail on TopMetal1 and carries the current down TopMetal1 straps "
-        "of 10 um at 100 um per net, a Metal5 mesh of 2 um straps every six rows per net over cells and macros, "
-        "and the Metal1 rails. This note gives the static drop and the current of every strap and via of that "
+        "of 10 um at 50 um per net, a Metal5 mesh of 2 um straps every six rows per net over cells and macros "
+        "(with a second strap of each net in the rows around the north taps, and a third within 175 um of each "
+        "north tap), and the Metal1 rails. This note gives the static drop and the current of every strap and via of that "
         "grid against the derated EM limit, for both windows of the sustained workload.")
     lines.append("")
     lines.append(
@@ -409,7 +410,8 @@ def write_note(note_file, layout, windows, figures, results, trunk, peak, audit)
         rail = audit[net]
         lines.append(
             f"The analysis reads up to {rail['reading'][0] * 1e3:.4f} mA in a Metal1 rail segment at "
-            f"({rail['reading'][1][0]:.2f}, {rail['reading'][1][1]:.2f}), but its Metal1 currents break the node "
+            f"({rail['reading'][1][0]:.2f}, {rail['reading'][1][1]:.2f}), {rail['reading'][0] / rail['limit'] * 100:.1f}% "
+            f"of the limit at 1.25 times, but its Metal1 currents break the node "
             f"balance at {rail['broken']} nodes by up to {rail['excess'] * 1e3:.3f} mA, more than any cell draws. "
             f"The rails are therefore held to a bound of their own: every cell's current on a rail section between "
             f"two stacks of the net, drawn from one end, plus {RAIL_SHARE:.3f} of the largest current of the Metal5 "
