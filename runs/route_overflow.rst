@@ -36,3 +36,31 @@ after repair, incremental      71 edges               0
 full route after repair        12 edges               0
 detailed route violations      0                      0
 =============================  =====================  ======================
+
+Clean builds
+------------
+
+The figures above come from runs at four threads. The clean builds at the
+Makefile's eight threads give, for the full route after repair:
+
+==========================================  ==========================  ==========================
+Place                                       Commit 3fab3f7 (signoff-8)  Commit 50e8816 (signoff-10)
+==========================================  ==========================  ==========================
+estimator's west corner, (799, 374) um      1 edge                      1 edge, 2 tracks
+row B's pin edge beside the VDD strap at    2 edges                     5 edges
+x = 1,255 um, y 1,202 to 1,224 um
+the VSS strap at x = 1,230 um, y 1,224 to   none                        4 edges
+1,289 um
+the VDD strap at x = 1,455 um, y 1,209 to   none                        4 edges
+1,447 um
+total                                       3 edges, 3 tracks           13 edges, 14 tracks
+==========================================  ==========================  ==========================
+
+Every edge is horizontal, over the reserve by one or two tracks, and has
+free tracks; detailed routing ends with no violation in both. The edges
+added in commit 50e8816 all lie under TopMetal1 straps inside the window
+of the middle north tap, where the third Metal5 strap of each net leaves no
+Metal5 track between the straps and the rails' stacks under the TopMetal1
+strap, so the nets that cross the strap there move to Metal3. The overflow
+target stays open at this figure: the third strap is what brings the rails
+within their EM limit (runs record "Supply rails and electromigration").

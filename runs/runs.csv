@@ -17,3 +17,9 @@ signoff-4,2026-12-24,0b994f7,sign-off,24,31496,30481,0.042,0.00,0.048,43,0,82340
 signoff-5,2026-12-24,a6281db,sign-off (stopped in DRC),24,31496,30467,met,0.00,met,12,,818923,signoff_final.rst
 signoff-6,2026-12-24,b4be0b4,sign-off,24,31496,30467,0.047,0.00,0.059,12,0,818922,signoff_final.rst
 signoff-7,2026-12-24,b4be0b4,sign-off,24,31496,30467,0.047,0.00,0.059,12,0,818922,signoff_final.rst
+signoff-8,2026-12-24,3fab3f7,sign-off (clean build),24,31496,30467,0.152,0.00,0.059,3,0,815186,eco_rounds.rst
+eco4,2026-12-24,cbc7a64,eco and sign-off slack and electrical on the routed layout of signoff-8,24,31496,30467,0.229,0.00,0.056,3,0,,eco_rounds.rst
+em1,2026-12-24,cbc7a64 with the grid of 50e8816,eco (flow's figures) and power ir em-check,24,31496,30467,-0.303,-4.18,0.056,13,0,,em_rails.rst
+em2,2026-12-24,50e8816,eco and sign-off slack and electrical,24,31496,30467,0.089,0.00,0.061,13,0,,eco_rounds.rst
+signoff-9,2026-12-24,cbc7a64,sign-off (clean build; stopped in DRC for the next commit),24,31496,30467,,,,3,,,eco_rounds.rst
+signoff-10,2026-12-24,50e8816,sign-off (clean build; make signoff),24,31496,30467,0.089,0.00,0.061,13,0,821787,release_1_0.rst

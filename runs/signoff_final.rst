@@ -79,8 +79,8 @@ item listed, and every figure came out the same:
 
    SIGNOFF OPEN brioude_cal (not signed off): 26 passed; open: rtl, clocks, electrical;
    not applicable: frozen, rebuilt, levels, faults, record
- The clock and RTL
-checks are open as in the first run's record.
+
+The clock and RTL checks are open as in the first run's record.
 
 IR drop at 97.9 mW (the search window of the workload run at the
 typical corner, macros 38.8 mW, clock 16.1 mW): VDD 0.468% (5.62 mV), VSS 0.545% (6.54 mV),

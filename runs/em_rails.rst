@@ -1,0 +1,102 @@
+Supply rails and electromigration
+=================================
+
+The requirements hold every strap and via of the supply grid, the cells'
+Metal1 rails included, to 35% of the technology LEF's current limit at 1.25
+times the peak workload. Run signoff-7 (commit b4be0b4) left 103 Metal1 rail
+segments over that limit beside the rail stacks near the taps: 71 on VDD
+(worst 173%) and 32 on VSS (worst 170%), with every Metal5, TopMetal1 and
+via item inside it.
+
+Cause
+-----
+
+The block is fed from the chip's TopMetal2 at six taps per rail, three on
+each quarter line. The TopMetal1 straps run north to south, so a tap feeds
+only its own strap; every other strap gets its current sideways, through the
+Metal5 mesh and, in parallel with it, through the rows' Metal1 rails, which
+meet the straps only at the rail stacks. Between two stacks of a net, a rail
+and the Metal5 strap beside it divide that current by their conductances: a
+0.44 um Metal1 rail against a 2 um Metal5 strap takes 0.168 of the strap's
+current. The sideways current is largest in the rows beside each tap, and
+the north taps stand in channel AB over standard-cell rows (beside the clock
+tree's buffers); the south taps stand over macros, which have no rails.
+
+The analysis reports a current for each Metal1 resistor of the grid, but
+those currents break the node balance at about 2,300 VDD and 1,900 VSS rail
+nodes by up to 0.17 mA, more than any cell draws (0.04 mA), in every run
+since signoff-7, on sign-off 1.6d up to the clean build of commit 50e8816
+(run signoff-10). ``make em-check`` therefore holds the rails to a bound of its own:
+each cell's current divided between its section's two stacks by its place,
+plus 0.168 of the largest Metal5 current within three rows of the rail.
+Metal5, TopMetal1 and the vias are judged on the analysis' own currents,
+each at the larger of the search and walk windows.
+
+Attempts
+--------
+
+Each row is a layout built by the flow and read by sign-off's power and ir
+checks and the EM check; "analysis" is the largest Metal1 current the
+analysis reports, "bound" the check's own figure. Percentages are of the
+derated limit.
+
+=====================================  ================  ============  ============  =============================
+Grid                                   Metal1 rails      Metal5        Other items   Routing and timing
+=====================================  ================  ============  ============  =============================
+signoff-7: TopMetal1 every 100 um per  173% (analysis)   64%           under 50%     12 gcell edges over reserves
+net, Metal5 mesh off the macros
+Metal5 mesh carried over the macros    160% (analysis)   within        within        not routed
+Three times the Metal5 mesh            178% (analysis)   within        within        622 edges over; slack +0.54
+                                                                                     at global route
+TopMetal1 5 um every 50 um per net     over              within        TopVia1 170%  not routed
+TopMetal1 10 um every 50 um per net    120% (bound)      102%          within        routed, timing met
+(g6)
+g6 with a second Metal5 strap per 6    100.3% (bound)    within        within        Metal3 6 edges over at the
+rows around all six taps                                                             estimator's west corner
+g6 with the second strap around the    108.7% VDD,       92%           TopVia1 62%,  3 edges over by one track;
+north taps only (commit 3fab3f7,       106.3% VSS                      TopMetal1     timing and electrical met
+clean build signoff-8)                 (bound)                         31%           after the ECO of cbc7a64
+as 3fab3f7, and a third Metal5 strap   92.0% VDD,        86%           TopVia1 58%   13 edges over by one or two
+per 6 rows within 175 um of each       86.3% VSS                                     tracks; reset recovery
+north tap (em1)                        (bound)                                       -0.303 ns after three ECO
+                                                                                     rounds
+=====================================  ================  ============  ============  =============================
+
+Drop at the walk window stayed within 0.38% on either rail in every routed
+attempt (limit 1.6%).
+
+Result
+------
+
+The last row meets the EM limit and shows the cause: with three straps of
+each net every six rows beside the north taps, the rails' share of the
+sideways current falls below the limit everywhere. It costs Metal5 tracks
+under the TopMetal1 straps beside the middle north tap, where 13 gcell edges
+of the global route stand over the layer reserves (runs record "Global-route
+overflow over the layer reserves"), and the reroutes of its ECO rounds
+lengthened the reset tree's recovery path into lane 3's memory table. Five
+ECO rounds (commit 50e8816, runs record "ECO rounds and the electrical
+limits") brought that path to +0.089 ns at sign-off.
+
+The clean build of commit 50e8816 (run signoff-10, SIGNOFF PASS) gives the
+figures of the IR and EM note:
+
+==========  ======================  ======================
+Item        VDD                     VSS
+==========  ======================  ======================
+Metal1      92.0% (bound), y        86.3% (bound), y
+            1,224.72, x 1,355.08    1,273.86, x 380.08 to
+            to 1,405.08             430.08
+Metal5      85.8%                   77.4%
+TopVia1     58.2%                   53.3%
+Via1-Via4   42.4% at most           26.1% at most
+TopMetal1   29.3%                   29.7%
+drop, walk  0.376% (4.51 mV)        0.320% (3.83 mV)
+drop,       0.281% (3.37 mV)        0.251% (3.01 mV)
+search
+==========  ======================  ======================
+
+The analysis' own Metal1 readings in that run, 99.0% on VDD and 100.4% on
+VSS, still break the node balance at 2,249 and 1,781 rail nodes by up to
+0.12 mA; the ``tool:`` row in ``signoff/pending`` records it, and the bound
+stands in.
