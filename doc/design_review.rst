@@ -117,10 +117,10 @@ with ``make bench``.
      - The converter flops get their own short branch with a budget of
        1.4 ns, listed apart in the sign-off configuration.
      - ``flow/cts.tcl`` builds the branch; ``make clock-report`` measures
-       its insertion per corner (1.09 ns at the slow corner on the recorded
-       layout). Sign-off's clock check stops on the ``[[timing.offset]]``
-       entry (listed in ``signoff/pending``); without the entry it fails
-       only these 81 registers' port skew.
+       its insertion per corner. The sign-off configuration lists the 81
+       registers under ``[[timing.offset]]`` by their netlist names, and
+       sign-off's clock check passes them (runs record "The converter
+       registers' entry in the clock check").
    * - R11
      - The plan misplaced the SRAM supply strips and overstated the read-path
        margin (0.9 ns rather than 0.8 ns with a scan flop's setup).
@@ -172,9 +172,9 @@ with ``make bench``.
        both, and the EM check takes the larger current of the two at every
        strap and via.
      - Closed. ``make signoff`` runs power and IR on both windows: the walk
-       window is the peak (142.4 mW against 97.5 mW, drop at most 0.513%),
-       and the recorded sign-off run reads it (runs record "Peak workload
-       for IR and EM").
+       window is the peak (142.9 mW against 98.1 mW in run signoff-10, drop
+       at most 0.376%), and the recorded sign-off run reads it (runs records
+       "Peak workload for IR and EM" and "Release 1.0").
    * - S5
      - The ring's synchronized ready flag still showed ready for up to 100 ns
        after core reset began, so a command could be accepted while the core

@@ -9,11 +9,11 @@ clock, power, time and operate the block. The ports and registers are
 specified in Brioude-CAL interface, and the design with its floorplan and
 clock plan in Brioude-CAL specification.
 
-Every figure names the run that it comes from. Run signoff-7 is the recorded
-sign-off run (run record "Sign-off runs of the frozen RTL"), and the views
-and their read-back come from ``make views`` on the layout of that run. The
-block is not signed off yet, so a later run will replace these figures. Each
-table that holds them has a column for it.
+Every figure names the run that it comes from. Run signoff-10 is the
+recorded sign-off run of release 1.0 (run record "Release 1.0"): ``make
+signoff`` from an empty build folder at commit 50e8816, whose verdict is
+SIGNOFF PASS. The views and their read-back come from ``make views`` in that
+same build.
 
 Outline and orientation
 -----------------------
@@ -35,7 +35,7 @@ Signal pins sit on the block's edge, on Metal3 at the west and east edges
 (0.72 um deep and 0.20 um wide) and on Metal2 at the south edge (0.20 um wide
 and 0.72 um deep). The ``clk`` pin is larger, 4.00 by 0.80 um on Metal3, for
 the clock trunk. Positions are measured along the edge from the block's lower
-left corner, at the pin's centre, from the final layout of run signoff-7
+left corner, at the pin's centre, from the final layout of run signoff-10
 (``build/views/pins.txt``).
 
 =====  =========  =================  ====  ===================
@@ -68,7 +68,7 @@ Power
 -----
 
 VDD and VSS run in the block as Metal1 rails, a Metal5 mesh and vertical
-TopMetal1 straps, 10 um wide at 100 um per net, with VSS 50 um west of VDD.
+TopMetal1 straps, 10 um wide at 50 um per net, with VSS 25 um west of VDD.
 The macros' array supply is tied to VDD inside the block. The chip feeds each
 rail through six taps on those straps, three on the south quarter line
 (y = H/4) and three on the north one (y = 3H/4), at the strap of the rail
@@ -79,68 +79,59 @@ by 10 um centred on it.
 ===  =====================  ============================================
 Net  Quarter line (y, um)   Tap centres (x, um)
 ===  =====================  ============================================
-VDD  425.25 and 1,275.75    480.08, 1,380.08, 2,280.08
+VDD  425.25 and 1,275.75    455.08, 1,355.08, 2,255.08
 VSS  425.25 and 1,275.75    430.08, 1,330.08, 2,230.08
 ===  =====================  ============================================
 
 The currents below come from the IR and EM note (document "IR drop and
-electromigration"), which holds the IR analysis of run signoff-6 on the
-layout that run signoff-7 repeated. That analysis takes the power of the
-workload's search window at the typical corner, not the combined peak
-workload of review case S4, which has no run yet. The note gives each rail's
-total and the worst strap segment, not the split between the taps, so the
-tap figure is the rail current shared equally by six taps. The worst
-TopMetal1 segment lies next to a tap in both rails, and a tap feeds the
-segments on both sides of it, so a single tap can carry up to twice that
-segment's current.
+electromigration") of run signoff-10. The peak of the workload is its walk
+window (142.9 mW against 98.1 mW in the search window), and the figures are
+the walk window's. The note gives each rail's total and the worst strap
+segment, not the split between the taps, so the tap figure is the rail
+current shared equally by six taps. The worst TopMetal1 segment lies next to
+a tap in both rails, and a tap feeds the segments on both sides of it, so a
+single tap can carry up to twice that segment's current.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 52 24 24
 
-   * - Figure
+   * - Figure, run signoff-10
      - At the workload
      - At 1.25 times
-     - Final run
-   * - Power (search window, typical corner)
-     - 97.9 mW
-     - 122.4 mW
-     - pending
+   * - Power (walk window, typical corner)
+     - 142.9 mW
+     - 178.6 mW
    * - Current per rail, the power over 1.2 V
-     - 81.6 mA
-     - 102.0 mA
-     - pending
+     - 119.1 mA
+     - 148.9 mA
    * - Current per tap, the rail shared by six taps
-     - 13.6 mA
-     - 17.0 mA
-     - pending
-   * - Worst VDD TopMetal1 segment, beside the tap at (1,380.08, 425.25)
-     - 10.7 mA
-     - 13.4 mA
-     - pending
-   * - Worst VSS TopMetal1 segment, beside the tap at (2,230.08, 1,275.75)
-     - 7.8 mA
-     - 9.7 mA
-     - pending
+     - 19.8 mA
+     - 24.8 mA
+   * - Worst VDD TopMetal1 segment, beside the tap at (455.08, 1,275.75)
+     - 12.3 mA
+     - 15.4 mA
+   * - Worst VSS TopMetal1 segment, beside the tap at (430.08, 1,275.75)
+     - 12.5 mA
+     - 15.6 mA
    * - Static drop from the taps, VDD / VSS
-     - 0.468% / 0.545%
+     - 0.376% / 0.320% (4.51 / 3.83 mV)
      - not run
-     - pending
 
-The final sign-off run's figures go in the last column. The static drop
-limit of the specification, 2% of the supply at 1.25 times the peak workload,
-counts from the taps, so the chip's own drop up to the taps adds to it and
-must be budgeted at the chip level.
+The static drop limit of the specification, 2% of the supply at 1.25 times
+the peak workload, is 1.6% at the workload's own power and counts from the
+taps, so the chip's own drop up to the taps adds to it and must be budgeted
+at the chip level.
 
 The chip's TopMetal2 must provide the following.
 
 * A TopVia2 array inside each of the twelve tap pins. The block's derating,
   35% of the technology LEF's 10 mA per cut, gives 3.5 mA per cut. The bound
-  of twice the worst segment, 26.7 mA at 1.25 times, needs 8 cuts, and a
+  of twice the worst segment, 31.2 mA at 1.25 times, needs 9 cuts, and a
   10 um square takes a 5 by 5 array of 0.9 um cuts at 1.06 um spacing, so
   the whole square should be filled.
 * A TopMetal2 connection of the tap's own net to every tap. The VDD and VSS
-  taps of one quarter line are 50 um apart, so a strap of one net that
+  taps of one quarter line are 25 um apart, so a strap of one net that
   crosses a tap of the other net must carry no via there.
 * TopMetal2 routing over the rest of the block is free. The block has no
   shapes on TopMetal2 or TopVia2.
@@ -169,39 +160,35 @@ asserted.
 
 The insertion from the pin is given below, late arrival with the SDC's 5%
 derate, from ``make clock-report`` (``scripts/clock_report.tcl``) in the
-functional mode. The first three rows use the hand-off SPEF of each corner on
-the layout of run signoff-7. The budget of the converter branch is 1.4 ns at
-the slow corner.
+functional mode of run signoff-10, with sign-off's own parasitics of that
+layout. The budget of the converter branch is 1.4 ns at the slow corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 17 17 17 15
+   :widths: 34 22 22 22
 
    * - Insertion in ns, mean (earliest to latest)
      - Slow, 1.08 V, 125 C
      - Typical, 1.2 V, 25 C
      - Fast, 1.32 V, -40 C
-     - Final run
    * - Converter branch, 81 flops
-     - 1.123 (1.103 to 1.165)
-     - 0.696 (0.685 to 0.723)
-     - 0.458 (0.450 to 0.475)
-     - pending
+     - 0.969 (0.951 to 0.995)
+     - 0.610 (0.602 to 0.624)
+     - 0.408 (0.401 to 0.414)
    * - Main tree, 6,799 other register pins
-     - 3.433 (3.225 to 4.080)
-     - 2.125 (1.992 to 2.519)
-     - 1.393 (1.302 to 1.652)
-     - pending
+     - 3.091 (2.765 to 3.866)
+     - 1.918 (1.723 to 2.389)
+     - 1.264 (1.144 to 1.561)
+   * - Macro clock pins, 48
+     - 2.591 (2.241 to 2.957)
+     - 1.603 (1.389 to 1.820)
+     - 1.053 (0.913 to 1.181)
    * - ``ring_clk`` tree, 385 register pins
-     - 1.165 (1.150 to 1.175)
-     - 0.725 (0.712 to 0.731)
-     - 0.482 (0.471 to 0.486)
-     - pending
-   * - Converter branch, run signoff-7 with sign-off's own parasitics
-     - 1.084 (latest 1.121)
-     - not recorded
-     - not recorded
-     - pending
+     - 1.109 (1.103 to 1.117)
+     - 0.699 (0.694 to 0.705)
+     - 0.473 (0.468 to 0.479)
+
+Every macro is clocked before its first data-out register at every corner.
 
 The ports other than the converter's count their budgets from the mean clock
 arrival at the block's registers, so the chip's clock to the sequencer, the
@@ -301,32 +288,63 @@ output as loaded by 10 fF.
 
 The Liberty views give the same requirements at the pins, counted from the
 clock edge at the clock pin. The table gives the worst port of each group
-from the read-back of ``make views`` on the layout of run signoff-7, for
-inputs the setup and hold time and for outputs the latest and earliest
-clock-to-output time at 10 fF, all in ns. A negative setup time means that
-the input may arrive after the edge, and a negative hold time that it may
-change before the edge.
+from the read-back of ``make views`` in run signoff-10, each as the Liberty
+view's figure beside the flat block's (netlist, hand-off SPEF and SDC) at the
+same corner: for inputs the setup and hold time, and for outputs the latest
+and earliest clock-to-output time at 10 fF, all in ns. A negative setup time
+means that the input may arrive after the edge, and a negative hold time
+that it may change before the edge. The reset inputs have no flat figure,
+since the SDC bounds them by a maximum delay (see "What is not modelled").
 
-==================  ========  ==============  ==============  ==============  ===========
-Port                Clock     Slow            Typical         Fast            Final run
-==================  ========  ==============  ==============  ==============  ===========
-``seq_data``        clk       0.419 / 2.518   0.136 / 1.555   -0.041 / 1.022  pending
-``seq_valid``       clk       -1.977 / 2.504  -1.218 / 1.548  -0.806 / 1.017  pending
-``adc_data``        clk       1.302 / -0.744  0.802 / -0.462  0.520 / -0.316  pending
-``ring_in``         ring_clk  0.205 / 0.201   0.098 / 0.149   0.039 / 0.120   pending
-``ring_shift``      ring_clk  5.471 / 0.239   3.307 / 0.165   2.138 / 0.128   pending
-``ring_update``     ring_clk  3.738 / 0.197   2.250 / 0.134   1.444 / 0.110   pending
-``scan_in[6:0]``    clk       1.120 / 2.058   0.647 / 1.350   0.375 / 0.930   pending
-``scan_in[7]``      ring_clk  0.259 / 0.131   0.101 / 0.134   0.021 / 0.127   pending
-``dac_data``        clk       1.463 / 1.301   0.908 / 0.810   0.603 / 0.542   pending
-``dac_valid``       clk       1.444 / 1.410   0.896 / 0.872   0.593 / 0.576   pending
-``status_*``        clk       4.224 / 4.030   2.596 / 2.482   1.699 / 1.626   pending
-``ring_out``        ring_clk  2.501 / 2.344   1.511 / 1.400   0.960 / 0.901   pending
-==================  ========  ==============  ==============  ==============  ===========
+=================  ========  ========  ===============  ===============  ===============
+Port (bits)        Clock     Figure    Slow             Typical          Fast
+=================  ========  ========  ===============  ===============  ===============
+``seq_data`` (64)  clk       setup     0.046 / 0.046    -0.038 / -0.038  -0.105 / -0.105
+                   clk       hold      1.875 / 1.875    1.170 / 1.169    0.774 / 0.774
+``seq_valid``      clk       setup     -1.195 / -1.195  -0.745 / -0.745  -0.506 / -0.506
+                   clk       hold      1.749 / 1.749    1.097 / 1.097    0.728 / 0.729
+``adc_data`` (16)  clk       setup     1.284 / 1.284    0.789 / 0.789    0.511 / 0.511
+                   clk       hold      -0.765 / -0.765  -0.464 / -0.464  -0.308 / -0.308
+``scan_in`` (7)    clk       setup     1.370 / 1.368    0.796 / 0.796    0.482 / 0.482
+                   clk       hold      1.092 / 1.092    0.756 / 0.756    0.550 / 0.550
+``scan_in``        ring_clk  setup     0.377 / 0.377    0.166 / 0.166    0.057 / 0.057
+                   ring_clk  hold      0.021 / 0.021    0.075 / 0.076    0.096 / 0.096
+``ring_in``        ring_clk  setup     0.247 / 0.246    0.119 / 0.119    0.049 / 0.049
+                   ring_clk  hold      0.148 / 0.144    0.121 / 0.118    0.108 / 0.106
+``ring_shift``     ring_clk  setup     5.332 / 5.331    3.249 / 3.248    2.094 / 2.093
+                   ring_clk  hold      0.314 / 0.315    0.209 / 0.209    0.160 / 0.160
+``ring_update``    ring_clk  setup     4.058 / 4.057    2.447 / 2.447    1.549 / 1.548
+                   ring_clk  hold      -0.116 / -0.116  -0.021 / -0.021  0.019 / 0.019
+``rst_n``          clk       setup     -2.028 / -       -1.250 / -       -0.824 / -
+``ring_rst_n``     ring_clk  setup     -0.253 / -       -0.181 / -       -0.138 / -
+``dac_data`` (64)  clk       latest    1.489 / 1.563    0.923 / 0.968    0.609 / 0.639
+                   clk       earliest  1.238 / 1.176    0.775 / 0.736    0.521 / 0.495
+``dac_valid``      clk       latest    1.279 / 1.342    0.801 / 0.840    0.538 / 0.565
+                   clk       earliest  1.249 / 1.186    0.779 / 0.740    0.523 / 0.497
+``status_bist``    clk       latest    3.369 / 3.535    2.082 / 2.185    1.373 / 1.441
+                   clk       earliest  3.305 / 3.140    2.037 / 1.935    1.341 / 1.274
+``status_fail``    clk       latest    3.344 / 3.509    2.068 / 2.170    1.366 / 1.434
+                   clk       earliest  3.283 / 3.119    2.026 / 1.925    1.335 / 1.268
+``status_ready``   clk       latest    3.354 / 3.520    2.074 / 2.176    1.370 / 1.438
+                   clk       earliest  3.292 / 3.128    2.031 / 1.930    1.338 / 1.272
+``status_record``  clk       latest    3.354 / 3.519    2.074 / 2.176    1.370 / 1.438
+                   clk       earliest  3.292 / 3.128    2.031 / 1.929    1.338 / 1.272
+``status_search``  clk       latest    3.471 / 3.642    2.139 / 2.245    1.408 / 1.477
+                   clk       earliest  3.392 / 3.224    2.084 / 1.981    1.371 / 1.302
+``status_walk``    clk       latest    3.381 / 3.548    2.088 / 2.191    1.377 / 1.445
+                   clk       earliest  3.314 / 3.150    2.044 / 1.942    1.345 / 1.278
+``ring_out``       ring_clk  latest    2.617 / 2.748    1.589 / 1.668    1.015 / 1.065
+                   ring_clk  earliest  2.450 / 2.328    1.471 / 1.397    0.949 / 0.902
+=================  ========  ========  ===============  ===============  ===============
 
-One bit, ``seq_data[31]``, needs 2.2 ns more setup than the other 63 at the
+Input figures agree within 4 ps. Output figures differ by up to 0.171 ns
+(``status_search`` at the slow corner, 2.1% of the period), because the
+views leave out the SDC's 5% on-chip variation (see "What is not modelled");
+no port differs by more than 5% of its clock's period.
+
+One bit, ``seq_data[31]``, needs 0.94 ns more setup than the other 63 at the
 slow corner, and sets the group's figure. In the flat block with on-chip
-variation, ``dac_data`` changes between 1.24 and 1.54 ns after the edge at
+variation, ``dac_data`` changes between 1.18 and 1.56 ns after the edge at
 the ``clk`` pin at the slow corner, inside the 2.93 ns that the converter's
 budget leaves, and the ADC sample needs no hold time after the edge.
 
@@ -374,7 +392,7 @@ first with TABLE_READ.
    swap and search of the calibration record come before the next walk.
 
 ``make bist-sim`` runs this procedure through the ring on the final netlist
-(run signoff-7), and ``make views`` on the simulation netlist of that layout.
+(run signoff-10), and ``make views`` on the simulation netlist of that layout.
 Both find all 14 macros passing.
 
 Calibration procedure
@@ -479,8 +497,8 @@ File                                   Content                                  
 The simulation netlist runs with the kit's Verilog models of the cells and
 of the SRAM macros with their behavioural cores, as the gate-level runs read
 them (``tests/netlist/cells.f``). Neither netlist carries delays.
-``make views`` runs the reset and BIST gate-level runs on it, and on the
-layout of run signoff-7 both pass.
+``make views`` runs the reset and BIST gate-level runs on it, and in run
+signoff-10 both pass.
 
 The read-back at the end of ``make views`` (``scripts/check_views.py``) reads
 every view as integration would and fails on a mismatch. It holds the LEF,
@@ -493,38 +511,37 @@ compares every port's figures in each Liberty view with the flat block
 ``build/views/readback.txt``, and the self-test of the project's checks moves
 one pin of the abstract and sees it fail.
 
-On the layout of run signoff-7 every item passed (2,716). Input setup and
-hold in the Liberty views match the flat block within 6 ps at every corner,
-because the views include the SDC's on-chip variation of 5%. The views'
-clock-to-output times leave that variation out, so they differ from the flat
-figures by up to 0.209 ns (``status_*`` at the slow corner, 2.5% of the
-period). No port differs by more than 5% of its clock's period. The reset
-inputs and the ports that are constant in the functional mode are described
-under "What is not modelled".
+In run signoff-10 every item passed (2,716). The port figures are in the
+table under "Port timing" above. The reset inputs and the ports that are
+constant in the functional mode are described under "What is not modelled".
 
-=====  =================  =================  ==================  ===========
-Mode   Corner             Hand-off views     Sign-off,           Final run
-                          setup / hold (ns)  run signoff-7
-=====  =================  =================  ==================  ===========
-func   slow_1p08V_125C    -0.049 / +0.151    +0.047 / +0.170     pending
-func   typ_1p20V_25C      +1.570 / +0.097    +1.608 / +0.110     pending
-func   fast_1p32V_m40C    +1.957 / +0.055    +1.981 / +0.059     pending
-bist   every corner       as func            as func             pending
-shift  slow_1p08V_125C    +16.938 / +0.151   +17.272 / +0.170    pending
-shift  typ_1p20V_25C      +19.631 / +0.097   +19.850 / +0.110    pending
-shift  fast_1p32V_m40C    +21.083 / +0.055   +21.248 / +0.059    pending
-=====  =================  =================  ==================  ===========
+=====  =================  =================  ==================
+Mode   Corner             Hand-off views     Sign-off,
+                          setup / hold (ns)  run signoff-10
+=====  =================  =================  ==================
+func   slow_1p08V_125C    -0.104 / +0.236    +0.089 / +0.238
+func   typ_1p20V_25C      +1.588 / +0.138    +1.620 / +0.140
+func   fast_1p32V_m40C    +1.971 / +0.059    +1.992 / +0.061
+bist   every corner       as func            as func
+shift  slow_1p08V_125C    +17.074 / +0.236   +17.419 / +0.238
+shift  typ_1p20V_25C      +19.684 / +0.138   +19.913 / +0.140
+shift  fast_1p32V_m40C    +21.119 / +0.059   +21.291 / +0.061
+=====  =================  =================  ==================
 
 The worst slack of each mode with the hand-off SDC, netlist and SPEF is
 given above beside sign-off's. Sign-off extracts its own parasitics, while the
-hand-off SPEF is the router's extraction scaled as the flow scales it, and it
-is slightly more pessimistic. At the slow corner it puts one internal path
-(into ``u_buffers.g_pair[0].u_hist.write_data[61]``) 0.049 ns short, where
-sign-off found every path met.
+hand-off SPEF is the router's extraction scaled as the flow scales it, which
+reads the block's long nets about 0.1 to 0.2 ns slower. At the slow corner
+it puts the reset tree's recovery paths into lane 1's SNL table registers
+(``u_lane1.u_snl.write_port_word[27]`` and its neighbours, as the flow's own
+final report on the same parasitics shows) up to 0.104 ns short, where
+sign-off's extraction of the same layout finds every path met with
++0.089 ns. These paths lie inside the block and reach no port; the chip's
+own timing run with the hand-off SPEF will show them, and sign-off's
+figure is the block's.
 
-``make views`` took 87 to 108 s on the layout of run signoff-7, 6 to 9 s for each
-corner's session, 70 to 80 s for the read-back, which runs the timer sessions
-three at a time, and 6 s for the two gate-level runs.
+Each corner's session of ``make views`` took 5 to 7 s in run signoff-10, and
+the read-back runs the timer sessions three at a time.
 
 What is not modelled
 --------------------

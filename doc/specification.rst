@@ -732,31 +732,36 @@ The script agrees with the figures above, with these differences.
 Power grid
 ----------
 
-VDD and VSS run as Metal1 rails, horizontal Metal5 straps over the whole core,
-and vertical TopMetal1 straps, which are also the block's supply pins.
-``flow/pdn.tcl`` builds the grid in two passes, first the rails with the
-TopMetal1 straps and the straps over the macros, then the Metal5 mesh over
-the cells, kept off the macros. The macros' ``VDD!`` and ``VDDARRAY!`` pins
-connect to VDD and ``VSS!`` to VSS.
+VDD and VSS run as Metal1 rails, horizontal Metal5 straps over the whole core
+and the macros, and vertical TopMetal1 straps, which are also the block's
+supply pins. ``flow/pdn.tcl`` builds the grid in four passes: the rails with
+their stacks to the TopMetal1 straps; the Metal5 mesh over cells and macros,
+joined to TopMetal1 and, on each macro, to its Metal4 supply strips; a second
+Metal5 strap of each net every 6 rows in the band of rows around the north
+taps; and a third within 175 um of each north tap. The macros' ``VDD!`` and
+``VDDARRAY!`` pins connect to VDD and ``VSS!`` to VSS.
 
-=========  ==========  ==================  ====================================
-Layer      Width (um)  Pitch per net (um)  Use
-=========  ==========  ==================  ====================================
-Metal1     0.44        7.56                Rails on the rows, stacked to every
-                                           TopMetal1 strap of their net
-Metal5     5.0         45.36 (12 rows)     Mesh over the cells, each strap
-                                           centred on a rail of its own net
-Metal5     5.0         50                  Over the macros, crossing their
-                                           Metal4 supply strips, with one VDD
-                                           strap within the short ``VDD!``
-                                           strips beside the pin edge
-TopMetal1  10.0        100                 Vertical straps and supply pins, VSS
-                                           50 um from VDD, 27 per net
-=========  ==========  ==================  ====================================
+=========  ==========  ===================  ===================================
+Layer      Width (um)  Pitch per net (um)   Use
+=========  ==========  ===================  ===================================
+Metal1     0.44        7.56                 Rails on the rows, stacked to every
+                                            TopMetal1 strap of their net
+Metal5     2.0         22.68 (6 rows)       Mesh over cells and macros, each
+                                            strap midway between two rails
+Metal5     2.0         22.68, offset        Second strap of each net, in the
+                       1.5 rows             rows from 110 um below to 190 um
+                                            above the north quarter line
+Metal5     2.0         22.68, offset        Third strap of each net, in the
+                       2.5 rows             same rows within 175 um of each
+                                            north tap
+TopMetal1  10.0        50                   Vertical straps and supply pins,
+                                            VSS 25 um west of VDD
+=========  ==========  ===================  ===================================
 
 The chip's TopMetal2 feeds each rail through six taps, three on the north
 quarter line (y = 3H/4) and three on the south one (y = H/4), at the
-TopMetal1 straps nearest x = W/6, W/2 and 5W/6.
+TopMetal1 straps nearest x = W/6, W/2 and 5W/6. The south taps stand over
+macros, the north ones over the cell rows of channel AB.
 
 Derivation
 ~~~~~~~~~~
@@ -813,6 +818,16 @@ leave room for the correlator's concentration of about a third of the cells
 in the middle band, so the straps are not widened at the taps. Sign-off's IR
 analysis with the measured activity decides, and the per-rail figures go into
 the IR and EM note.
+
+The estimate above missed one path. A tap feeds only its own TopMetal1
+strap, and the other straps draw their current sideways through the Metal5
+mesh and, in parallel with it, through the rails, which meet the straps only
+at their stacks. Between two stacks a 0.44 um rail takes 0.168 of the
+current of a 2 um Metal5 strap beside it, so the rails beside the north taps
+carried up to twice their limit in the first layouts. The grid above, with
+TopMetal1 straps every 50 um per net and up to three Metal5 straps of each
+net every 6 rows beside the north taps, is what the layout runs settled on
+(runs record "Supply rails and electromigration").
 
 Scan
 ----
