@@ -122,6 +122,11 @@ The setup paths of func and bist are the reset tree's recovery paths from
 the core reset synchronizer's output to lane 1's SNL table registers. The
 load figure of ``rebuffer3503/X`` is in pF.
 
+The IR and EM note (document "IR drop and electromigration") is written by
+``make em-check`` from this build's two power and ir runs, and names the
+layout it read by the SHA-256 of ``build/flow/final.def``, 8f77df6f53a4,
+which is that of run signoff-10's layout.
+
 Other figures
 -------------
 
