@@ -137,6 +137,17 @@ no waiver), LVS clean, antennas 0; 44,331 placed cells in 0.822 mm2 with
 that detailed routing starts from stands 13 gcell edges over the layer
 reserves (runs record "Global-route overflow over the layer reserves").
 
+Runs stopped
+------------
+
+Run signoff-9, the clean build of commit cbc7a64, was stopped in its DRC
+step: commit 50e8816 superseded it, and a command of this work had for six
+minutes replaced ``/dev/null`` by a link to a project file, which the DRC
+and LVS tools started in that time took as their standard input. The device
+was restored and the file taken back from the repository before run
+signoff-10 started from an empty build folder with its standard input
+closed to ``/dev/null``.
+
 What was not run or left out
 ----------------------------
 

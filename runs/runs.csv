@@ -21,5 +21,5 @@ signoff-8,2026-12-24,3fab3f7,sign-off (clean build),24,31496,30467,0.152,0.00,0.
 eco4,2026-12-24,cbc7a64,eco and sign-off slack and electrical on the routed layout of signoff-8,24,31496,30467,0.229,0.00,0.056,3,0,,eco_rounds.rst
 em1,2026-12-24,cbc7a64 with the grid of 50e8816,eco (flow's figures) and power ir em-check,24,31496,30467,-0.303,-4.18,0.056,13,0,,em_rails.rst
 em2,2026-12-24,50e8816,eco and sign-off slack and electrical,24,31496,30467,0.089,0.00,0.061,13,0,,eco_rounds.rst
-signoff-9,2026-12-24,cbc7a64,sign-off (clean build; stopped in DRC for the next commit),24,31496,30467,,,,3,,,eco_rounds.rst
+signoff-9,2026-12-24,cbc7a64,sign-off (clean build; stopped in DRC: superseded by the next commit and its tools had a wrong standard input),24,31496,30467,,,,3,,,eco_rounds.rst
 signoff-10,2026-12-24,50e8816,sign-off (clean build; make signoff),24,31496,30467,0.089,0.00,0.061,13,0,821787,release_1_0.rst
