@@ -2,8 +2,8 @@ Release 1.0
 ===========
 
 Release 1.0 is made from commit 50e8816. The commits after it change
-documents, run records and the wording of the EM check's note only; none of
-them is an input of the build.
+documents, run records, the wording of the EM check's note and a script for
+the run records; none of them is an input of the build.
 
 Commands
 --------
