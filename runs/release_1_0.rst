@@ -2,8 +2,10 @@ Release 1.0
 ===========
 
 Release 1.0 is made from commit 50e8816. The commits after it change
-documents, run records, the wording of the EM check's note and a script for
-the run records; none of them is an input of the build.
+documents, run records (among them the figures that run signoff-10 wrote to
+``runs/signoff.csv``), the wording of the EM check's note, a script for the
+run records and the text of the project's own row in ``signoff/pending``;
+none of them is an input of the layout or its views.
 
 Commands
 --------
