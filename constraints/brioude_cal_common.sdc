@@ -5,6 +5,30 @@ set_load 0.01 [all_outputs]
 # fanout limit of the library, clock nets included
 set_max_fanout 8 [current_design]
 
+# Transition limits, the same in every mode and corner. Without them the only
+# limit on an edge is the cells' Liberty value of 2.5 ns, the end of their
+# characterised tables.
+# Data: at most 0.64 ns, under an eighth of the core clock's 8.33 ns period
+# (1.04 ns). The cells' delay and power tables are characterised at input
+# transitions of 0.019, 0.097, 0.174, 0.329, 0.641, 1.263 and 2.507 ns, so an
+# edge of 0.64 ns or less is timed inside their dense part and not by a
+# straight line across the step from 0.64 to 1.26 ns; and a sharp edge
+# spends less time near the switching threshold, where a switching neighbour
+# coupled to the net can delay or advance it.
+# Clock: at most 0.50 ns on every net from a clock pin to the registers and
+# macros, 6% of the period and inside the first step (0.019 to 0.516 ns) of
+# the registers' setup and hold tables, whose constrained and related
+# transitions are characterised at 0.019, 0.516, 1.263 and 2.507 ns. The
+# registers' own clock pins are held to 0.15 ns at the typical corner; the
+# macros' clock pins hang on upper nets of the tree, so that each macro is
+# clocked before its data-out registers, and see up to about 0.45 ns at the
+# slow corner.
+# The design-wide limit covers the nets that no clock times, such as the
+# reset release network.
+set_max_transition 0.64 [current_design]
+set_max_transition 0.64 -data_path [all_clocks]
+set_max_transition 0.50 -clock_path [all_clocks]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -527,6 +527,48 @@ flops by ``ring_rst_n`` directly. Note that the correlator's hold gate is also
 open in test mode, so a search run with ``test_mode`` high returns a wrong
 result.
 
+Transition limits
+~~~~~~~~~~~~~~~~~
+
+The constraints of every mode set the same transition limits, which sign-off's
+slew check applies at every corner beside the cells' own Liberty limit of
+2.5 ns, the end of their characterised tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Nets
+     - Limit
+     - Reason
+   * - Data, and every net that no clock times (reset release)
+     - 0.64 ns
+     - Under an eighth of the 8.33 ns period (1.04 ns). The cells' delay and
+       power tables are characterised at input transitions of 0.019, 0.097,
+       0.174, 0.329, 0.641, 1.263 and 2.507 ns, so an edge within 0.64 ns is
+       timed inside their dense part and not along the straight line from
+       0.64 to 1.26 ns; a sharper edge also spends less time near the
+       switching threshold, where a coupled neighbour can move it.
+   * - Clock
+     - 0.50 ns
+     - 6% of the period, inside the first step (0.019 to 0.516 ns) of the
+       registers' setup and hold tables. Register clock pins are held to
+       0.15 ns at the typical corner by sign-off; the macros' clock pins hang
+       on upper nets of the tree (section "Clock plan") and see up to about
+       0.45 ns at the slow corner.
+   * - D pins of the registers behind an input that reaches more than one
+       register (``ring_shift``, ``ring_update``)
+     - 0.02 to 0.07 ns at the slow corner
+     - A hand-off timing model gives an input one hold time, the latest
+       requirement of its registers against the earliest data among them.
+       A register's hold time falls by about 0.17 ps per ps of D-pin slew,
+       so within this window one input's hold times stay within about 8 ps
+       and the model within the read-back's 0.020 ns of flat timing. The
+       flow puts a buffer in front of a D pin over the window.
+
+The limits are the specification's; the flow repairs to them with a margin
+of 10% on the routed layout.
+
 Clock plan
 ----------
 

@@ -84,6 +84,11 @@ reason = "scan flops and chains are added after synthesis; functional mode holds
 registers = ["u_correlator.capture_copy", "u_correlator.restart_copy"]
 reason = "the correlator keeps six copies of the capture sample and restart mark, one for each group of four units; they are equal only from reset, and a reading of the RTL that joins equal registers makes them one, so the sums they feed rest on the random runs"
 
+# the constraints' transition limit on data and fanout limit, which they must set
+[timing]
+max_slew_ns = 0.64
+max_fanout = 8
+
 # converter ports count from the clock pin
 [[timing.offset]]
 name = ["u_dac_output.dac_data*", "u_dac_output.dac_valid*", "u_adc_capture.sample*"]
