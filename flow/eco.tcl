@@ -1,6 +1,7 @@
 set stage_input routed.odb
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source $flow_dir/decap.tcl
+source $flow_dir/input_slews.tcl
 
 proc violating_nets {report} {
   set names {}
@@ -43,12 +44,13 @@ foreach round {1 2 3 4 5 6} {
   report_corners "eco $round start"
   set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set timing_misses [expr {[worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < 0}]
-  puts "eco: round $round starts with $limit_misses slew or load misses, timing [expr {$timing_misses ? {missed} : {met}}]"
+  set window_misses [input_slew_window "eco $round start" 0]
+  puts "eco: round $round starts with $limit_misses slew or load misses, $window_misses D pins over the input slew window, timing [expr {$timing_misses ? {missed} : {met}}]"
   report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports_dir/eco_${round}_limits.rpt
   if {$round == 1} {
     report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format end -digits 3 \
       > $reports_dir/routed_paths.rpt
-  } elseif {$limit_misses == 0 && !$timing_misses} {
+  } elseif {$limit_misses == 0 && $window_misses == 0 && !$timing_misses} {
     break
   }
   set moves_clocks [expr {$round <= 3}]
@@ -240,6 +242,7 @@ foreach round {1 2 3 4 5 6} {
   repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05
   # hold buffers drive wires of their own: their slews and loads are repaired too
   repair_loads -slew_margin 10 -cap_margin 10
+  input_slew_window "eco $round" 1
   source $flow_dir/join_regions.tcl
 
   # Tie cells of unused macro inputs that stand over 50 um from their pin go
@@ -451,4 +454,5 @@ report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -
   > $reports_dir/final_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_count 10 -corner slow -digits 3 \
   > $reports_dir/final_limits.rpt
+input_slew_window final 0
 report_clock_latency

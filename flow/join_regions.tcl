@@ -5,7 +5,12 @@
 # region, so that trees from a shared source, such as the reset's, stay free.
 # Macros and ports count for no region: the hold buffers ahead of a lane
 # table's inputs join the lane's region, at the table's pin edge, and a port's
-# buffer joins the region of its port register.
+# buffer joins the region of its port register. A chain on a port's net joins
+# only the band of that port's own group (seq_data[3] into seq_port_flops),
+# though: the buffers of scan_in[5] joined lanes_east after the chain's first
+# register and were legalized 2.6 mm from the pin, which then drove that wire
+# with a 1.1 ns edge, and those of scan_in[0] joined adc_port_flops after an
+# ADC register at the head of chain 0.
 set block [ord::get_db_block]
 
 proc repair_cell {inst} {
@@ -22,6 +27,7 @@ foreach inst [$block getInsts] {
   # the chain of repair cells that this one belongs to, and the cells around it
   set chain {}
   set ends [dict create]
+  set ports {}
   set pending [list $inst]
   dict set seen [$inst getName] 1
   while {[llength $pending] > 0} {
@@ -34,6 +40,9 @@ foreach inst [$block getInsts] {
       }
       if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
         continue
+      }
+      foreach bterm [$net getBTerms] {
+        lappend ports [$bterm getName]
       }
       # an input looks back to its driver only, an output forward to its loads
       foreach other [$net getITerms] {
@@ -54,7 +63,13 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  if {[dict size $ends] == 1 && [lindex [dict keys $ends] 0] ne "NONE"} {
+  set own_band 1
+  foreach port $ports {
+    if {![string match [lindex [split $port _] 0]_port_flops [lindex [dict keys $ends] 0]]} {
+      set own_band 0
+    }
+  }
+  if {[dict size $ends] == 1 && [lindex [dict keys $ends] 0] ne "NONE" && $own_band} {
     set region [$block findRegion [lindex [dict keys $ends] 0]]
     foreach cell $chain {
       $region addInst $cell

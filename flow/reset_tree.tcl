@@ -145,8 +145,12 @@ proc reset_groups {nodes fanout span} {
   return $groups
 }
 
-# drive by level, leaves first; the levels past the list take its last cell
-set reset_cells {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+# drive by level, leaves first; the levels past the list take its last cell.
+# Leaves are sg13g2_buf_4: registers move after the tree is built, and with
+# sg13g2_buf_2 leaves whose pins had spread over 600 to 960 um the reset pins
+# saw 0.65 to 0.78 ns edges at the slow corner, over the constraints' data
+# transition limit of 0.64 ns.
+set reset_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set reset_tree_points [dict create]
 proc reset_buffer {level index children args} {
   global block dbu reset_cells

@@ -17,8 +17,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 # again from there. Stitched after an untimed first placement, they tied lane
 # registers in channel AB to correlator registers that the timed placement
 # then moved below row B.
+#
+# The timed placement weights nets by slack but leaves the netlist alone
+# (-keep_resize_below_overflow 0); buffers are planned once the cells have
+# their places. Its own repair passes, kept at overflows of 0.3 and 0.18
+# while cells still moved by hundreds of microns, left the select of the
+# record buffers' read mux (u_buffers.read_pair[2], 88 gate inputs in two
+# groups 1.4 mm apart) on a string of eight sg13g2_buf_1 and inverters that
+# wandered with their loads, and placed timing at -0.879 ns (release 1.3).
 set placement_density 0.6
-global_placement -timing_driven -density $placement_density
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $placement_density
 source $flow_dir/scan_stitch.tcl
 source $flow_dir/reset_tree.tcl
 source $flow_dir/regions.tcl
@@ -28,7 +36,7 @@ source $flow_dir/regions.tcl
 # registers' regions.
 buffer_ports -outputs
 source $flow_dir/join_regions.tcl
-global_placement -timing_driven -incremental -density $placement_density
+global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -density $placement_density
 reset_tree_settle
 
 # Long nets are cut at 800 um. An unbuffered net of 1.5 mm from a lane to a
@@ -95,6 +103,11 @@ foreach bterm [$port_block getBTerms] {
 }
 puts "place: $input_buffers data inputs buffered beside their pins"
 
+# D pins behind inputs that reach more than one register, within their slew window
+source $flow_dir/input_slews.tcl
+estimate_parasitics -placement
+input_slew_window place 1
+
 # Tie cells of unused macro inputs go beside their pins, in the region of
 # the macro's unit. Repair left those of row A's tables below row B, 440 um
 # from the pins, and the legalizer keeps a cell out of a region it does not
@@ -126,6 +139,13 @@ foreach inst [$block getInsts] {
     [$block findRegion [expr {$lane % 2 ? "lanes_east" : "lanes_west"}]] addInst $inst
   } elseif {[string match u_buffers.* [$macro getName]]} {
     [$block findRegion record_buffers] addInst $inst
+  }
+}
+
+# the scan enable tree's buffers keep their size from here on
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_enable_tree_*_buffer [$inst getName]]} {
+    $inst setDoNotTouch 1
   }
 }
 

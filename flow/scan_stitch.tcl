@@ -142,8 +142,15 @@ foreach {clock chains} $plan {
 }
 
 # scan enable tree: groups of eight loads by place, a buffer at each group's centre,
-# level by level up to the port; kept as built through the later repairs
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+# level by level up to the port. The leaf nets are kept as built through the
+# later repairs, and every buffer's size too from the end of placement
+# (repair had taken leaves down to sg13g2_buf_2, whose groups of 400 um then
+# saw 0.85 ns edges at the slow corner); the nets above the leaves, up to
+# 1.5 mm long, take repeaters where the repairs find them over the slew limit
+# Leaves are sg13g2_buf_4, the level above sg13g2_buf_8 and the higher ones
+# sg13g2_buf_16: with sg13g2_buf_4 throughout, a third-level net of 1.5 mm
+# reached 0.90 ns at the slow corner.
+set scan_enable_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set scan_enable [[$block findBTerm scan_en] getNet]
 set loads {}
 foreach iterm [$scan_enable getITerms] {
@@ -153,6 +160,7 @@ foreach iterm [$scan_enable getITerms] {
 }
 set level 0
 set tree_nets {}
+set leaf_nets {}
 while {[llength $loads] > 8} {
   set places {}
   foreach iterm $loads {
@@ -167,6 +175,7 @@ while {[llength $loads] > 8} {
     set group [lrange $places $first [expr {$first + 7}]]
     set name scan_enable_tree_${level}_[expr {$first / 8}]
     set net [odb::dbNet_create $block $name]
+    set buffer_master [[ord::get_db] findMaster [lindex $scan_enable_cells [expr {min($level, [llength $scan_enable_cells] - 1)}]]]
     set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     set sum_x 0
     set sum_y 0
@@ -182,6 +191,9 @@ while {[llength $loads] > 8} {
     $buffer setPlacementStatus PLACED
     lappend next [$buffer findITerm A]
     lappend tree_nets $name
+    if {$level == 0} {
+      lappend leaf_nets $name
+    }
   }
   set loads $next
   incr level
@@ -190,5 +202,5 @@ foreach iterm $loads {
   $iterm connect $scan_enable
 }
 global_connect
-set_dont_touch [get_nets $tree_nets]
+set_dont_touch [get_nets $leaf_nets]
 puts "scan: scan_en tree of $level levels, [llength $tree_nets] buffers"
