@@ -43,10 +43,11 @@ FINAL_GDS := $(FLOW_DIR)/final.gds
 FLOW_ENV = NETLIST=$(CURDIR)/$(NETLIST) SDC_FILE=$(CURDIR)/$(FUNC_SDC) RESULTS_DIR=$(CURDIR)/$(FLOW_DIR)
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/layer_rc.tcl flow/run_floorplan.tcl flow/floorplan.tcl flow/regions.tcl flow/scan_swap.tcl flow/pdn.tcl flow/tap_join.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/layer_rc.tcl flow/run_place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/regions.tcl flow/join_regions.tcl \
-                 flow/spare_cells.tcl
+                 flow/spare_cells.tcl flow/input_slews.tcl
 CTS_SCRIPTS := flow/load.tcl flow/layer_rc.tcl flow/cts.tcl flow/join_regions.tcl
 ROUTE_SCRIPTS := flow/load.tcl flow/layer_rc.tcl flow/route_rc.tcl flow/route.tcl flow/join_regions.tcl flow/decap.tcl
-ECO_SCRIPTS := flow/load.tcl flow/layer_rc.tcl flow/extract.tcl flow/eco.tcl flow/join_regions.tcl flow/decap.tcl flow/trunk_access.tcl scripts/scale_spef.py
+ECO_SCRIPTS := flow/load.tcl flow/layer_rc.tcl flow/extract.tcl flow/eco.tcl flow/join_regions.tcl flow/decap.tcl flow/trunk_access.tcl flow/input_slews.tcl \
+               scripts/scale_spef.py
 VIEW_SCRIPTS := flow/views.tcl flow/extract.tcl scripts/abstract_lef.py scripts/scale_spef.py scripts/check_views.py scripts/check_views.tcl
 
 .PHONY: all synth floorplan place cts route eco gds flow release-db decap-report doc-converter picture doc-picture clock-report reset-tree clock-trunk em-check signoff-search views spares \
@@ -147,7 +148,7 @@ $(FINAL_GDS): $(FINAL_DEF) $(STAMPS)/gds.sha
 
 # the release's final database, layout and netlist under the release's name,
 # the starting point of a metal-only change on the spare cells
-RELEASE := 1.3
+RELEASE := 1.4
 RELEASE_DIR := $(BUILD)/release-$(RELEASE)
 RELEASE_DB := $(RELEASE_DIR)/$(TOP)-$(RELEASE).odb
 
@@ -256,10 +257,16 @@ $(VIEWS_DIR)/built: $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(STA
 	ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc
 	touch $@
 
+# the read-back, then the reset and BIST runs of the views' simulation
+# netlist, which run whatever the read-back found
 $(VIEWS_DIR)/passed: $(VIEWS_DIR)/built
 	rm -f $@
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) --final-gds $(FINAL_GDS) --netlist $(FINAL_NETLIST)
-	$(MAKE) --no-print-directory reset-sim bist-sim SIM_NETLIST=$(VIEWS_DIR)/$(TOP)_sim.v
+	failed=0; \
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) --final-gds $(FINAL_GDS) --netlist $(FINAL_NETLIST) \
+	  || { echo "views: read-back FAIL"; failed=1; }; \
+	$(MAKE) --no-print-directory reset-sim bist-sim SIM_NETLIST=$(VIEWS_DIR)/$(TOP)_sim.v \
+	  || { echo "views: simulation netlist runs FAIL"; failed=1; }; \
+	exit $$failed
 	touch $@
 
 # the cells' Liberty that synthesis, the flow and sign-off read against the

@@ -309,6 +309,77 @@ if {$mode eq "func"} {
   }
 }
 
+# Inputs that reach more than one register: the spread of their endpoints'
+# hold requirements (clock arrival plus hold time) and D-pin slews, and how
+# much earlier a timing model that takes the earliest data and the latest
+# requirement over all endpoints puts the pin's hold time than a register by
+# register check does (the hand-off Liberty view's read-back allows 0.020 ns).
+# Times are as the SDC times the port; an offset common to a port's
+# endpoints changes neither the spreads nor the difference.
+set input_model_rule 0.020
+set input_report [open $results_dir/reports/input_hold_${mode}_$corner.txt w]
+puts $input_report "# inputs to more than one register, $mode mode, $corner; ns, as the SDC times each port (hold uncertainty included)"
+set input_details {}
+puts $input_report [format "%-12s %5s %17s %7s %17s %7s %8s %8s %7s  %s" \
+  port ends requirement spread "D-pin slew" spread flat model apart "latest requirement / earliest data"]
+foreach port [lsort -dictionary [lmap p [all_inputs] {get_full_name $p}]] {
+  if {$port in {clk ring_clk rst_n ring_rst_n}} continue
+  set object [get_ports $port]
+  set paths [find_timing_paths -from $object -path_delay min -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set ends {}
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set arrival [get_property $path arrival]
+    set required [get_property $path required]
+    set slew 0.0
+    foreach property {slew_min_rise slew_min_fall} {
+      set value [get_property $pin $property]
+      if {[string is double -strict $value]} {
+        set slew [expr {max($slew, $value)}]
+      }
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    dict set ends [get_full_name $pin] [list $arrival $required $slew [get_property [get_cells -of_objects $driver] ref_name]]
+  }
+  if {[dict size $ends] < 2} continue
+  lappend input_details "$port"
+  foreach {name figures} [lsort -stride 2 -index {1 1} -real -decreasing $ends] {
+    lappend input_details [format "  %-48s arrival %7.3f  requirement %7.3f  D-pin slew %.3f  driver %s" $name {*}$figures]
+  }
+  set arrivals [lmap {name figures} $ends {lindex $figures 0}]
+  set requirements [lmap {name figures} $ends {lindex $figures 1}]
+  set slews [lmap {name figures} $ends {lindex $figures 2}]
+  set flat [tcl::mathfunc::min {*}[lmap {name figures} $ends {expr {[lindex $figures 0] - [lindex $figures 1]}}]]
+  set model [expr {[tcl::mathfunc::min {*}$arrivals] - [tcl::mathfunc::max {*}$requirements]}]
+  set latest ""
+  set earliest ""
+  dict for {name figures} $ends {
+    if {[lindex $figures 1] == [tcl::mathfunc::max {*}$requirements] && $latest eq ""} { set latest $name }
+    if {[lindex $figures 0] == [tcl::mathfunc::min {*}$arrivals] && $earliest eq ""} { set earliest $name }
+  }
+  set low_req [tcl::mathfunc::min {*}$requirements]
+  set high_req [tcl::mathfunc::max {*}$requirements]
+  set low_slew [tcl::mathfunc::min {*}$slews]
+  set high_slew [tcl::mathfunc::max {*}$slews]
+  puts $input_report [format "%-12s %5d %7.3f .. %7.3f %7.3f %7.3f .. %7.3f %7.3f %8.3f %8.3f %7.3f  %s / %s" \
+    $port [dict size $ends] $low_req $high_req [expr {$high_req - $low_req}] $low_slew $high_slew \
+    [expr {$high_slew - $low_slew}] $flat $model [expr {$flat - $model}] $latest $earliest]
+  if {[dict size $ends] > 1 && [regexp {^(ring_|seq_valid|adc_data\[0\])} $port]} {
+    puts [format "clock_report %s %s input %s: %d registers, hold requirement %.3f .. %.3f ns (spread %.3f), D-pin slew %.3f .. %.3f (spread %.3f), model %.3f ns from flat" \
+      $mode $corner $port [dict size $ends] $low_req $high_req [expr {$high_req - $low_req}] $low_slew $high_slew [expr {$high_slew - $low_slew}] [expr {$flat - $model}]]
+  }
+  if {$flat - $model > $input_model_rule} {
+    lappend failures [format "input %s: a model of earliest data and latest requirement reads its hold %.3f ns from flat timing, over %.3f" \
+      $port [expr {$flat - $model}] $input_model_rule]
+  }
+}
+puts $input_report "\n# each endpoint, latest requirement first"
+puts $input_report [join $input_details \n]
+close $input_report
+
 foreach failure $failures {
   puts "clock_report $mode $corner FAIL: $failure"
 }
