@@ -559,12 +559,11 @@ slew check applies at every corner beside the cells' own Liberty limit of
    * - D pins of the registers behind an input that reaches more than one
        register (``ring_shift``, ``ring_update``)
      - 0.02 to 0.07 ns at the slow corner
-     - A hand-off timing model gives an input one hold time, the latest
-       requirement of its registers against the earliest data among them.
-       A register's hold time falls by about 0.17 ps per ps of D-pin slew,
-       so within this window one input's hold times stay within about 8 ps
-       and the model within the read-back's 0.020 ns of flat timing. The
-       flow puts a buffer in front of a D pin over the window.
+     - A register's hold time falls by about 0.17 ps per ps of D-pin slew.
+       Within this window the hold times of one input's registers stay
+       within about 8 ps of each other, so the input's hold requirement does
+       not move with where its registers and their input muxes are placed.
+       The flow puts a buffer in front of a D pin over the window.
 
 The limits are the specification's; the flow repairs to them with a margin
 of 10% on the routed layout.

@@ -1,21 +1,17 @@
 # D pins behind inputs that reach more than one register switch within a
-# slew window at the slow corner.
+# slew window at the slow corner, so that the hold requirements of one
+# input's registers do not spread with placement.
 #
-# A hand-off timing model gives each input one hold time: the latest hold
-# requirement among the registers that the pin reaches against the earliest
-# data among them, where flat timing pairs them register by register. A
-# register's hold time falls as the edge at its D pin slows (by about 0.17 ps
-# for each ps of slew at the slow corner), so with the D pins behind
-# ring_shift between 0.040 and 0.237 ns in release 1.3 the requirements spread
-# over 42 ps, and the slow corner's Liberty view read ring_shift's hold time
-# 0.026 ns more pessimistic than flat timing (the read-back allows 0.020 ns).
-# The D pins' drivers are whatever synthesis mapped the register's input mux
-# to: an sg13g2_inv_1 gives about 0.045 ns, an sg13g2_o21ai_1 or
-# sg13g2_a22oi_1, whose rising edge comes through two p-transistors in
-# series, 0.07 to 0.13 ns. A D pin over the window's top gets an sg13g2_buf_1
-# beside its register (0.05 ns into a D pin), which no later repair removes.
-# The window keeps the hold times of one input's registers within about
-# 8 ps; the registers' clock arrivals add up to 10 ps more.
+# A register's hold time falls as the edge at its D pin slows, by about
+# 0.17 ps for each ps of slew at the slow corner. In release 1.3 the D pins
+# behind ring_shift switched in 0.040 to 0.237 ns and the 172 registers' hold
+# requirements spread over 42 ps. The D pins' drivers are whatever synthesis
+# mapped each register's input mux to: an sg13g2_inv_1 gives about 0.045 ns,
+# an sg13g2_o21ai_1 or sg13g2_a22oi_1, whose rising edge comes through two
+# p-transistors in series, 0.07 to 0.13 ns. A D pin over the window's top
+# gets an sg13g2_buf_1 beside its register (0.04 to 0.06 ns into a D pin),
+# which no later repair removes. The window keeps one input's hold times
+# within about 8 ps; the registers' clock arrivals add up to 15 ps more.
 set input_slew_window {0.02 0.07}
 
 # the layout's instance of a timing cell, whose name may hold escaped brackets

@@ -310,18 +310,18 @@ if {$mode eq "func"} {
 }
 
 # Inputs that reach more than one register: the spread of their endpoints'
-# hold requirements (clock arrival plus hold time) and D-pin slews, and how
-# much earlier a timing model that takes the earliest data and the latest
-# requirement over all endpoints puts the pin's hold time than a register by
-# register check does (the hand-off Liberty view's read-back allows 0.020 ns).
-# Times are as the SDC times the port; an offset common to a port's
-# endpoints changes neither the spreads nor the difference.
-set input_model_rule 0.020
+# hold requirements (clock arrival plus hold time) and D-pin slews, the
+# port's worst hold slack taken register by register (flat), and the same
+# with the earliest data set against the latest requirement of any endpoint
+# (merged), which bounds what a timing model that merged the endpoints would
+# lose. Times are as the SDC times the port; an offset common to a port's
+# endpoints changes neither the spreads nor the difference. The figures are
+# reported, not judged: the hand-off views' read-back judges the models.
 set input_report [open $results_dir/reports/input_hold_${mode}_$corner.txt w]
 puts $input_report "# inputs to more than one register, $mode mode, $corner; ns, as the SDC times each port (hold uncertainty included)"
 set input_details {}
 puts $input_report [format "%-12s %5s %17s %7s %17s %7s %8s %8s %7s  %s" \
-  port ends requirement spread "D-pin slew" spread flat model apart "latest requirement / earliest data"]
+  port ends requirement spread "D-pin slew" spread flat merged apart "latest requirement / earliest data"]
 foreach port [lsort -dictionary [lmap p [all_inputs] {get_full_name $p}]] {
   if {$port in {clk ring_clk rst_n ring_rst_n}} continue
   set object [get_ports $port]
@@ -353,7 +353,7 @@ foreach port [lsort -dictionary [lmap p [all_inputs] {get_full_name $p}]] {
   set requirements [lmap {name figures} $ends {lindex $figures 1}]
   set slews [lmap {name figures} $ends {lindex $figures 2}]
   set flat [tcl::mathfunc::min {*}[lmap {name figures} $ends {expr {[lindex $figures 0] - [lindex $figures 1]}}]]
-  set model [expr {[tcl::mathfunc::min {*}$arrivals] - [tcl::mathfunc::max {*}$requirements]}]
+  set merged [expr {[tcl::mathfunc::min {*}$arrivals] - [tcl::mathfunc::max {*}$requirements]}]
   set latest ""
   set earliest ""
   dict for {name figures} $ends {
@@ -366,14 +366,10 @@ foreach port [lsort -dictionary [lmap p [all_inputs] {get_full_name $p}]] {
   set high_slew [tcl::mathfunc::max {*}$slews]
   puts $input_report [format "%-12s %5d %7.3f .. %7.3f %7.3f %7.3f .. %7.3f %7.3f %8.3f %8.3f %7.3f  %s / %s" \
     $port [dict size $ends] $low_req $high_req [expr {$high_req - $low_req}] $low_slew $high_slew \
-    [expr {$high_slew - $low_slew}] $flat $model [expr {$flat - $model}] $latest $earliest]
+    [expr {$high_slew - $low_slew}] $flat $merged [expr {$flat - $merged}] $latest $earliest]
   if {[dict size $ends] > 1 && [regexp {^(ring_|seq_valid|adc_data\[0\])} $port]} {
-    puts [format "clock_report %s %s input %s: %d registers, hold requirement %.3f .. %.3f ns (spread %.3f), D-pin slew %.3f .. %.3f (spread %.3f), model %.3f ns from flat" \
-      $mode $corner $port [dict size $ends] $low_req $high_req [expr {$high_req - $low_req}] $low_slew $high_slew [expr {$high_slew - $low_slew}] [expr {$flat - $model}]]
-  }
-  if {$flat - $model > $input_model_rule} {
-    lappend failures [format "input %s: a model of earliest data and latest requirement reads its hold %.3f ns from flat timing, over %.3f" \
-      $port [expr {$flat - $model}] $input_model_rule]
+    puts [format "clock_report %s %s input %s: %d registers, hold requirement %.3f .. %.3f ns (spread %.3f), D-pin slew %.3f .. %.3f (spread %.3f), merged %.3f ns from flat" \
+      $mode $corner $port [dict size $ends] $low_req $high_req [expr {$high_req - $low_req}] $low_slew $high_slew [expr {$high_slew - $low_slew}] [expr {$flat - $merged}]]
   }
 }
 puts $input_report "\n# each endpoint, latest requirement first"
