@@ -48,7 +48,7 @@ CTS_SCRIPTS := flow/load.tcl flow/layer_rc.tcl flow/cts.tcl flow/join_regions.tc
 ROUTE_SCRIPTS := flow/load.tcl flow/layer_rc.tcl flow/route_rc.tcl flow/route.tcl flow/join_regions.tcl flow/decap.tcl
 ECO_SCRIPTS := flow/load.tcl flow/layer_rc.tcl flow/extract.tcl flow/eco.tcl flow/join_regions.tcl flow/decap.tcl flow/trunk_access.tcl flow/input_slews.tcl \
                scripts/scale_spef.py
-VIEW_SCRIPTS := flow/views.tcl flow/extract.tcl scripts/abstract_lef.py scripts/scale_spef.py scripts/check_views.py scripts/check_views.tcl
+VIEW_SCRIPTS := flow/views.tcl tools/views_timer.tcl flow/extract.tcl scripts/abstract_lef.py scripts/scale_spef.py scripts/check_views.py scripts/check_views.tcl
 
 .PHONY: all synth floorplan place cts route eco gds flow release-db decap-report doc-converter picture doc-picture clock-report reset-tree clock-trunk em-check signoff-search views spares \
         scan-sim reset-sim bist-sim netlist-sims selftest \

@@ -41,15 +41,12 @@ set spef_file $views_dir/${design}_$corner.spef
 exec python3 $root_dir/scripts/scale_spef.py $extracted $spef_file [dict get $spef_scale $corner]
 read_spef $spef_file
 
-# State-dependent arcs as sign-off's timer reads them. With joint inputs,
-# the router timer's default, a gate whose arc has tables under conditions
-# on its other inputs (sg13g2_a22oi_1 B2 to Y under A1 and not A2, and the
-# reverse) is timed with the fastest of them for the earliest data; OpenROAD's
-# timer, which sign-off and the read-back's flat timing use, takes the arc's
-# default table. A model written with joint inputs read ring_shift's hold
-# 0.039 ns more pessimistic than flat timing (0.026 ns in release 1.3): on its
-# earliest path the a22oi's rising output took 0.117 ns against 0.150 ns.
-set ::sta_joint_inputs 0
+# State-dependent arcs as sign-off's timer reads them: the router's timer
+# otherwise times a gate whose arc has tables under conditions on its other
+# inputs (sg13g2_a22oi_1 B2 to Y) with the fastest of them for the earliest
+# data, and a view written so read ring_shift's hold 0.039 ns more
+# pessimistic than OpenROAD's flat timing (tools/README.rst, "Timing views").
+source $root_dir/tools/views_timer.tcl
 
 # functional mode on the built tree
 set ::clock_tree_built 1
