@@ -147,9 +147,10 @@ foreach {clock chains} $plan {
 # (repair had taken leaves down to sg13g2_buf_2, whose groups of 400 um then
 # saw 0.85 ns edges at the slow corner); the nets above the leaves, up to
 # 1.5 mm long, take repeaters where the repairs find them over the slew limit
-# Leaves are sg13g2_buf_4, the level above sg13g2_buf_8 and the higher ones
-# sg13g2_buf_16: with sg13g2_buf_4 throughout, a third-level net of 1.5 mm
-# reached 0.90 ns at the slow corner.
+# Leaves are built as sg13g2_buf_4, the level above as sg13g2_buf_8 and the
+# higher ones as sg13g2_buf_16: with sg13g2_buf_4 throughout, a third-level
+# net of 1.5 mm reached 0.90 ns at the slow corner. The placement stage's
+# repair sizes and buffers the levels above the leaves.
 set scan_enable_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set scan_enable [[$block findBTerm scan_en] getNet]
 set loads {}

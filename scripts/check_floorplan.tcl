@@ -351,18 +351,23 @@ proc scan_gate {inst net} {
   }
   foreach pin {A B} {
     set other [[$inst findITerm $pin] getNet]
-    # back through the scan_en buffer tree to the port
-    for {set depth 0} {$other ne "NULL" && $other ne $net && $depth < 20} {incr depth} {
+    set inverted 0
+    # back through the scan_en tree to the port, its repeaters and the
+    # inverter pairs that repair puts on its upper nets included
+    for {set depth 0} {$other ne "NULL" && $other ne $net && $depth < 40} {incr depth} {
       foreach bterm [$other getBTerms] {
-        if {[$bterm getName] eq "scan_en"} {
+        if {[$bterm getName] eq "scan_en" && !$inverted} {
           return 1
         }
       }
       set driver NULL
       foreach iterm [$other getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
           set driver [$iterm getInst]
         }
+      }
+      if {$driver ne "NULL" && [string match sg13g2_inv* [[$driver getMaster] getName]]} {
+        set inverted [expr {!$inverted}]
       }
       set other [expr {$driver eq "NULL" ? "NULL" : [[$driver findITerm A] getNet]}]
     }
