@@ -9,16 +9,13 @@ clock, power, time and operate the block. The ports and registers are
 specified in Brioude-CAL interface, and the design with its floorplan and
 clock plan in Brioude-CAL specification.
 
-Every figure names the run that it comes from. Run signoff-14 is the
-sign-off run of release 1.3, ``make signoff`` from an empty build folder at
-commit 8f0442e, and sign-off's verdict in it is SIGNOFF PASS. The project's
+Every figure names the run that it comes from. Run signoff-16 is the
+sign-off run of release 1.4, ``make signoff`` from an empty build folder at
+commit db24270, and sign-off's verdict in it is SIGNOFF PASS. The project's
 own checks named below (``make clock-report``, ``make reset-tree``, ``make
 clock-trunk``, ``make em-check``, the gate-level runs and ``make views`` with
-its read-back) ran in that same ``make signoff``. All of them passed except
-the views' read-back, which failed on one item, so ``make signoff`` ended
-with an error. The gate-level runs of the simulation netlist that follow the
-read-back were then run by hand on the same build, where they pass (see "Hand-off views"). The run record "Release 1.3" gives every
-verdict.
+its read-back) ran in that same ``make signoff``, and all of them passed. The
+run record "Release 1.4" gives every verdict.
 
 Outline and orientation
 -----------------------
@@ -40,17 +37,17 @@ Signal pins sit on the block's edge, on Metal3 at the west and east edges
 (0.72 um deep and 0.20 um wide) and on Metal2 at the south edge (0.20 um wide
 and 0.72 um deep). The ``clk`` pin is larger, 4.00 by 0.80 um on Metal3, for
 the clock trunk. Positions are measured along the edge from the block's lower
-left corner, at the pin's centre, from the final layout of run signoff-14
+left corner, at the pin's centre, from the final layout of run signoff-16
 (``build/views/pins.txt``).
 
 =====  =========  =================  ====  ===================
 Edge   Layer      Port               Pins  Position (um)
 =====  =========  =================  ====  ===================
 west   Metal3     ``seq_valid``      1     y 1,188.18
-west   Metal3     ``seq_data``       64    y 1,190.28 to 1,423.38
+west   Metal3     ``seq_data``       64    y 1,190.28 to 1,419.18
 east   Metal3     ``adc_data``       16    y 203.28 to 234.78
+east   Metal3     ``dac_valid``      1     y 1,255.38
 east   Metal3     ``dac_data``       64    y 1,257.48 to 1,410.78
-east   Metal3     ``dac_valid``      1     y 1,412.88
 east   Metal3     ``clk``            1     y 1,339.80
 south  Metal2     ``scan_en``        1     x 20.64
 south  Metal2     ``scan_in``        8     x 23.04 to 39.84
@@ -67,21 +64,20 @@ south  Metal2     ``ring_clk``       1     x 258.24
 =====  =========  =================  ====  ===================
 
 The north edge has no pins. The exact rectangle of every pin is in the LEF
-abstract, which the read-back holds to the layout. Against release 1.2
-(run signoff-12), the highest ``seq_data`` pin lies 14.70 um higher, the
-lowest ``dac_data`` pin 2.10 um lower and the highest 4.20 um lower, and
-``dac_valid`` has moved from y 1,324.68 among the ``dac_data`` pins to
-y 1,412.88 above them. The order of the bits along the west and east edges
-has changed as well. The south pins, the ``adc_data`` range and ``clk`` have
-not moved.
+abstract, which the read-back holds to the layout. Against release 1.3
+(run signoff-14), the highest ``seq_data`` pin lies 4.20 um lower, and
+``dac_valid`` has moved from y 1,412.88 above the ``dac_data`` pins to
+y 1,255.38 below them. The order of the bits along the west and east edges,
+and of ``scan_out[0]`` to ``[2]``, has changed as well. The other south pins,
+the ranges of ``adc_data`` and ``dac_data``, and ``clk`` have not moved.
 
-Every input pin drives a single cell, except ``scan_en``, which drives two
-buffers of its tree, and ``clk``, which drives the roots of its two trees.
-The flow places an input buffer (``sg13g2_buf_2``, named after its port, as
-``seq_data_5__input_buffer``) beside every data input pin but ``scan_en``,
-and the reset pins have their own buffers (see "Resets"). The repairs that
-follow may resize, move or replace these buffers, and the table gives what
-each pin drives in the final layout of run signoff-14. The distance is from
+Every input pin drives a single cell, except ``clk``, which drives the roots
+of its two trees. The flow places an input buffer (``sg13g2_buf_2``, named
+after its port, as ``seq_data_5__input_buffer``) beside every data input pin
+but ``scan_en``, and the reset pins have their own buffers (see "Resets").
+The repairs that follow may resize, move or replace these buffers, and the
+table gives what
+each pin drives in the final layout of run signoff-16. The distance is from
 the pin's centre to the cell's origin, along x plus y, and the load is the
 pin capacitance of the slow corner's Liberty view, wire included.
 
@@ -93,55 +89,58 @@ pin capacitance of the slow corner's Liberty view, wire included.
      - Cell at the pin
      - Distance (um)
      - Load (fF)
-   * - ``ring_in``, ``ring_shift``, ``scan_in[1]`` to ``[3]``, ``[6]``
-       and ``[7]``
+   * - ``ring_in``, ``ring_shift``, ``scan_in[2]``, ``[3]`` and ``[7]``
      - input buffer, ``sg13g2_buf_2``
      - 11
-     - 3.9 to 4.2
+     - 3.9 to 4.5
+   * - ``scan_in[6]``
+     - input buffer, ``sg13g2_buf_4``
+     - 15
+     - 6.5
    * - ``test_mode``
      - input buffer, ``sg13g2_buf_1``
      - 11
-     - 3.8
+     - 3.5
    * - ``adc_data`` (16)
      - input buffer, ``sg13g2_buf_1``
      - 20 to 51
-     - 4.6 to 8.1
+     - 5.0 to 9.6
    * - ``seq_data`` (64), ``seq_valid``
-     - input buffer, a delay cell (``sg13g2_dlygate4sd1_1``, ``sd2_1`` or
-       ``sd3_1``)
-     - 11 to 176
-     - 2.9 to 24.2
-   * - ``ring_update``
-     - repair buffer, ``sg13g2_buf_1``
-     - 321
-     - 32.8
-   * - ``scan_in[0]``
-     - repair buffer, ``sg13g2_buf_2``
-     - 398
-     - 40.5
-   * - ``scan_in[4]``, ``scan_in[5]``
-     - repair buffer, ``sg13g2_buf_2``
-     - 2,531
-     - 329.4, 295.6
+     - input buffer, a delay cell (``sg13g2_dlygate4sd1_1`` or ``sd2_1``), or
+       ``sg13g2_buf_1`` for ``seq_data[27]`` and ``[63]``
+     - 11 to 170
+     - 2.9 to 24.7
+   * - ``ring_update``, ``scan_in[0]``, ``scan_in[4]``
+     - repair inverter, ``sg13g2_inv_4``
+     - 11 to 14
+     - 12.2 to 12.3
+   * - ``scan_in[1]``
+     - repair inverter, ``sg13g2_inv_1``
+     - 13
+     - 4.2
+   * - ``scan_in[5]``
+     - repair buffer, ``sg13g2_buf_4``
+     - 315
+     - 34.3
    * - ``scan_en``
-     - two ``sg13g2_buf_1`` of the ``scan_en`` tree
-     - 248 and 254
-     - 26.8
+     - repair buffer, ``sg13g2_buf_4``, ahead of the ``scan_en`` tree
+     - 299
+     - 29.6
    * - ``rst_n``, ``ring_rst_n``
      - ``sg13g2_buf_4``
-     - 12 and 11
-     - 5.3, 5.6
+     - 18 and 26
+     - 5.9, 6.9
    * - ``clk``
      - two ``sg13g2_buf_8``, the roots of its trees
-     - 180 and 213
-     - 53.9
+     - 176 and 186
+     - 50.9
    * - ``ring_clk``
      - ``sg13g2_buf_8``
-     - 54
-     - 13.7
+     - 20
+     - 10.4
 
-The first buffers of ``scan_in[4]`` and ``scan_in[5]`` stand near the middle
-of the block, so each of these two pins carries about 2.5 mm of wire.
+The first cells of ``scan_en`` and ``scan_in[5]`` stand about 300 um from
+their pins, and these two pins carry the largest loads after ``clk``.
 
 Power
 -----
@@ -172,9 +171,9 @@ VSS  425.25 and 1,275.75    430.08, 1,330.08, 2,230.08
 ===  =====================  ============================================
 
 The currents below come from the IR and EM note (document "IR drop and
-electromigration") as ``make em-check`` wrote it in run signoff-14, and the
+electromigration") as ``make em-check`` wrote it in run signoff-16, and the
 power and static drop from sign-off's report of that run. The peak of the
-workload is its walk window (143.7 mW against 98.6 mW in the search window),
+workload is its walk window (144.3 mW against 99.5 mW in the search window),
 and the figures are the walk window's. The note gives each rail's total and
 the worst strap segment, not the split between the taps, so the tap figure
 is the rail current shared equally by six taps. The worst TopMetal1 segment
@@ -185,26 +184,26 @@ sides, so a single tap can carry up to twice that segment's current.
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Figure, run signoff-14
+   * - Figure, run signoff-16
      - At the workload
      - At 1.25 times
    * - Power (walk window, typical corner)
-     - 143.7 mW
-     - 179.6 mW
+     - 144.3 mW
+     - 180.4 mW
    * - Current per rail, the power over 1.2 V
-     - 119.7 mA
-     - 149.7 mA
+     - 120.3 mA
+     - 150.3 mA
    * - Current per tap, the rail shared by six taps
      - 20.0 mA
-     - 24.9 mA
+     - 25.1 mA
    * - Worst VDD TopMetal1 segment, 7.5 um below the tap at (455.08, 1,275.75)
-     - 21.96 mA
-     - 27.45 mA
+     - 22.10 mA
+     - 27.63 mA
    * - Worst VSS TopMetal1 segment, 1.25 um above the tap at (1,330.08, 425.25)
-     - 20.65 mA
-     - 25.81 mA
+     - 20.92 mA
+     - 26.15 mA
    * - Static drop from the taps, VDD / VSS
-     - 0.289% / 0.271% (3.47 / 3.25 mV)
+     - 0.300% / 0.261% (3.60 / 3.13 mV)
      - not run
 
 The static drop limit of the specification, 2% of the supply at 1.25 times
@@ -214,9 +213,9 @@ at the chip level.
 
 The free sites of the core hold decoupling cells (``sg13g2_decap_8`` and
 ``sg13g2_decap_4``), and fill cells stand only where neither fits and in
-the boxes of the spare groups (see "Spare cells"). In run signoff-14 the
-block holds 163,932 decoupling cells with 5.09 nF between VDD and VSS at the
-typical corner, 6.1 times the capacitance that the workload switches in one
+the boxes of the spare groups (see "Spare cells"). In run signoff-16 the
+block holds 160,832 decoupling cells with 4.98 nF between VDD and VSS at the
+typical corner, 6.0 times the capacitance that the workload switches in one
 clock. The IR and EM note gives their count and capacitance in each
 placement region, in its section Decoupling cells.
 
@@ -224,7 +223,7 @@ The chip's TopMetal2 must provide the following.
 
 * A TopVia2 array inside each of the twelve tap pins. The block's derating,
   35% of the technology LEF's 10 mA per cut, gives 3.5 mA per cut. The bound
-  of twice the worst segment, 54.9 mA at 1.25 times, needs 16 cuts, and a
+  of twice the worst segment, 55.3 mA at 1.25 times, needs 16 cuts, and a
   10 um square takes a 5 by 5 array of 0.9 um cuts at 1.06 um spacing, so
   the whole square should be filled.
 * A TopMetal2 connection of the tap's own net to every tap. The VDD and VSS
@@ -253,9 +252,9 @@ divided DAC clock that the converter's retiming uses. Inside
 the block a short branch feeds the 81 converter port flops (65 for
 ``dac_data`` and ``dac_valid``, 16 for ``adc_data``), and the main tree feeds
 every other register and the macros. Both trees of ``clk`` have a repeater
-at least every 800 um along each branch. In run signoff-14 the clock tree
-stage built the main tree with 1,706 buffers on paths 10 to 12 levels deep,
-and the converter branch with 19 buffers on paths of 3 levels (the stage's
+at least every 800 um along each branch. In run signoff-16 the clock tree
+stage built the main tree with 1,716 buffers on paths 10 to 12 levels deep,
+and the converter branch with 26 buffers on paths of 3 levels (the stage's
 log, ``build/flow/cts.log``). The nets of both trees above the leaves carry
 the tree builder's non-default rule of wider spacing, to keep switching
 neighbours from coupling onto them. Every clock buffer is placed with eight
@@ -267,11 +266,11 @@ asserted.
 The trunk of ``clk``, from the pin to the first two buffers, is routed at
 twice the minimum width and under the derated EM limit, and patches of the
 same width cover the access to the buffers' input pins; only metal inside a
-pin's own shape is narrower. ``make clock-trunk`` passes in run signoff-14.
+pin's own shape is narrower. ``make clock-trunk`` passes in run signoff-16.
 
 The insertion from the pin is given below, late arrival with the SDC's 5%
 derate, from ``make clock-report`` (``scripts/clock_report.tcl``) in the
-functional mode of run signoff-14, with sign-off's own parasitics of that
+functional mode of run signoff-16, with sign-off's own parasitics of that
 layout. The budget of the converter branch is 1.4 ns at the slow corner.
 
 .. list-table::
@@ -283,25 +282,32 @@ layout. The budget of the converter branch is 1.4 ns at the slow corner.
      - Typical, 1.2 V, 25 C
      - Fast, 1.32 V, -40 C
    * - Converter branch, 81 flops
-     - 0.787 (0.779 to 0.796)
-     - 0.491 (0.484 to 0.499)
-     - 0.322 (0.317 to 0.330)
+     - 0.892 (0.881 to 0.906)
+     - 0.556 (0.546 to 0.569)
+     - 0.362 (0.354 to 0.374)
    * - Main tree, 6,921 other register pins
-     - 2.543 (2.277 to 2.953)
-     - 1.594 (1.426 to 1.852)
-     - 1.049 (0.937 to 1.251)
+     - 2.499 (2.282 to 3.010)
+     - 1.563 (1.412 to 1.894)
+     - 1.027 (0.921 to 1.262)
    * - Macro clock pins, 48
-     - 2.013 (1.534 to 2.259)
-     - 1.272 (0.971 to 1.464)
-     - 0.847 (0.651 to 1.000)
+     - 1.956 (1.405 to 2.255)
+     - 1.230 (0.891 to 1.429)
+     - 0.814 (0.595 to 0.956)
    * - ``ring_clk`` tree, 385 register pins
-     - 0.907 (0.902 to 0.918)
-     - 0.576 (0.569 to 0.581)
-     - 0.393 (0.386 to 0.397)
+     - 0.965 (0.956 to 0.971)
+     - 0.617 (0.608 to 0.622)
+     - 0.423 (0.416 to 0.429)
 
 The main tree's register pins include the clock pins of the 122 spare
 flops. Every macro is clocked before its first data-out register at every
-corner, and ``make clock-report`` passes in run signoff-14.
+corner, and ``make clock-report`` passes in run signoff-16.
+
+The SDC of every mode limits the transition to 0.50 ns on clock paths and
+0.64 ns on data (Brioude-CAL specification, section Transition limits).
+``make clock-report`` reads the slew at every pin of the clock networks in
+each mode and corner and fails where one is over the limit. In run
+signoff-16 the worst is 0.455 ns at the slow corner, at the clock pin of a
+lane table (``u_lane2.u_snl.g_wide.u_macro/A_CLK``).
 
 The ports other than the converter's count their budgets from the mean clock
 arrival at the block's registers, so the chip's clock to the sequencer, the
@@ -330,25 +336,34 @@ drives at most eight reset pins of one placement region within 150 um, a
 second-level buffer at most eight leaves within 400 um, and a buffer above
 that at most four. Where a node lies over 300 um from the centre of its
 group, every node of that level gets repeaters. The nets above the leaves
-are routed at twice the minimum width and spacing. In run signoff-14 the
-route stage reports no net ahead of a set or reset pin, and no clock net,
-that switching neighbours could flip (``build/flow/route.log``), and ``make
-reset-tree`` finds the core's reset pins at depth 19, behind 19 levels of
-895, 114, 114, 30, 30, 30, 30, 8, 8, 8, 8, 3, 3, 3, 3, 3, 1, 1 and 1 buffers
-from the leaves up. Its figures below are read with sign-off's parasitics of
-that layout, from the synchronizer's output.
+are routed at twice the minimum width and spacing. The leaves are
+``sg13g2_buf_4``, the second level ``sg13g2_buf_8`` and the levels above
+``sg13g2_buf_16``. In run signoff-16 ``make reset-tree`` finds the core's
+reset pins at depth 15, behind 15 levels of 902, 115, 115, 30, 30, 9, 9, 9,
+3, 3, 3, 3, 3, 1 and 1 buffers from the leaves up. Its figures below are
+read with sign-off's parasitics of that layout, from the synchronizer's
+output.
+
+In the same run the repairs of the clock tree, route and ECO stages warn
+that switching neighbours could flip two nets ahead of reset pins, the worst
+the leaf net ``reset_tree_net_l1_583`` (the reset pins of
+``u_seq_input.prev_lane3[12]`` and ``[13]``) by 0.66, 0.71 and 0.76 of the
+supply (``build/flow/cts.log``, ``route.log`` and the first round in
+``eco.log``). The ECO's second round does not repeat the warning, and no
+stage reports a clock net. The figure is the repair's own estimate, and no
+check of the final layout reads coupling.
 
 ================================  ===============  ===============  ===============
-Core reset tree, run signoff-14   Slow             Typical          Fast
+Core reset tree, run signoff-16   Slow             Typical          Fast
 ================================  ===============  ===============  ===============
-Insertion, release edge (ns)      2.707 to 3.071   1.741 to 1.997   1.210 to 1.397
-Recovery slack (ns)               +2.622           +4.603           +5.715
-Removal slack (ns)                +2.449           +1.507           +1.005
+Insertion, release edge (ns)      2.217 to 2.697   1.405 to 1.747   0.958 to 1.219
+Recovery slack (ns)               +3.361           +5.110           +6.083
+Removal slack (ns)                +1.951           +1.199           +0.790
 ================================  ===============  ===============  ===============
 
-Sign-off's worst recovery slack in the functional mode is +2.618 ns at the
+Sign-off's worst recovery slack in the functional mode is +3.360 ns at the
 slow corner, from the core's reset synchronizer to the reset pin of an
-``adc_data`` register (report of run signoff-14).
+``adc_data`` register (report of run signoff-16).
 
 ==============  ==============================================================
 Reset           Minimum length
@@ -376,8 +391,8 @@ path needs before the next edge. The converter ports count from the edge at
 the block's ``clk`` pin. The other ports count from the mean clock arrival at
 the block's registers, which the hand-off SDC names as one reference register
 per clock (the register clocked nearest the mean at the slow corner, in run
-signoff-14 ``u_estimator.snl_table.collision_word_late[13]$_DFF_PP0_/CLK``
-for ``clk`` and ``u_ring.reply_shadow[88]$_DFFE_PP0P_/CLK`` for
+signoff-16 ``u_lane0.u_snl.u_collar_b.compare_delay[2]$_DFF_PP0_/CLK``
+for ``clk`` and ``u_ring.reply_shadow[89]$_DFFE_PP0P_/CLK`` for
 ``ring_clk``).
 
 .. list-table::
@@ -435,7 +450,7 @@ output as loaded by 10 fF.
 
 The Liberty views give the same requirements at the pins, counted from the
 clock edge at the clock pin. The table gives the worst port of each group
-from the read-back of ``make views`` in run signoff-14, each as the Liberty
+from the read-back of ``make views`` in run signoff-16, each as the Liberty
 view's figure beside the flat block's (netlist, hand-off SPEF and SDC) at the
 same corner: for inputs the setup and hold time, and for outputs the latest
 and earliest clock-to-output time at 10 fF, all in ns. A negative setup time
@@ -446,54 +461,62 @@ since the SDC bounds them by a maximum delay (see "What is not modelled").
 =================  ========  ========  ===============  ===============  ===============
 Port (bits)        Clock     Figure    Slow             Typical          Fast
 =================  ========  ========  ===============  ===============  ===============
-``seq_data`` (64)  clk       setup     -0.944 / -0.944  -0.603 / -0.603  -0.409 / -0.409
-                   clk       hold      1.761 / 1.762    1.111 / 1.111    0.736 / 0.736
-``seq_valid``      clk       setup     -1.282 / -1.283  -0.811 / -0.811  -0.545 / -0.545
-                   clk       hold      1.653 / 1.654    1.039 / 1.038    0.690 / 0.690
-``adc_data`` (16)  clk       setup     1.416 / 1.415    0.853 / 0.853    0.542 / 0.542
-                   clk       hold      -0.705 / -0.705  -0.423 / -0.423  -0.271 / -0.271
-``scan_in`` (7)    clk       setup     1.505 / 1.505    0.775 / 0.775    0.380 / 0.381
-                   clk       hold      0.226 / 0.226    0.181 / 0.180    0.155 / 0.154
-``scan_in``        ring_clk  setup     0.327 / 0.327    0.144 / 0.144    0.050 / 0.050
-                   ring_clk  hold      -0.022 / -0.022  0.035 / 0.035    0.065 / 0.065
-``ring_in``        ring_clk  setup     0.924 / 0.924    0.508 / 0.508    0.275 / 0.275
-                   ring_clk  hold      -0.469 / -0.477  -0.234 / -0.238  -0.111 / -0.113
-``ring_shift``     ring_clk  setup     5.717 / 5.717    3.408 / 3.407    2.119 / 2.119
-                   ring_clk  hold      -0.367 / -0.393  -0.163 / -0.180  -0.063 / -0.074
-``ring_update``    ring_clk  setup     4.645 / 4.644    2.763 / 2.763    1.720 / 1.720
-                   ring_clk  hold      -0.277 / -0.276  -0.137 / -0.140  -0.051 / -0.051
-``rst_n``          clk       setup     -1.540 / -       -0.980 / -       -0.651 / -
-``ring_rst_n``     ring_clk  setup     -0.071 / -       -0.066 / -       -0.059 / -
-``dac_data`` (64)  clk       latest    1.147 / 1.204    0.711 / 0.746    0.475 / 0.498
-                   clk       earliest  0.976 / 0.928    0.615 / 0.584    0.413 / 0.393
-``dac_valid``      clk       latest    1.112 / 1.167    0.699 / 0.733    0.469 / 0.492
-                   clk       earliest  1.109 / 1.054    0.695 / 0.660    0.469 / 0.445
-``status_bist``    clk       latest    3.166 / 3.323    1.958 / 2.054    1.275 / 1.337
-                   clk       earliest  3.107 / 2.953    1.921 / 1.825    1.257 / 1.194
-``status_fail``    clk       latest    3.147 / 3.302    1.947 / 2.043    1.269 / 1.331
-                   clk       earliest  3.090 / 2.937    1.913 / 1.817    1.253 / 1.190
-``status_ready``   clk       latest    3.154 / 3.309    1.951 / 2.048    1.272 / 1.334
-                   clk       earliest  3.097 / 2.944    1.916 / 1.820    1.255 / 1.192
-``status_record``  clk       latest    3.561 / 3.738    2.181 / 2.289    1.404 / 1.473
-                   clk       earliest  3.448 / 3.275    2.104 / 1.998    1.367 / 1.298
-``status_search``  clk       latest    3.186 / 3.344    1.970 / 2.068    1.283 / 1.346
-                   clk       earliest  3.126 / 2.972    1.931 / 1.835    1.264 / 1.200
-``status_walk``    clk       latest    3.130 / 3.285    1.937 / 2.032    1.263 / 1.325
-                   clk       earliest  3.075 / 2.923    1.904 / 1.808    1.247 / 1.185
-``ring_out``       ring_clk  latest    2.247 / 2.358    1.363 / 1.431    0.871 / 0.914
-                   ring_clk  earliest  2.126 / 2.020    1.278 / 1.214    0.830 / 0.789
+``seq_data`` (64)  clk       setup     -1.297 / -1.297  -0.801 / -0.801  -0.524 / -0.524
+                   clk       hold      1.845 / 1.846    1.139 / 1.139    0.741 / 0.741
+``seq_valid``      clk       setup     -1.361 / -1.362  -0.836 / -0.837  -0.545 / -0.545
+                   clk       hold      1.727 / 1.727    1.067 / 1.067    0.684 / 0.684
+``adc_data`` (16)  clk       setup     1.331 / 1.331    0.805 / 0.805    0.516 / 0.516
+                   clk       hold      -0.839 / -0.839  -0.515 / -0.515  -0.347 / -0.347
+``scan_in`` (7)    clk       setup     1.178 / 1.178    0.636 / 0.636    0.329 / 0.329
+                   clk       hold      0.667 / 0.667    0.506 / 0.505    0.391 / 0.391
+``scan_in``        ring_clk  setup     0.764 / 0.763    0.398 / 0.397    0.202 / 0.202
+                   ring_clk  hold      -0.383 / -0.383  -0.172 / -0.173  -0.061 / -0.061
+``ring_in``        ring_clk  setup     0.657 / 0.657    0.370 / 0.370    0.207 / 0.207
+                   ring_clk  hold      -0.241 / -0.241  -0.117 / -0.117  -0.045 / -0.045
+``ring_shift``     ring_clk  setup     4.607 / 4.606    2.762 / 2.762    1.741 / 1.740
+                   ring_clk  hold      -0.258 / -0.258  -0.126 / -0.125  -0.049 / -0.049
+``ring_update``    ring_clk  setup     3.812 / 3.811    2.282 / 2.281    1.431 / 1.431
+                   ring_clk  hold      -0.100 / -0.100  -0.029 / -0.028  0.014 / 0.014
+``rst_n``          clk       setup     -0.806 / -       -0.501 / -       -0.319 / -
+``ring_rst_n``     ring_clk  setup     -0.323 / -       -0.220 / -       -0.158 / -
+``dac_data`` (64)  clk       latest    1.269 / 1.332    0.790 / 0.829    0.522 / 0.548
+                   clk       earliest  1.045 / 0.992    0.658 / 0.625    0.443 / 0.421
+``dac_valid``      clk       latest    1.175 / 1.232    0.727 / 0.763    0.481 / 0.504
+                   clk       earliest  1.166 / 1.108    0.724 / 0.687    0.479 / 0.455
+``status_bist``    clk       latest    3.464 / 3.636    2.140 / 2.245    1.410 / 1.479
+                   clk       earliest  3.454 / 3.283    2.136 / 2.030    1.407 / 1.337
+``status_fail``    clk       latest    3.731 / 3.916    2.292 / 2.405    1.493 / 1.566
+                   clk       earliest  3.696 / 3.512    2.260 / 2.148    1.478 / 1.405
+``status_ready``   clk       latest    3.395 / 3.564    2.103 / 2.207    1.388 / 1.456
+                   clk       earliest  3.377 / 3.210    2.094 / 1.990    1.384 / 1.315
+``status_record``  clk       latest    3.406 / 3.575    2.109 / 2.213    1.391 / 1.460
+                   clk       earliest  3.389 / 3.221    2.101 / 1.996    1.387 / 1.318
+``status_search``  clk       latest    3.495 / 3.668    2.154 / 2.261    1.413 / 1.483
+                   clk       earliest  3.453 / 3.282    2.131 / 2.026    1.401 / 1.331
+``status_walk``    clk       latest    3.493 / 3.666    2.157 / 2.263    1.415 / 1.485
+                   clk       earliest  3.442 / 3.272    2.128 / 2.023    1.401 / 1.332
+``ring_out``       ring_clk  latest    2.040 / 2.142    1.276 / 1.340    0.844 / 0.886
+                   ring_clk  earliest  1.926 / 1.831    1.206 / 1.146    0.801 / 0.761
 =================  ========  ========  ===============  ===============  ===============
 
-Input figures agree within 8 ps, except the hold time of ``ring_shift``,
-which the Liberty view gives 0.026 ns higher than the flat block at the slow
-corner (see "Hand-off views"). Output figures differ by up to 0.177 ns
-(``status_record`` at the slow corner, 2.1% of the period), because the
-views leave out the SDC's 5% on-chip variation (see "What is not modelled").
-No port differs by more than 5% of its clock's period.
+Input figures agree within 1 ps at every corner, the hold time of
+``ring_shift`` included. Output figures differ by up to 0.184 ns
+(``status_fail`` at the slow corner, 2.2% of the period), because the views
+leave out the SDC's 5% on-chip variation (see "What is not modelled"). No
+port differs by more than 5% of its clock's period.
+
+``ring_shift`` and ``ring_update`` reach 172 and 165 registers of
+``ring_clk``. The flow holds the D pins of these registers to a slew window
+of 0.02 to 0.07 ns at the slow corner, with a buffer in front of any pin
+over it (``flow/input_slews.tcl``), so that their hold requirements lie close
+together. In run signoff-16 the D pins
+switch in 0.036 to 0.062 ns, and the hold requirements lie within about
+0.03 ns of each other (0.761 to 0.791 ns after the edge at the ``ring_clk``
+pin, from ``make clock-report``).
 
 Every register behind a sequencer port stands in the west band, and the
-setup times of the 64 ``seq_data`` bits lie within 0.45 ns of each other at
-the slow corner (-1.387 to -0.944 ns). In release 1.2 the register of
+setup times of the 64 ``seq_data`` bits lie within 0.18 ns of each other at
+the slow corner (-1.468 to -1.297 ns). In release 1.2 the register of
 ``seq_data[31]`` stood in the middle of the die, and that bit needed 1.58 ns
 more setup than the other 63 (run signoff-12).
 
@@ -504,14 +527,14 @@ Every register behind a converter port stands in the east band, and each
 ``dac_data`` and ``dac_valid`` pin is driven from its register through the
 port buffer alone. ``make check-targets`` holds every port register of the
 sequencer and the converter, with the buffers and inverters between it and
-its pin, within 190 um of its core edge, and passes in run signoff-14. The
-four MSBs (``dac_data[15]``, ``[31]``, ``[47]`` and ``[63]``), whose reset
-value is 1, are driven from the inverted output ``Q_N`` of an
-``sg13g2_sdfrbp_1`` flop, so they need no inverter.
+its pin, within 190 um of its core edge, and this item passes in run
+signoff-16. The four MSBs (``dac_data[15]``, ``[31]``, ``[47]`` and
+``[63]``), whose reset value is 1, are driven from the inverted output
+``Q_N`` of an ``sg13g2_sdfrbp_1`` flop, so they need no inverter.
 
 ``make clock-report`` times every converter port in the functional mode
 with sign-off's parasitics, and the table below sums up its figures of run
-signoff-14, in ns from the clock edge at the ``clk`` pin. Every bit is
+signoff-16, in ns from the clock edge at the ``clk`` pin. Every bit is
 listed in the document "Converter port timing".
 
 .. list-table::
@@ -522,50 +545,52 @@ listed in the document "Converter port timing".
      - Slow, 1.08 V, 125 C
      - Fast, 1.32 V, -40 C
    * - DAC clock-to-pin, latest
-     - 1.261 to 1.432 (spread 0.171)
-     - 0.512 to 0.574 (spread 0.062)
+     - 1.329 to 1.550 (spread 0.221)
+     - 0.543 to 0.621 (spread 0.078)
    * - DAC clock-to-pin, earliest
-     - 1.134 to 1.279
-     - 0.461 to 0.515
+     - 1.190 to 1.387
+     - 0.487 to 0.557
    * - DAC setup slack
-     - +1.248 to +1.419
-     - +2.106 to +2.168
+     - +1.130 to +1.351
+     - +2.059 to +2.137
    * - ADC setup slack
-     - +1.436 to +1.837
-     - +2.196 to +2.352
+     - +1.511 to +1.668
+     - +2.220 to +2.269
    * - ADC hold slack
-     - +0.463 to +0.836
-     - +0.156 to +0.305
+     - +0.601 to +0.755
+     - +0.233 to +0.278
    * - ADC arrive by
-     - 6.836 to 7.237
-     - 7.596 to 7.752
+     - 6.911 to 7.068
+     - 7.620 to 7.669
    * - ADC hold until
-     - -0.836 to -0.463
-     - -0.305 to -0.156
+     - -0.755 to -0.601
+     - -0.278 to -0.233
 
 An ADC bit may arrive at the pin up to its arrive-by time after the edge,
 and must hold until its hold-until time (negative, before the edge).
 
 At the slow corner the latest times of the 64 ``dac_data`` bits spread over
-0.171 ns. The latest bit is ``dac_data[48]`` (1.432 ns), and ``dac_data[55]``
-lies among the other bits (1.423 ns). In run signoff-13 a hold buffer on the
+0.221 ns. The four MSBs, driven from ``Q_N``, come first (1.329 to
+1.393 ns), and the other 60 bits lie within 0.129 ns of each other (1.421 to
+1.550 ns). The latest bit is ``dac_data[41]``, and ``dac_data[55]`` lies
+among the others (1.514 ns). In run signoff-13 a hold buffer on the
 scan link out of the register of ``dac_data[55]`` stood outside the east
 band, and that bit reached its pin 89 ps after the next DAC bit. The flow now
 places every buffer, inverter and delay cell on the scan link out of a port
 register in that register's band. In release 1.2 the registers of
 ``dac_data[15]`` and ``[47]`` stood in the middle of the die, and the same
 spread was 0.613 ns (run record "Converter port registers at the east
-edge"). The word changes between 1.134 and 1.432 ns after the edge, inside
+edge"). The word changes between 1.190 and 1.550 ns after the edge, inside
 the 2.93 ns that the converter's budget leaves. Taken as one word, the ADC
-sample must be stable from 1.494 to 0.463 ns before the capturing edge at the
-slow corner and from 0.734 to 0.156 ns before it at the fast corner, so it
+sample must be stable from 1.419 to 0.601 ns before the capturing edge at the
+slow corner and from 0.710 to 0.233 ns before it at the fast corner, so it
 needs no hold time after the edge.
 
 The clock report reads the SDC as sign-off does, with the ``clk`` pin driven
 by ``sg13g2_buf_2``, whereas the Liberty views and the flat figures of the
-table above leave the port drivers out. Its ``dac_data`` times are 0.21 to
-0.23 ns later than the flat ones at the slow corner, and 0.07 to 0.08 ns
-later at the fast corner.
+table above leave the port drivers out. Its ``dac_data`` times are 0.20 to
+0.22 ns later than the flat ones at the slow corner, and about 0.07 ns later
+at the fast corner.
 
 Register ring and BIST
 ----------------------
@@ -602,7 +627,7 @@ first with TABLE_READ.
    record, search or walk stops, and ``status_bist`` rises.
 3. Read RING_STATUS until ready is high again. Commands written meanwhile are
    refused with refused_not_ready. In the gate-level run of the final
-   netlist in run signoff-14, ``status_bist`` stays high for 20,515 core
+   netlist in run signoff-16, ``status_bist`` stays high for 20,515 core
    clocks (170.9 us at 8.33 ns), and the ring sees ready again 178.3 us after
    the command.
 4. Issue SNAPSHOT and read CORE_STATUS (0x06). Bit 4 (BIST done) must be 1.
@@ -613,10 +638,7 @@ first with TABLE_READ.
 
 ``make bist-sim`` runs this procedure through the ring on the final netlist,
 and ``make views`` on the simulation netlist of that layout. In run
-signoff-14 the run on the final netlist finds all 14 macros passing, and the
-run on the simulation netlist, made outside ``make signoff`` on the same
-build since the read-back had stopped ``make views``, passes as well (see
-"Hand-off views").
+signoff-16 both runs find all 14 macros passing.
 
 Calibration procedure
 ---------------------
@@ -707,7 +729,7 @@ is open. A tie cell drives at most eight inputs, the library's fanout limit.
 Instances are named by group, kind and index (``spare_g07_nand1``), and
 the tie nets by group and level (``spare_g07_lo0`` to ``spare_g07_lo2`` and
 ``spare_g07_hi0``). The 732 spare cells besides the ties are 2.4% of the
-30,292 logic cells of synthesis, and all 976 cells take 15,938 um2, 0.35% of
+30,316 logic cells of synthesis, and all 976 cells take 15,938 um2, 0.35% of
 the core area.
 
 A group fills three rows over 25.92 um. The placement stage
@@ -755,7 +777,7 @@ decoupling cells in the other free sites are not spare cells. They have only
 supply pins, and a metal-only change cannot use them.
 
 The groups below are printed by ``make spares`` (``scripts/spare_cells.py
---table``) from the final layout of run signoff-14. The places depend only on
+--table``) from the final layout of run signoff-16. The places depend only on
 the floorplan. The corner is the group's lower left corner from the block's
 origin, and a cell counts as free while its output is open and its inputs
 are on its group's tie nets.
@@ -827,11 +849,11 @@ g61    (2,664.00, 1,262.52)    dac_port_flops   12 of 12
 =====  ======================  ===============  ===========
 
 ``make release-db``, which ``make signoff`` also runs, keeps the release's
-final database as ``build/release-1.3/brioude_cal-1.3.odb``, with the DEF,
+final database as ``build/release-1.4/brioude_cal-1.4.odb``, with the DEF,
 netlist, GDS and SDC files of the release beside it and their SHA-256 sums
-in ``brioude_cal-1.3.sha256``. The next change, a metal-only change on the
-spare cells, starts from that database. In run signoff-14 the DEF's sum
-begins with d71515def477, the layout that the IR and EM note names.
+in ``brioude_cal-1.4.sha256``. The next change, a metal-only change on the
+spare cells, starts from that database. In run signoff-16 the DEF's sum
+begins with 2c667d3cdf3b, the layout that the IR and EM note names.
 
 A metal-only change uses the spare cells as follows.
 
@@ -864,12 +886,19 @@ database into ``build/views``, which is never committed. It extracts the
 final layout once, scales the parasitics for each corner, and writes each
 corner's Liberty view in a session of its own, because a session with
 several corners loaded gives the fast view the slow corner's
-clock-to-output. The timing views rest on the kit's characterized Liberty
-views of the four SRAM macros at all three corners, so none of them is an
-estimate. The kit has no -40 C view of the macros, and the
-fast corner pairs the cells at -40 C with the macros at -55 C, where the
-macros are slightly faster. This makes the fast corner's hold checks at the
-macros slightly pessimistic.
+clock-to-output. Each view is written with the joint-inputs setting of the
+router's timer off (``tools/views_timer.tcl``), so that an arc with tables
+under conditions on the cell's other inputs is timed with its default table,
+as OpenROAD's timer does in sign-off and in the read-back's flat timing. With
+the setting on, the earliest data took the fastest of those tables, and the
+slow view of release 1.3 asked ``ring_shift`` to hold 0.026 ns longer than
+the flat block (run signoff-14, run record "The hand-off views' read-back of
+ring_shift"). The timing views rest on the kit's characterized Liberty views
+of the four SRAM macros at all three corners, so none of them is an
+estimate. The kit has no -40 C view of the macros, and the fast corner pairs
+the cells at -40 C with the macros at -55 C, where the macros are slightly
+faster. This makes the fast corner's hold checks at the macros slightly
+pessimistic.
 
 =====================================  ===========================================  ===========================
 File                                   Content                                      Corners
@@ -901,14 +930,12 @@ File                                   Content                                  
 The simulation netlist runs with the kit's Verilog models of the cells and
 of the SRAM macros with their behavioural cores, as the gate-level runs read
 them (``tests/netlist/cells.f``). Neither netlist carries delays.
-``make views`` runs the reset and BIST gate-level runs on it once the
-read-back below has passed. In run signoff-14 the read-back failed on one
-item, so both were run by hand on the same build
-(``make reset-sim bist-sim SIM_NETLIST=build/views/brioude_cal_sim.v``) and
-pass, as do the same two runs on the final netlist, with its fill and decap
-cells.
+After the read-back below, ``make views`` runs the reset and BIST gate-level
+runs on it whatever the read-back finds, and fails if any of the three
+fails. In run signoff-16 both runs pass, as do the same two runs on the
+final netlist, with its fill and decap cells.
 
-The read-back at the end of ``make views`` (``scripts/check_views.py``) reads
+The read-back of ``make views`` (``scripts/check_views.py``) reads
 every view as integration would and fails on a mismatch. It holds the LEF,
 parsed and also read by KLayout's LEF reader, and the GDS to the final DEF for
 the outline and every pin's layer and rectangle,
@@ -919,64 +946,49 @@ Liberty view with the flat block (netlist, SPEF and SDC) at the same corner. Its
 ``build/views/readback.txt``, and the self-test of the project's checks moves
 one pin of the abstract and sees it fail.
 
-In run signoff-14 the read-back passed 2,724 of its 2,725 items. The port
-figures are in the table under "Port timing" above. The reset inputs and the
-ports that are constant in the functional mode are described under "What is
-not modelled".
-
-The item that failed is the hold time of ``ring_shift`` at the slow corner.
-The Liberty view gives -0.367 ns and the flat block -0.393 ns, 0.026 ns
-apart, where the read-back allows 0.020 ns from the flat figure with or
-without on-chip variation (-0.485 ns without). At the typical and fast
-corners the two differ by 0.017 and 0.011 ns, within the rule. This is a
-known difference of the hand-off Liberty view, and the README lists it among
-the open items. ``ring_shift`` reaches 172 registers of ``ring_clk``, whose
-hold times differ by up to 42 ps with the slew at each register's D pin,
-while their clock arrivals differ by 9 ps. The view takes the latest hold
-requirement of one register (``req_bundle[21]``, whose D pin switches in
-0.05 ns) against the earliest data of another
-(``shift_reg[33]``, whose D pin takes 0.14 to 0.18 ns and so has a shorter
-hold time), where flat timing pairs them register by register. The Liberty
-view asks the chip to hold ``ring_shift`` longer than the block needs, so it
-is conservative for the chip's hold check, and a chip that meets it meets
-the flat block's hold time.
+In run signoff-16 the read-back passed all 2,725 of its items, and the
+Liberty views give the hold time of ``ring_shift`` within 1 ps of the flat
+block at every corner. The port figures are in the table under "Port timing"
+above. The reset inputs and the ports that are constant in the functional
+mode are described under "What is not modelled".
 
 =====  =================  =================  ==================
 Mode   Corner             Hand-off views     Sign-off,
-                          setup / hold (ns)  run signoff-14
+                          setup / hold (ns)  run signoff-16
 =====  =================  =================  ==================
-func   slow_1p08V_125C    +0.597 / +0.184    +0.597 / +0.184
-func   typ_1p20V_25C      +1.800 / +0.116    +1.800 / +0.116
-func   fast_1p32V_m40C    +2.106 / +0.055    +2.106 / +0.055
+func   slow_1p08V_125C    +0.764 / +0.104    +0.764 / +0.104
+func   typ_1p20V_25C      +1.721 / +0.103    +1.721 / +0.108
+func   fast_1p32V_m40C    +2.059 / +0.034    +2.059 / +0.034
 bist   every corner       as func            as func
-shift  slow_1p08V_125C    +17.162 / +0.184   +17.162 / +0.184
-shift  typ_1p20V_25C      +19.787 / +0.116   +19.789 / +0.116
-shift  fast_1p32V_m40C    +21.248 / +0.055   +21.251 / +0.055
+shift  slow_1p08V_125C    +18.201 / +0.104   +18.201 / +0.104
+shift  typ_1p20V_25C      +20.386 / +0.103   +20.386 / +0.108
+shift  fast_1p32V_m40C    +21.596 / +0.034   +21.595 / +0.034
 =====  =================  =================  ==================
 
 The worst slack of each mode with the hand-off SDC, netlist and SPEF is
 given above beside sign-off's. The hand-off SPEF is the same extraction as
 sign-off's, made by OpenROAD on the final DEF with the kit's rules and
 sign-off's cut resistances, with the capacitance times 1.12 at the slow
-corner and 0.88 at the fast one. In run signoff-14 the nominal extraction of
+corner and 0.88 at the fast one. In run signoff-16 the nominal extraction of
 ``make views`` equals sign-off's line for line apart from the header's date,
-and the slow and fast SPEFs hold sign-off's scaled wire capacitance of 598.8
-and 470.5 pF.
+and the slow and fast SPEFs hold sign-off's scaled wire capacitance of 633.1
+and 497.5 pF.
 
 With the parasitics equal, what remains between the two is the timer
 session, the cell library and, for paths from and to the ports, the
-reference registers. In run signoff-14 the views, the flow, the read-back and
+reference registers. In run signoff-16 the views, the flow, the read-back and
 sign-off all read the platform's copy of the cells' Liberty views (revision
 0.1.3, see "Cell library"), and the hand-off figures equal sign-off's within
-3 ps in every mode and corner. In run signoff-11, when the views read the
-kit's revision 0.1.4, sign-off found up to 0.022 ns more setup slack in the
-func mode and up to 0.198 ns more in the shift mode. The read-back records no
-path behind its figures, so the worst paths of the two have not been
-compared one by one.
+5 ps in every mode and corner. The largest difference is the hold slack at
+the typical corner, 4.4 ps less with the hand-off files. In run signoff-11,
+when the views read the kit's revision 0.1.4, sign-off found up to 0.022 ns
+more setup slack in the func mode and up to 0.198 ns more in the shift mode.
+The read-back records no path behind its figures, so the worst paths of the
+two have not been compared one by one.
 
-In run signoff-14 every slack in the table is positive, so the read-back's
+In run signoff-16 every slack in the table is positive, so the read-back's
 check of the hand-off timing passes. The typical and fast sessions of ``make
-views`` took 5 s each in that run, and the slow one 25 s, because it also
+views`` took 4 and 3 s in that run, and the slow one 21 s, because it also
 extracts the layout and writes the abstract, the hand-off SDC and the
 simulation netlist. The read-back runs the timer sessions three at a time.
 
@@ -1063,8 +1075,8 @@ does, and hold against loads about 10% lighter. On the release 1.1 layout
 (run signoff-11), the hand-off views read with 0.1.4 gave the worst setup
 slack 0.022, 0.008 and 0.007 ns below sign-off's at the slow, typical and
 fast corners, a figure that also holds the difference between the two timer
-sessions. With both reading 0.1.3 in run signoff-14, the two agree within
-3 ps (table under "Hand-off views"). The platform's and the kit's views of the 512x64
+sessions. With both reading 0.1.3 in run signoff-16, the two agree within
+5 ps (table under "Hand-off views"). The platform's and the kit's views of the 512x64
 macro differ only in the ``A_DOUT`` limit above, at all three corners.
 
 What is not modelled
@@ -1085,9 +1097,9 @@ What is not modelled
   flop.
 * The router's timing-model writer leaves out exceptions given with ``-to``
   or ``-through``. The block's exceptions of that kind are the crossings
-  between its two clocks, which no port path passes, and the read-back finds
-  every input figure of the Liberty views within 8 ps of the flat one,
-  except the hold time of ``ring_shift`` (see "Hand-off views").
+  between its two clocks, which no port path passes, and in run signoff-16
+  the read-back finds every input figure of the Liberty views within 1 ps of
+  the flat one.
 * The views carry no power, no noise and no signal-integrity data, and the
   netlists carry no delays. The power of the workload is given under Power.
 * The flow adds no metal fill, so the chip's fill step must cover the block.
