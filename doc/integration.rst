@@ -331,7 +331,7 @@ the chip sees one buffer input on each reset pin.
 Inside the block the release of ``rst_n`` reaches the reset pins of the 6,878
 core registers from its synchronizer through a tree that the flow builds
 before any repair, with every register at the same depth. The tree bounds the
-length of its nets, so that switching neighbours cannot flip them. A leaf
+length of its nets to keep switching neighbours from flipping them. A leaf
 drives at most eight reset pins of one placement region within 150 um, a
 second-level buffer at most eight leaves within 400 um, and a buffer above
 that at most four. Where a node lies over 300 um from the centre of its
@@ -509,10 +509,9 @@ port differs by more than 5% of its clock's period.
 ``ring_clk``. The flow holds the D pins of these registers to a slew window
 of 0.02 to 0.07 ns at the slow corner, with a buffer in front of any pin
 over it (``flow/input_slews.tcl``), so that their hold requirements lie close
-together. In run signoff-16 the D pins
-switch in 0.036 to 0.062 ns, and the hold requirements lie within about
-0.03 ns of each other (0.761 to 0.791 ns after the edge at the ``ring_clk``
-pin, from ``make clock-report``).
+together. In run signoff-16 the D pins switch in 0.036 to 0.062 ns, and the
+hold requirements lie within about 0.03 ns of each other (0.761 to 0.791 ns
+after the edge at the ``ring_clk`` pin, from ``make clock-report``).
 
 Every register behind a sequencer port stands in the west band, and the
 setup times of the 64 ``seq_data`` bits lie within 0.18 ns of each other at
