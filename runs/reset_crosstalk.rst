@@ -193,3 +193,17 @@ found nothing to repair), leaves 2 such inputs, the worst
 sign-off's slew check, which reads no coupling, passes every pin. ``make reset-tree``
 passes at every corner with every reset pin at depth 16: recovery +3.209 ns
 (slow), removal +0.831 ns (fast).
+
+Release 1.4
+-----------
+
+In run signoff-16 the reset tree's leaves are ``sg13g2_buf_4``, and the route
+stage's judgement flags two of its leaf nets, the worst
+``reset_tree_net_l1_583`` at 0.71 of the supply, a leaf whose pins spread
+after the tree was built. The ECO's first round repairs both (its log gives
+0.76 before the repair) and its second and last round flags no net ahead of
+a set or reset pin. That last round flags 6 macro inputs over the slew aim,
+the worst ``u_lane1.u_snl.g_wide.u_macro/B_DIN[13]`` at 0.557 ns against the
+pin's limit of 0.595 ns (4, worst 0.516 ns, in run signoff-14). ``make
+reset-tree`` passes at every corner with every reset pin at depth 15:
+recovery +3.361 ns (slow), removal +0.790 ns (fast).

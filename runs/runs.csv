@@ -59,3 +59,9 @@ signoff-12,2026-12-25,8894a14,sign-off (clean build; make signoff; SIGNOFF PASS 
 trial-13,2026-12-25,5435476,sign-off (port registers in their bands and decap cells; without --record; every check passed but record: setup 0.557 against the recorded 0.736; views read-back failed on ring_shift hold at slow by 0.030),24,31393,30278,0.557,0.00,0.043,3,0,830170,port_registers.rst
 signoff-13,2026-12-25,404d51b,sign-off (clean build; make signoff; SIGNOFF PASS; every own check passed but one views read-back item; release run),24,31393,30278,0.638,0.00,0.046,2,0,831129,release_1_3.rst
 signoff-14,2026-12-25,8f0442e,sign-off (clean build; scan-link repair cells of port registers kept in their band; make signoff; SIGNOFF PASS; every own check passed but one views read-back item; release run),24,31393,30278,0.597,0.00,0.055,5,0,830843,release_1_3.rst
+trial-15,2026-12-25,765134c,flow (transition limits 0.64/0.40 ns; timed placement leaves the netlist alone; D-pin slew window; placed 0.356; six ECO rounds end with 24 pins over the limits),24,31441,30302,-0.253,-0.32,0.052,8,0,,transition_limits.rst
+trial-16,2026-12-25,765134c,flow (clock limit 0.50 ns; port chains out of other regions; reset leaves and scan enable sizes kept; placed 0.226; scan_in[0] to the ADC register's scan input; 7 pins over),24,31441,30302,-0.272,-0.27,0.061,4,0,,transition_limits.rst
+trial-17,2026-12-25,765134c,flow (port chains only into their own group's band; scan enable sizes by level; placed 0.333; ECO strings 34 buffers on a history macro's read data),24,31441,30302,-2.747,-2.75,0.051,6,0,,transition_limits.rst
+trial-18,2026-12-25,c433a40,flow (scan enable nets above the leaves take repeaters; placed 0.339; no pin over a limit after two ECO rounds; views read-back with joint inputs on failed ring_shift by 0.039 then passed 2725 of 2725 with them off),24,31441,30302,0.761,0.00,0.034,11,0,,views_readback.rst
+signoff-15,2026-12-25,a559c6b,sign-off (clean build; make signoff; SIGNOFF PASS; views read-back 2725 of 2725; the project's scan chain target failed on inverter pairs in the scan enable tree while the shift run passed),24,31441,30302,0.764,0.00,0.034,11,0,869437,release_1_4.rst
+signoff-16,2026-12-25,db24270,sign-off (clean build; make signoff; SIGNOFF PASS and every own check passed; same layout as signoff-15; release run),24,31441,30302,0.764,0.00,0.034,11,0,869437,release_1_4.rst
