@@ -57,6 +57,10 @@ the project's checks, and exited with status 0. The layout picture
 are drawn from run signoff-15's final DEF, whose SHA-256 is the same
 (2c667d3cdf3b).
 
+``.ci/run`` from a clean clone of commit 16d07eb (the README and this
+record after the layout's commit) with an empty home passed all seven steps
+of ``make ci`` in 6.6 minutes.
+
 Verdicts
 --------
 
