@@ -56,6 +56,8 @@ module brioude_cal
   logic [3:0]             lane_fail [4];
   logic                   playback_en;
   logic                   dac_valid_in;
+  logic [3:0]             lane_clip;
+  logic                   clip;
 
   // write bus
   logic                   init_start;
@@ -211,6 +213,7 @@ module brioude_cal
     .mem_wr_data (mem_wr_data),
     .bist_bus    (bist_bus),
     .out_code    (lane_code[0]),
+    .clip        (lane_clip[0]),
     .fail        (lane_fail[0])
   );
 
@@ -227,6 +230,7 @@ module brioude_cal
     .mem_wr_data (mem_wr_data),
     .bist_bus    (bist_bus),
     .out_code    (lane_code[1]),
+    .clip        (lane_clip[1]),
     .fail        (lane_fail[1])
   );
 
@@ -243,6 +247,7 @@ module brioude_cal
     .mem_wr_data (mem_wr_data),
     .bist_bus    (bist_bus),
     .out_code    (lane_code[2]),
+    .clip        (lane_clip[2]),
     .fail        (lane_fail[2])
   );
 
@@ -259,6 +264,7 @@ module brioude_cal
     .mem_wr_data (mem_wr_data),
     .bist_bus    (bist_bus),
     .out_code    (lane_code[3]),
+    .clip        (lane_clip[3]),
     .fail        (lane_fail[3])
   );
 
@@ -270,8 +276,10 @@ module brioude_cal
     .rst_n      (core_rst_n),
     .lane_codes ({lane_code[3], lane_code[2], lane_code[1], lane_code[0]}),
     .valid_in   (dac_valid_in),
+    .lane_clips (lane_clip),
     .dac_data   (dac_data),
-    .dac_valid  (dac_valid)
+    .dac_valid  (dac_valid),
+    .clip       (clip)
   );
 
   // history and capture buffers
@@ -415,6 +423,7 @@ module brioude_cal
     .req_s         (req_s),
     .req_bundle    (req_bundle),
     .ack           (ack),
+    .clip          (clip),
     .reply         (reply),
     .ready         (ready),
     .init_start    (init_start),

@@ -7,6 +7,7 @@ module cal_control
   input  logic                   req_s,
   input  logic [REQ_W-1:0]       req_bundle,
   output logic                   ack,
+  input  logic                   clip,
   output logic [REPLY_W-1:0]     reply,
   output logic                   ready,
 
@@ -113,6 +114,7 @@ module cal_control
   logic [8:0]              command_index;
   logic [31:0]             command_wdata;
   logic [1:0]              reply_code;
+  logic                    clipped;
 
   // core state
   logic                    swap_pending;
@@ -148,7 +150,8 @@ module cal_control
   assign tbl_idx = command_index;
   assign tbl_wdata = command_wdata;
 
-  assign core_status = {reply_code,
+  assign core_status = {clipped,
+                        reply_code,
                         lag_valid,
                         last_found,
                         active,
@@ -176,6 +179,7 @@ module cal_control
       command_index <= '0;
       command_wdata <= '0;
       reply_code <= REPLY_ACCEPTED;
+      clipped <= 1'b0;
       ack <= 1'b0;
       reply <= '0;
       tbl_we <= 1'b0;
@@ -183,6 +187,12 @@ module cal_control
       last_rdata <= '0;
     end else begin
       tbl_re <= 1'b0;
+
+      // sticky until a reply carries it; a clip in the clock that loads the
+      // reply sets it again for the next reply
+      if (clip) begin
+        clipped <= 1'b1;
+      end
 
       if (command_state != COMMAND_IDLE && command_state != COMMAND_CONFIRM && !req_s) begin
         dropped <= 1'b1;
@@ -276,6 +286,7 @@ module cal_control
           end else begin
             ack <= 1'b1;
             reply <= {core_status, last_lag, last_found, last_corr, bist_fail, last_rdata};
+            clipped <= clip;
             command_state <= COMMAND_ACK;
           end
         end

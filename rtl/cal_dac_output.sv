@@ -5,8 +5,10 @@ module cal_dac_output
   input  logic        rst_n,
   input  logic [63:0] lane_codes,
   input  logic        valid_in,
+  input  logic [3:0]  lane_clips,
   output logic [63:0] dac_data,
-  output logic        dac_valid
+  output logic        dac_valid,
+  output logic        clip
 );
 
   // valid follows the codes through the five lane stages
@@ -30,5 +32,9 @@ module cal_dac_output
       dac_valid <= valid_delay[4];
     end
   end
+
+  // a valid sample leaving a lane's last stage was clipped: the codes that
+  // the port flops take at the next edge
+  assign clip = valid_delay[4] & |lane_clips;
 
 endmodule

@@ -15,6 +15,7 @@ module cal_lane
   input  logic [MEM_W-1:0]      mem_wr_data,
   input  logic [BIST_BUS_W-1:0] bist_bus,
   output logic [15:0]           out_code,
+  output logic                  clip,
   output logic [3:0]            fail
 );
 
@@ -122,6 +123,15 @@ module cal_lane
       out_code <= '1;
     end else begin
       out_code <= second_sum[19:4];
+    end
+  end
+
+  // the code now in out_code was forced to 0 or 65535
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clip <= 1'b0;
+    end else begin
+      clip <= second_sum[21] | second_sum[20];
     end
   end
 

@@ -58,8 +58,9 @@ package cal_pkg;
   // ring to core request bundle: {code, phase, ko, ks, km, kind, index, wdata}
   localparam int REQ_W = 4 + 2 + 4 + 4 + 4 + 1 + 9 + 32;
 
-  // core to ring reply bundle: {core_status, lag, found, corr, bist_fail, rdata}
-  localparam int CORE_STATUS_W = 12;
+  // core to ring reply bundle: {core_status, lag, found, corr, bist_fail, rdata};
+  // CORE_STATUS bit 12, the sticky clipped flag, is the bundle's top bit
+  localparam int CORE_STATUS_W = 13;
   localparam int REPLY_W = CORE_STATUS_W + 8 + 1 + 25 + BIST_FAIL_W + 32;
 
   // dither generator

@@ -204,7 +204,7 @@ module cal_ring
       REG_TABLE_WDATA: read_value = wdata_next;
       REG_COMMAND: read_value = {28'd0, command_next};
       REG_RING_STATUS: read_value = {25'd0, sticky_next, done_next, busy_next, ready_s};
-      REG_CORE_STATUS: read_value = {20'd0, reply_next[CORE_STATUS_LO +: CORE_STATUS_W]};
+      REG_CORE_STATUS: read_value = 32'(reply_next[CORE_STATUS_LO +: CORE_STATUS_W]);
       REG_RESULT: read_value = {23'd0, reply_next[FOUND_BIT], reply_next[LAG_LO +: 8]};
       REG_CORRELATION: read_value = {{7{reply_next[CORR_LO + 24]}}, reply_next[CORR_LO +: 25]};
       REG_BIST_FAIL: read_value = {8'd0, reply_next[BIST_FAIL_LO +: BIST_FAIL_W]};
