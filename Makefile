@@ -51,7 +51,7 @@ ECO_SCRIPTS := flow/load.tcl flow/layer_rc.tcl flow/extract.tcl flow/eco.tcl flo
 VIEW_SCRIPTS := flow/views.tcl tools/views_timer.tcl flow/extract.tcl scripts/abstract_lef.py scripts/scale_spef.py scripts/check_views.py scripts/check_views.tcl
 
 .PHONY: all synth floorplan place cts route eco gds flow release-db decap-report doc-converter picture doc-picture clock-report reset-tree clock-trunk em-check signoff-search views spares \
-        scan-sim reset-sim bist-sim netlist-sims selftest \
+        scan-sim reset-sim bist-sim clip-sim netlist-sims selftest \
         equiv equiv-synth bench model early check-targets liberty-compare preflight preflight-ci \
         ci ci-signoff signoff signoff-checks versions clean FORCE
 
@@ -230,6 +230,10 @@ reset-sim: $(SIM_NETLIST)
 
 bist-sim: $(SIM_NETLIST)
 	$(NETLIST_SIM_ENV) scripts/bist_netlist.sh $(SIM_NETLIST)
+
+# the sticky clipped flag of CORE_STATUS, set by clipped lanes and cleared by its reply
+clip-sim: $(SIM_NETLIST)
+	$(NETLIST_SIM_ENV) scripts/clip_netlist.sh $(SIM_NETLIST)
 
 netlist-sims:
 	@failed=0; for run in scan-sim reset-sim bist-sim; do $(MAKE) --no-print-directory $$run || failed=1; done; exit $$failed
