@@ -19,6 +19,7 @@
 #   spare cells     the floorplan DEF, which has no spare cells yet
 #   decap cells     the final layout cut off inside its components, and a
 #                   search path that holds no ngspice
+#   clipped flag    release 1.4's final netlist, whose CORE_STATUS has no bit 12
 # Each bad input is written under build/selftest/; the committed files and the
 # build's results are not touched.
 set -uo pipefail
@@ -60,7 +61,8 @@ mkdir -p "$work/empty_path"
 expected='^  program python3$'
 expect_failure preflight env PATH="$work/empty_path" /bin/bash "$root/scripts/preflight.sh" --programs "python3 signoff" --modules numpy
 
-for file in "$flow/final.v" "$flow/final.def" "$flow/floorplan.def" "$root/build/views/brioude_cal.lef"; do
+release_netlist=$root/build/release-1.4/brioude_cal-1.4.v
+for file in "$flow/final.v" "$flow/final.def" "$flow/floorplan.def" "$root/build/views/brioude_cal.lef" "$release_netlist"; do
   if [ ! -f "$file" ]; then
     echo "selftest: $file is missing"
     echo "selftest: $passed passed, $((failed + 1)) failed"
@@ -234,6 +236,10 @@ interpreter=$(python3 -c 'import sys; print(sys.executable)')
 expected='decap_report: FAIL, ngspice is not on the search path'
 expect_failure decap_ngspice env PATH="$work/no_ngspice_path" "$interpreter" "$root/scripts/decap_report.py" --def "$flow/final.def" \
   --work "$work/decap_ngspice" --power-mw 100
+
+# clipped flag: release 1.4 plays the clipped words but never reports them
+expected='^FAIL at [0-9]+ ns: CORE_STATUS bit 12 is 0 after clipped words'
+expect_failure clip env CLIP_SIM_WORK="$work/clip_sim" "$root/scripts/clip_netlist.sh" "$release_netlist"
 
 echo "selftest: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
