@@ -13,8 +13,10 @@ FLOW_DIR := $(BUILD)/flow
 VIEWS_DIR := $(BUILD)/views
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-# sources as the design description lists them
+# sources as the design descriptions list them: release 1.5's, and release
+# 1.4's, whose layout the base flow rebuilds
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_1_4.json"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_TESTS ?= workload collisions search walk converge bist resets_core resets_ring resets_both
@@ -80,7 +82,7 @@ $(STAMPS)/$(1).sha: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,synth,$(SYNTH_RUN),tools/synth.tcl tools/tools.mk $(SDC_FILES) $(RTL_FILES)))
+$(eval $(call stamp,synth,$(SYNTH_RUN),tools/synth.tcl tools/tools.mk $(SDC_FILES) $(BASE_RTL_FILES)))
 $(eval $(call stamp,floorplan,$(PNR_RUN),$(FLOORPLAN_SCRIPTS) $(SDC_FILES) $(NETLIST)))
 $(eval $(call stamp,place,$(PNR_RUN),$(PLACE_SCRIPTS) $(SDC_FILES) $(FLOORPLAN_DEF)))
 $(eval $(call stamp,cts,$(PNR_RUN),$(CTS_SCRIPTS) $(SDC_FILES) $(PLACED_DEF)))
@@ -97,11 +99,16 @@ synth: $(NETLIST)
 	@cat $(SYNTH_DIR)/cell_count.txt
 	@grep -E '^(worst|total negative) slack' $(SYNTH_DIR)/results.txt
 
+# one recipe for both releases: output folder, then the RTL files
+define synthesize
+rm -rf $(1)
+mkdir -p $(1)
+$(SYNTH_RUN) $(1) $(FUNC_SDC) $(TOP) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+grep -E '$(SYNTH_NOTES)' $(1)/synth.log || true
+endef
+
 $(NETLIST): $(STAMPS)/synth.sha
-	rm -rf $(SYNTH_DIR)
-	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_RUN) $(SYNTH_DIR) $(FUNC_SDC) $(TOP) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E '$(SYNTH_NOTES)' $(SYNTH_DIR)/synth.log || true
+	$(call synthesize,$(SYNTH_DIR),$(BASE_RTL_FILES))
 
 # floorplan, scan flops and power grid
 floorplan: $(FLOORPLAN_DEF)
