@@ -7,9 +7,14 @@ design = "design.json"
 window = "walk"
 
 [files]
-synth = "build/synth/brioude_cal.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/synth15/brioude_cal.v"
+def = "build/eco/brioude_cal-1.5.def"
+gds = "build/eco/brioude_cal-1.5.gds"
+
+# release 1.5 is a metal-only change of release 1.4's layout
+[frozen]
+start = "build/release-1.4/brioude_cal-1.4.def"
+keep = ["base_layers", "pins", "outline"]
 
 [[mode]]
 name = "func"
@@ -57,6 +62,7 @@ reason = "command bundle held while req is up; the core captures it after the sy
 
 [[crossing]]
 scheme = "qualified"
+# the spare flops that hold the reply's top bit join this list
 from = ["u_control.reply"]
 reason = "reply bundle held while ack is up; the ring captures it after the synchronized ack"
 
