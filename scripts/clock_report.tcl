@@ -5,6 +5,14 @@ set results_dir $root_dir/build/flow
 if {[info exists ::env(RESULTS_DIR)] && $::env(RESULTS_DIR) ne ""} {
   set results_dir $::env(RESULTS_DIR)
 }
+set final_db $results_dir/final.odb
+if {[info exists ::env(CLOCK_REPORT_FINAL_DB)] && $::env(CLOCK_REPORT_FINAL_DB) ne ""} {
+  set final_db $::env(CLOCK_REPORT_FINAL_DB)
+}
+set final_def $results_dir/final.def
+if {[info exists ::env(CLOCK_REPORT_FINAL_DEF)] && $::env(CLOCK_REPORT_FINAL_DEF) ne ""} {
+  set final_def $::env(CLOCK_REPORT_FINAL_DEF)
+}
 set parasitics_dir $root_dir/build/signoff/$design/parasitics
 if {[info exists ::env(PARASITICS_DIR)] && $::env(PARASITICS_DIR) ne ""} {
   set parasitics_dir $::env(PARASITICS_DIR)
@@ -52,15 +60,15 @@ set library_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set estimate [expr {[info exists ::env(CLOCK_REPORT_DB)] && $::env(CLOCK_REPORT_DB) ne ""}]
 if {$estimate} {
   read_db $::env(CLOCK_REPORT_DB)
-} elseif {[file exists $results_dir/final.odb]} {
-  read_db $results_dir/final.odb
+} elseif {[file exists $final_db]} {
+  read_db $final_db
 } else {
   read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
   read_lef $library_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
   foreach lef [glob $library_dir/sg13g2_sram/lef/RM_IHPSG13_*_bm_bist.lef] {
     read_lef $lef
   }
-  read_def $results_dir/final.def
+  read_def $final_def
 }
 set block [ord::get_db_block]
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
@@ -99,17 +107,17 @@ proc signoff_of_this_layout {parasitics_dir def_file} {
   }
   set digest [lindex [exec sha256sum $def_file] 0]
   set found [exec python3 -c {
-import json, sys
+import json, os, sys
 inputs = json.load(open(sys.argv[1])).get("inputs", {})
-print(int(any(name.endswith("final.def") and value == sys.argv[2] for name, value in inputs.items())))
-} $report $digest]
+print(int(any(os.path.basename(name) == sys.argv[3] and value == sys.argv[2] for name, value in inputs.items())))
+} $report $digest [file tail $def_file]]
   return [expr {$found eq "1"}]
 }
 if {$estimate} {
   set_wire_rc -signal -layer Metal3
   set_wire_rc -clock -layer Metal4
   estimate_parasitics -placement
-} elseif {[file exists $parasitics_dir/$corner.spef] && [signoff_of_this_layout $parasitics_dir $results_dir/final.def]} {
+} elseif {[file exists $parasitics_dir/$corner.spef] && [signoff_of_this_layout $parasitics_dir $final_def]} {
   read_spef $parasitics_dir/$corner.spef
 } else {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules

@@ -6,6 +6,9 @@ if {[info exists ::env(RESULTS_DIR)] && $::env(RESULTS_DIR) ne ""} {
   set results_dir $::env(RESULTS_DIR)
 }
 set parasitics_dir $root_dir/build/signoff/$design/parasitics
+if {[info exists ::env(PARASITICS_DIR)] && $::env(PARASITICS_DIR) ne ""} {
+  set parasitics_dir $::env(PARASITICS_DIR)
+}
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 
 # one session for each corner in functional mode, as sign-off times them
@@ -67,10 +70,10 @@ set report_json [file join [file dirname $parasitics_dir] report.json]
 set same_layout 0
 if {[file exists $report_json] && [file exists $parasitics_dir/$corner.spef]} {
   set same_layout [exec python3 -c {
-import json, sys
+import json, os, sys
 inputs = json.load(open(sys.argv[1])).get("inputs", {})
-print(int(any(name.endswith("final.def") and value == sys.argv[2] for name, value in inputs.items())))
-} $report_json [lindex [exec sha256sum $def_file] 0]]
+print(int(any(os.path.basename(name) == sys.argv[3] and value == sys.argv[2] for name, value in inputs.items())))
+} $report_json [lindex [exec sha256sum $def_file] 0] [file tail $def_file]]
 }
 if {$same_layout} {
   read_spef $parasitics_dir/$corner.spef

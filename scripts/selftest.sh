@@ -26,6 +26,10 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/selftest
 flow=$root/build/flow
+final_def=${SELFTEST_DEF:-$flow/final.def}
+final_netlist=${SELFTEST_NETLIST:-$flow/final.v}
+final_gds=${SELFTEST_GDS:-$flow/final.gds}
+views=${SELFTEST_VIEWS:-$root/build/views}
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -60,7 +64,7 @@ mkdir -p "$work/empty_path"
 expected='^  program python3$'
 expect_failure preflight env PATH="$work/empty_path" /bin/bash "$root/scripts/preflight.sh" --programs "python3 signoff" --modules numpy
 
-for file in "$flow/final.v" "$flow/final.def" "$flow/floorplan.def" "$root/build/views/brioude_cal.lef"; do
+for file in "$final_netlist" "$final_def" "$flow/floorplan.def" "$views/brioude_cal.lef"; do
   if [ ! -f "$file" ]; then
     echo "selftest: $file is missing"
     echo "selftest: $passed passed, $((failed + 1)) failed"
@@ -70,7 +74,7 @@ done
 
 # scan: the first flop whose scan input comes from a chain's net gets a
 # constant instead. A spare's scan input is on its tie net, off the chains.
-python3 - "$flow/final.v" "$work/cut_chain.v" <<'EOF'
+python3 - "$final_netlist" "$work/cut_chain.v" <<'EOF'
 import re
 import sys
 text = open(sys.argv[1]).read()
@@ -83,12 +87,12 @@ expected='FAIL|failed'
 expect_failure scan python3 "$root/scripts/scan_shift.py" "$work/cut_chain.v"
 
 # clock trunk: a leaf net of the tree has no non-default rule and minimum width
-leaf=$(grep -oE '^ *- clknet_leaf_[^ ]+' "$flow/final.def" | head -1 | awk '{print $2}')
+leaf=$(grep -oE '^ *- clknet_leaf_[^ ]+' "$final_def" | head -1 | awk '{print $2}')
 expected='FAIL|no non-default rule|minimum'
-expect_failure trunk python3 "$root/scripts/clock_trunk.py" --def "$flow/final.def" --net "${leaf:-missing_net}" --clock clk
+expect_failure trunk python3 "$root/scripts/clock_trunk.py" --def "$final_def" --net "${leaf:-missing_net}" --clock clk
 
 # clock trunk: the layout without the special wire over the port's access piece
-python3 - "$flow/final.def" "$work/port_stub.def" <<'EOF'
+python3 - "$final_def" "$work/port_stub.def" <<'EOF'
 import re
 import sys
 text = open(sys.argv[1]).read()
@@ -103,7 +107,7 @@ expected='under twice the minimum of [0-9.]+ um, beside port clk'
 expect_failure trunk_port python3 "$root/scripts/clock_trunk.py" --def "$work/port_stub.def"
 
 # clock trunk: the layout without the covering patches of clk at the buffers
-python3 - "$flow/final.def" "$work/buffer_stub.def" <<'EOF'
+python3 - "$final_def" "$work/buffer_stub.def" <<'EOF'
 import re
 import sys
 text = open(sys.argv[1]).read()
@@ -127,7 +131,7 @@ expected='under twice the minimum of [0-9.]+ um, beside [^ ]+/[^ :]+'
 expect_failure trunk_buffer python3 "$root/scripts/clock_trunk.py" --def "$work/buffer_stub.def"
 
 # EM: every TopMetal1 strap of the supply nets narrowed from its width to 0.5 um
-python3 - "$flow/final.def" "$work/narrow_straps.def" <<'EOF'
+python3 - "$final_def" "$work/narrow_straps.def" <<'EOF'
 import re
 import sys
 section = False
@@ -163,7 +167,7 @@ expected='^FAIL scan_chains'
 expect_failure targets env CHECK_DEF="$flow/floorplan.def" $PNR_RUN -log "$work/targets_run.log" "$root/scripts/check_floorplan.tcl"
 
 # port registers: the register behind dac_data[0] moved to the die's middle
-python3 - "$flow/final.def" "$work/moved_register.def" <<'EOF'
+python3 - "$final_def" "$work/moved_register.def" <<'EOF'
 import re
 import sys
 text = open(sys.argv[1]).read()
@@ -177,7 +181,7 @@ expected='^FAIL port_registers'
 expect_failure port_registers env CHECK_DEF="$work/moved_register.def" $PNR_RUN -log "$work/port_registers_run.log" "$root/scripts/check_floorplan.tcl"
 
 # views: the abstract's seq_valid pin 10 um north of its place in the layout
-python3 - "$root/build/views/brioude_cal.lef" "$work/moved_pin.lef" <<'EOF'
+python3 - "$views/brioude_cal.lef" "$work/moved_pin.lef" <<'EOF'
 import re
 import sys
 text = open(sys.argv[1]).read()
@@ -191,10 +195,11 @@ block = pin.group(0)[:box.start()] + moved + pin.group(0)[box.end():]
 open(sys.argv[2], "w").write(text[:pin.start()] + block + text[pin.end():])
 EOF
 expected='FAIL lef pin seq_valid'
-expect_failure views python3 "$root/scripts/check_views.py" --only layout --lef "$work/moved_pin.lef"
+expect_failure views python3 "$root/scripts/check_views.py" --only layout --lef "$work/moved_pin.lef" --views "$views" \
+  --def "$final_def" --final-gds "$final_gds" --netlist "$final_netlist"
 
 # reset tree: one reset pin of a leaf moved up to a buffer of the second level
-python3 - "$flow/final.def" "$work/reset_depth.def" <<'EOF'
+python3 - "$final_def" "$work/reset_depth.def" <<'EOF'
 import re
 import sys
 text = open(sys.argv[1]).read()
@@ -219,7 +224,7 @@ expect_failure spare_cells python3 "$root/scripts/spare_cells.py" --def "$flow/f
 
 # decap cells: the final layout cut off halfway through its components, then
 # the cells' simulation with no ngspice to run
-python3 - "$flow/final.def" "$work/cut_components.def" <<'EOF'
+python3 - "$final_def" "$work/cut_components.def" <<'EOF'
 import sys
 lines = open(sys.argv[1]).readlines()
 start = next(index for index, line in enumerate(lines) if line.startswith("COMPONENTS "))
@@ -232,7 +237,7 @@ expect_failure decap_cut python3 "$root/scripts/decap_report.py" --def "$work/cu
 mkdir -p "$work/no_ngspice_path"
 interpreter=$(python3 -c 'import sys; print(sys.executable)')
 expected='decap_report: FAIL, ngspice is not on the search path'
-expect_failure decap_ngspice env PATH="$work/no_ngspice_path" "$interpreter" "$root/scripts/decap_report.py" --def "$flow/final.def" \
+expect_failure decap_ngspice env PATH="$work/no_ngspice_path" "$interpreter" "$root/scripts/decap_report.py" --def "$final_def" \
   --work "$work/decap_ngspice" --power-mw 100
 
 echo "selftest: $passed passed, $failed failed"
