@@ -9,9 +9,9 @@ TOP := brioude_cal
 BUILD := build
 STAMPS := $(BUILD)/stamps
 SYNTH_DIR := $(BUILD)/synth
+SYNTH15_DIR := $(BUILD)/synth15
 FLOW_DIR := $(BUILD)/flow
-VIEWS_DIR := $(BUILD)/views
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+ECO_DIR := $(BUILD)/eco
 
 # sources as the design descriptions list them: release 1.5's, and release
 # 1.4's, whose layout the base flow rebuilds
@@ -52,10 +52,69 @@ ECO_SCRIPTS := flow/load.tcl flow/layer_rc.tcl flow/extract.tcl flow/eco.tcl flo
                scripts/scale_spef.py
 VIEW_SCRIPTS := flow/views.tcl tools/views_timer.tcl flow/extract.tcl scripts/abstract_lef.py scripts/scale_spef.py scripts/check_views.py scripts/check_views.tcl
 
-.PHONY: all synth floorplan place cts route eco gds flow release-db decap-report doc-converter picture doc-picture clock-report reset-tree clock-trunk em-check signoff-search views spares \
+# Release 1.4 is the base flow's layout, rebuilt from its own RTL, and release
+# 1.5 the metal-only change of it on the spare cells. The base flow must give
+# release 1.4's DEF exactly, since the change starts from that layout.
+BASE_RELEASE := 1.4
+BASE_DEF_SHA256 := 2c667d3cdf3bc9bacd0220743e714ffdc0c72f522c492cb1f45e5d2476edf566
+BASE_SUM_PASS := $(FLOW_DIR)/release-$(BASE_RELEASE).pass
+BASE_RELEASE_DIR := $(BUILD)/release-$(BASE_RELEASE)
+BASE_RELEASE_DB := $(BASE_RELEASE_DIR)/$(TOP)-$(BASE_RELEASE).odb
+BASE_RELEASE_DEF := $(BASE_RELEASE_DIR)/$(TOP)-$(BASE_RELEASE).def
+BASE_RELEASE_NETLIST := $(BASE_RELEASE_DIR)/$(TOP)-$(BASE_RELEASE).v
+
+ECO_RELEASE := 1.5
+NETLIST15 := $(SYNTH15_DIR)/$(TOP).v
+ECO_DB := $(ECO_DIR)/$(TOP)-$(ECO_RELEASE).odb
+ECO_DEF := $(ECO_DIR)/$(TOP)-$(ECO_RELEASE).def
+ECO_NETLIST := $(ECO_DIR)/$(TOP)-$(ECO_RELEASE).v
+ECO_GDS := $(ECO_DIR)/$(TOP)-$(ECO_RELEASE).gds
+ECO_PATCH := flow/eco_1_5.patch
+ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_SPARE_SCRIPTS := $(ECO_PATCH) scripts/eco_map.py scripts/netlist_logic.py flow/eco_spares.tcl flow/load.tcl flow/layer_rc.tcl \
+                     flow/extract.tcl scripts/scale_spef.py
+ECO_RELEASE_DIR := $(BUILD)/release-$(ECO_RELEASE)
+ECO_RELEASE_DB := $(ECO_RELEASE_DIR)/$(TOP)-$(ECO_RELEASE).odb
+
+# the release whose final layout and netlist the checks take (make RELEASE=1.4 views)
+RELEASE := $(ECO_RELEASE)
+ifeq ($(RELEASE),$(ECO_RELEASE))
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+LAYOUT_DIR := $(ECO_DIR)
+LAYOUT_DB := $(ECO_DB)
+LAYOUT_DEF := $(ECO_DEF)
+LAYOUT_NETLIST := $(ECO_NETLIST)
+LAYOUT_GDS := $(ECO_GDS)
+RELEASE_DB := $(ECO_RELEASE_DB)
+RELEASE_BUILD := $(FINAL_GDS) equiv-base $(BASE_RELEASE_DB) $(NETLIST15) $(ECO_GDS) equiv $(ECO_RELEASE_DB)
+VIEWS_DIR := $(BUILD)/views
+SEARCH_OUT := $(BUILD)/signoff/search
+DECAP_DIR := $(BUILD)/decap
+EM_NOTE := doc/ir_em_note.rst
+else ifeq ($(RELEASE),$(BASE_RELEASE))
+SIGNOFF_CONFIG := signoff/$(TOP)_1_4.toml
+LAYOUT_DIR := $(FLOW_DIR)
+LAYOUT_DB := $(FINAL_DB)
+LAYOUT_DEF := $(FINAL_DEF)
+LAYOUT_NETLIST := $(FINAL_NETLIST)
+LAYOUT_GDS := $(FINAL_GDS)
+RELEASE_DB := $(BASE_RELEASE_DB)
+RELEASE_BUILD := $(FINAL_GDS) equiv-base $(BASE_RELEASE_DB)
+VIEWS_DIR := $(BUILD)/views-$(BASE_RELEASE)
+SEARCH_OUT := $(BUILD)/signoff/search-$(BASE_RELEASE)
+DECAP_DIR := $(BUILD)/decap-$(BASE_RELEASE)
+EM_NOTE := $(FLOW_DIR)/reports/ir_em_note.rst
+else
+$(error RELEASE is $(ECO_RELEASE) or $(BASE_RELEASE), not $(RELEASE))
+endif
+SIGNOFF_OUT := $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+LAYOUT_ENV = RESULTS_DIR=$(CURDIR)/$(LAYOUT_DIR) PARASITICS_DIR=$(CURDIR)/$(SIGNOFF_OUT)/parasitics
+
+.PHONY: all synth floorplan place cts route eco gds flow sum-check synth15 eco15 gds15 release-db \
+        decap-report doc-converter picture doc-picture clock-report reset-tree clock-trunk em-check signoff-search views spares \
         scan-sim reset-sim bist-sim netlist-sims selftest \
-        equiv equiv-synth bench model early check-targets liberty-compare preflight preflight-ci \
-        ci ci-signoff signoff signoff-checks versions clean FORCE
+        equiv equiv-base equiv-synth equiv-synth15 bench model early check-targets liberty-compare preflight preflight-ci \
+        ci ci-signoff signoff signoff-1.4 signoff-checks versions clean FORCE
 
 all: gds
 
@@ -89,10 +148,16 @@ $(eval $(call stamp,cts,$(PNR_RUN),$(CTS_SCRIPTS) $(SDC_FILES) $(PLACED_DEF)))
 $(eval $(call stamp,route,$(PNR_RUN),$(ROUTE_SCRIPTS) $(SDC_FILES) $(CTS_DB)))
 $(eval $(call stamp,eco,$(PNR_RUN),$(ECO_SCRIPTS) $(SDC_FILES) $(ROUTED_DB)))
 $(eval $(call stamp,gds,python3,scripts/merge_gds.py $(FINAL_DEF)))
-$(eval $(call stamp,equiv,$(EQUIV_RUN),tools/equiv.sh $(RTL_FILES) $(PLACED_NETLIST)))
-$(eval $(call stamp,equiv-synth,$(EQUIV_RUN),tools/equiv.sh $(RTL_FILES) $(NETLIST)))
+$(eval $(call stamp,sum-check,$(BASE_DEF_SHA256),$(FINAL_DEF)))
+$(eval $(call stamp,synth15,$(SYNTH_RUN),tools/synth.tcl tools/tools.mk $(SDC_FILES) $(RTL_FILES)))
+$(eval $(call stamp,eco15,$(PNR_RUN),$(ECO_SPARE_SCRIPTS) $(SDC_FILES) $(BASE_RELEASE_DB) $(BASE_RELEASE_DEF) $(BASE_RELEASE_NETLIST) $(NETLIST15)))
+$(eval $(call stamp,gds15,python3,scripts/merge_gds.py $(ECO_DEF)))
+$(eval $(call stamp,equiv-base,$(EQUIV_RUN),tools/equiv.sh $(BASE_RTL_FILES) $(PLACED_NETLIST)))
+$(eval $(call stamp,equiv-synth,$(EQUIV_RUN),tools/equiv.sh $(BASE_RTL_FILES) $(NETLIST)))
+$(eval $(call stamp,equiv-synth15,$(EQUIV_RUN),tools/equiv.sh $(RTL_FILES) $(NETLIST15)))
+$(eval $(call stamp,equiv,$(EQUIV_RUN),tools/equiv.sh $(RTL_FILES) $(NETLIST15) $(ECO_NETLIST)))
 $(eval $(call stamp,bench,verilator $(BENCH_TESTS),$(RTL_FILES) $(BENCH_FILES) tb/sram_models.sv))
-$(eval $(call stamp,views,$(PNR_RUN),$(VIEW_SCRIPTS) $(SIGNOFF_CONFIG) $(SDC_FILES) $(FINAL_DB)))
+$(eval $(call stamp,views-$(RELEASE),$(PNR_RUN),$(VIEW_SCRIPTS) signoff/$(TOP).toml $(SDC_FILES) $(LAYOUT_DB)))
 
 # synthesis at the slow corner, with a cell count
 synth: $(NETLIST)
@@ -109,6 +174,14 @@ endef
 
 $(NETLIST): $(STAMPS)/synth.sha
 	$(call synthesize,$(SYNTH_DIR),$(BASE_RTL_FILES))
+
+# synthesis of release 1.5's RTL, which the change on the spare cells maps
+synth15: $(NETLIST15)
+	@cat $(SYNTH15_DIR)/cell_count.txt
+	@grep -E '^(worst|total negative) slack' $(SYNTH15_DIR)/results.txt
+
+$(NETLIST15): $(STAMPS)/synth15.sha
+	$(call synthesize,$(SYNTH15_DIR),$(RTL_FILES))
 
 # floorplan, scan flops and power grid
 floorplan: $(FLOORPLAN_DEF)
@@ -153,81 +226,116 @@ flow: $(FINAL_GDS)
 $(FINAL_GDS): $(FINAL_DEF) $(STAMPS)/gds.sha
 	python3 scripts/merge_gds.py $(FINAL_DEF) $@ --top $(TOP)
 
-# the release's final database, layout and netlist under the release's name,
-# the starting point of a metal-only change on the spare cells
-RELEASE := 1.4
-RELEASE_DIR := $(BUILD)/release-$(RELEASE)
-RELEASE_DB := $(RELEASE_DIR)/$(TOP)-$(RELEASE).odb
+# the base flow's final DEF against release 1.4's
+sum-check: $(BASE_SUM_PASS)
+
+$(BASE_SUM_PASS): $(FINAL_DEF) $(STAMPS)/sum-check.sha
+	rm -f $@
+	built=$$(sha256sum < $(FINAL_DEF) | cut -d ' ' -f 1); \
+	echo "sum-check: release $(BASE_RELEASE) $(BASE_DEF_SHA256)"; \
+	echo "sum-check: $(FINAL_DEF) $$built"; \
+	test "$$built" = "$(BASE_DEF_SHA256)" || { echo "sum-check: FAIL, the base flow's final DEF is not release $(BASE_RELEASE)'s"; exit 1; }
+	touch $@
+
+# A release's final database, layout, netlist, GDS and constraints under its
+# name, with their sums, for a metal-only change on the spare cells. Its
+# arguments are the database, DEF, netlist and GDS; the database is copied last.
+define keep_release
+rm -rf $(@D)
+mkdir -p $(@D)
+cp $(2) $(basename $@).def
+cp $(3) $(basename $@).v
+cp $(4) $(basename $@).gds
+cp $(SDC_FILES) $(@D)/
+cp $(1) $@.new
+cd $(@D) && sha256sum $(basename $(@F)).{def,v,gds} $(notdir $(SDC_FILES)) > $(basename $(@F)).sha256
+mv $@.new $@
+cd $(@D) && sha256sum $(@F) >> $(basename $(@F)).sha256
+cat $(basename $@).sha256
+endef
 
 release-db: $(RELEASE_DB)
 
-$(RELEASE_DB): $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
-	rm -rf $(RELEASE_DIR)
-	mkdir -p $(RELEASE_DIR)
-	cp $(FINAL_DEF) $(RELEASE_DIR)/$(TOP)-$(RELEASE).def
-	cp $(FINAL_NETLIST) $(RELEASE_DIR)/$(TOP)-$(RELEASE).v
-	cp $(FINAL_GDS) $(RELEASE_DIR)/$(TOP)-$(RELEASE).gds
-	cp $(SDC_FILES) $(RELEASE_DIR)/
-	cp $(FINAL_DB) $(RELEASE_DIR)/$(TOP)-$(RELEASE).odb.new
-	cd $(RELEASE_DIR) && sha256sum $(TOP)-$(RELEASE).def $(TOP)-$(RELEASE).v $(TOP)-$(RELEASE).gds $(notdir $(SDC_FILES)) \
-	  > $(TOP)-$(RELEASE).sha256 && mv $(TOP)-$(RELEASE).odb.new $(TOP)-$(RELEASE).odb && \
-	  sha256sum $(TOP)-$(RELEASE).odb >> $(TOP)-$(RELEASE).sha256
-	cat $(RELEASE_DIR)/$(TOP)-$(RELEASE).sha256
+$(BASE_RELEASE_DB): $(BASE_SUM_PASS) $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
+	$(call keep_release,$(FINAL_DB),$(FINAL_DEF),$(FINAL_NETLIST),$(FINAL_GDS))
 
-# pictures of the layout and of the global-route congestion, from the last DEF there is
-PICTURE_DEF ?= $(firstword $(wildcard $(FINAL_DEF) $(PLACED_DEF)))
+$(ECO_RELEASE_DB): $(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS)
+	$(call keep_release,$(ECO_DB),$(ECO_DEF),$(ECO_NETLIST),$(ECO_GDS))
+
+# release 1.5: the changed logic mapped onto free spare cells of release 1.4's
+# final database, then wired on the metal layers alone
+eco15: $(ECO_DB)
+
+$(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) &: $(BASE_RELEASE_DB) $(NETLIST15) $(STAMPS)/eco15.sha
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	python3 scripts/eco_map.py --lib $(ECO_LIBERTY) --old $(BASE_RELEASE_NETLIST) --def $(BASE_RELEASE_DEF) \
+	  --new $(NETLIST15) --patch $(ECO_PATCH) --out $(ECO_DIR)
+	ECO_START=$(CURDIR)/$(BASE_RELEASE_DB) RESULTS_DIR=$(CURDIR)/$(ECO_DIR) SDC_FILE=$(CURDIR)/$(FUNC_SDC) \
+	  $(PNR_RUN) -log $(ECO_DIR)/eco.log flow/eco_spares.tcl > /dev/null
+
+gds15: $(ECO_GDS)
+
+$(ECO_GDS): $(ECO_DEF) $(STAMPS)/gds15.sha
+	python3 scripts/merge_gds.py $(ECO_DEF) $@ --top $(TOP)
+
+# pictures of the layout and of the global-route congestion, from the last DEF
+# there is, written beside it
+PICTURE_DEF ?= $(firstword $(wildcard $(LAYOUT_DEF) $(FINAL_DEF) $(PLACED_DEF)))
+PICTURE_DIR = $(patsubst %/,%,$(dir $(PICTURE_DEF)))
+
 picture:
 	test -n "$(PICTURE_DEF)"
-	PICTURE_DEF=$(CURDIR)/$(PICTURE_DEF) RESULTS_DIR=$(CURDIR)/$(FLOW_DIR) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit -gui -log $(FLOW_DIR)/picture.log flow/picture.tcl > /dev/null
-	ls $(FLOW_DIR)/layout.png $(FLOW_DIR)/congestion.png
+	PICTURE_DEF=$(CURDIR)/$(PICTURE_DEF) RESULTS_DIR=$(CURDIR)/$(PICTURE_DIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit -gui -log $(PICTURE_DIR)/picture.log flow/picture.tcl > /dev/null
+	ls $(PICTURE_DIR)/layout.png $(PICTURE_DIR)/congestion.png
 
 # the committed picture, 1,000 pixels wide in 64 colours
 doc-picture: picture
-	convert $(FLOW_DIR)/layout.png -resize 1000x -colors 64 doc/layout.png
+	convert $(PICTURE_DIR)/layout.png -resize 1000x -colors 64 doc/layout.png
 
 # the project's own checks of the clock tree and the supply grid
-clock-report: $(FINAL_DB)
-	RESULTS_DIR=$(CURDIR)/$(FLOW_DIR) $(PNR_RUN) scripts/clock_report.tcl
+clock-report: $(LAYOUT_DB)
+	$(LAYOUT_ENV) CLOCK_REPORT_FINAL_DB=$(CURDIR)/$(LAYOUT_DB) CLOCK_REPORT_FINAL_DEF=$(CURDIR)/$(LAYOUT_DEF) \
+	  $(PNR_RUN) scripts/clock_report.tcl
 
 # the committed per-bit table of the converter ports, from the clock report of run RUN
 doc-converter: clock-report
 	test -n "$(RUN)" || { echo "doc-converter: name the sign-off run, RUN=..."; exit 1; }
-	python3 scripts/converter_table.py $(FLOW_DIR)/reports $(RUN) doc/converter_ports.rst
+	python3 scripts/converter_table.py $(LAYOUT_DIR)/reports $(RUN) doc/converter_ports.rst
 
 # free spare cells of the final layout nearest a point (AT="x y" in um), or every group
-spares: $(FINAL_DEF)
-	python3 scripts/spare_cells.py --def $(FINAL_DEF) $(if $(AT),$(AT),--table)
+spares: $(LAYOUT_DEF)
+	python3 scripts/spare_cells.py --def $(LAYOUT_DEF) $(if $(AT),$(AT),--table)
 
-reset-tree: $(FINAL_DEF)
-	RESULTS_DIR=$(CURDIR)/$(FLOW_DIR) $(PNR_RUN) scripts/reset_report.tcl
+reset-tree: $(LAYOUT_DEF)
+	$(LAYOUT_ENV) RESET_REPORT_DEF=$(CURDIR)/$(LAYOUT_DEF) $(PNR_RUN) scripts/reset_report.tcl
 
-clock-trunk: $(FINAL_DEF)
-	python3 scripts/clock_trunk.py --def $(FINAL_DEF)
+clock-trunk: $(LAYOUT_DEF)
+	python3 scripts/clock_trunk.py --def $(LAYOUT_DEF)
 
-em-check: $(FINAL_DEF) decap-report
-	python3 scripts/em_check.py --def $(FINAL_DEF) --window walk=$(BUILD)/signoff/$(TOP) --window search=$(BUILD)/signoff/search \
-	  --append $(DECAP_DIR)/decap_cells.rst $(if $(EM_RUN),--run $(EM_RUN))
+em-check: $(LAYOUT_DEF) decap-report
+	python3 scripts/em_check.py --def $(LAYOUT_DEF) --window walk=$(SIGNOFF_OUT) --window search=$(SEARCH_OUT) \
+	  --append $(DECAP_DIR)/decap_cells.rst --note $(EM_NOTE) $(if $(EM_RUN),--run $(EM_RUN))
 
 # decap cells of the final layout, simulated with the kit's models, against
 # the charge that the block switches per clock in sign-off's workload run
-DECAP_DIR := $(BUILD)/decap
 SIGNOFF_POWER = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["power"]["figures"]["power_mw"]["value"])' \
-  $(BUILD)/signoff/$(TOP)/report.json 2>/dev/null)
+  $(SIGNOFF_OUT)/report.json 2>/dev/null)
 
-decap-report: $(FINAL_DEF)
-	test -n "$(SIGNOFF_POWER)" || { echo "decap-report: FAIL, no power figure in $(BUILD)/signoff/$(TOP)/report.json"; exit 1; }
-	python3 scripts/decap_report.py --def $(FINAL_DEF) --work $(DECAP_DIR) --power-mw $(SIGNOFF_POWER) \
+decap-report: $(LAYOUT_DEF)
+	test -n "$(SIGNOFF_POWER)" || { echo "decap-report: FAIL, no power figure in $(SIGNOFF_OUT)/report.json"; exit 1; }
+	python3 scripts/decap_report.py --def $(LAYOUT_DEF) --work $(DECAP_DIR) --power-mw $(SIGNOFF_POWER) \
 	  --power-source "sign-off's power check of the workload run$(if $(EM_RUN), $(EM_RUN))" --rst $(DECAP_DIR)/decap_cells.rst
 
 # power and drop in the correlator's search window, beside the estimator's walk
 # window of the whole run, since the two never run together
-signoff-search: $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) --only power,ir -D window=search --out $(BUILD)/signoff/search
+signoff-search: $(LAYOUT_GDS)
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D window=search --out $(SEARCH_OUT)
 
 # gate-level runs of the final netlist: a pattern through every scan chain, a
 # four-state reset, and memory BIST on all fourteen macros started through the ring
-SIM_NETLIST ?= $(FINAL_NETLIST)
+SIM_NETLIST ?= $(LAYOUT_NETLIST)
 
 scan-sim: $(SIM_NETLIST)
 	$(NETLIST_SIM_ENV) python3 scripts/scan_shift.py $(SIM_NETLIST)
@@ -245,17 +353,21 @@ netlist-sims:
 # netlists and the constraints per mode, each read back against the database
 views: $(VIEWS_DIR)/passed
 
-# the views are built, then read back; the self-test needs only the first
-$(VIEWS_DIR)/built: $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(STAMPS)/views.sha
+# The views are built, then read back; the self-test needs only the first.
+# flow/views.tcl reads final.odb and final.def in RESULTS_DIR, so the release's
+# files are linked there under those names.
+$(VIEWS_DIR)/built: $(LAYOUT_DB) $(LAYOUT_DEF) $(LAYOUT_NETLIST) $(LAYOUT_GDS) $(STAMPS)/views-$(RELEASE).sha
 	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)/work/model_sdc
-	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds
-	cp $(FINAL_NETLIST) $(VIEWS_DIR)/$(TOP).v
+	mkdir -p $(VIEWS_DIR)/work/model_sdc $(VIEWS_DIR)/work/layout
+	ln -s $(CURDIR)/$(LAYOUT_DB) $(VIEWS_DIR)/work/layout/final.odb
+	ln -s $(CURDIR)/$(LAYOUT_DEF) $(VIEWS_DIR)/work/layout/final.def
+	cp $(LAYOUT_GDS) $(VIEWS_DIR)/$(TOP).gds
+	cp $(LAYOUT_NETLIST) $(VIEWS_DIR)/$(TOP).v
 	cp $(SDC_FILES) $(VIEWS_DIR)/work/model_sdc/
 	sed -i '/^set_driving_cell/d' $(VIEWS_DIR)/work/model_sdc/$(TOP)_common.sdc
 	for corner in $(CORNERS); do \
 	  start=$$(date +%s); \
-	  VIEW_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) RESULTS_DIR=$(CURDIR)/$(FLOW_DIR) \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) RESULTS_DIR=$(CURDIR)/$(VIEWS_DIR)/work/layout \
 	    $(PNR_RUN) -log $(VIEWS_DIR)/work/views_$$corner.log flow/views.tcl > /dev/null \
 	    || { tail -20 $(VIEWS_DIR)/work/views_$$corner.log; exit 1; }; \
 	  grep -E '^(views|abstract_lef)' $(VIEWS_DIR)/work/views_$$corner.log; \
@@ -269,8 +381,8 @@ $(VIEWS_DIR)/built: $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(STA
 $(VIEWS_DIR)/passed: $(VIEWS_DIR)/built
 	rm -f $@
 	failed=0; \
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) --final-gds $(FINAL_GDS) --netlist $(FINAL_NETLIST) \
-	  || { echo "views: read-back FAIL"; failed=1; }; \
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(LAYOUT_DEF) --final-gds $(LAYOUT_GDS) --netlist $(LAYOUT_NETLIST) \
+	  --config $(SIGNOFF_CONFIG) || { echo "views: read-back FAIL"; failed=1; }; \
 	$(MAKE) --no-print-directory reset-sim bist-sim SIM_NETLIST=$(VIEWS_DIR)/$(TOP)_sim.v \
 	  || { echo "views: simulation netlist runs FAIL"; failed=1; }; \
 	exit $$failed
@@ -284,7 +396,7 @@ $(VIEWS_DIR)/passed: $(VIEWS_DIR)/built
 PLATFORM_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 KIT_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C
-LIBERTY_NETLIST ?= $(wildcard $(FINAL_NETLIST))
+LIBERTY_NETLIST ?= $(wildcard $(LAYOUT_NETLIST))
 PLATFORM_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
 
 liberty-compare:
@@ -297,17 +409,30 @@ liberty-compare:
 	  | grep -E '^(summary|  FAIL)'
 	@echo "report in $(BUILD)/liberty_compare.txt"
 
-# equivalence of the placed netlist, or of the synthesized one, with the RTL
-equiv: $(BUILD)/equiv/placed.pass
+# equivalence with the RTL: release 1.5's final netlist, release 1.4's placed
+# one, and each release's synthesized one
+equiv: $(BUILD)/equiv/eco.pass
+
+equiv-base: $(BUILD)/equiv/placed.pass
 
 equiv-synth: $(BUILD)/equiv/synth.pass
 
-$(BUILD)/equiv/placed.pass: $(PLACED_NETLIST) $(NETLIST) $(STAMPS)/equiv.sha
-	$(EQUIV_RUN) $(BUILD)/equiv/placed $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(TOP) $(RTL_FILES)
+equiv-synth15: $(BUILD)/equiv/synth15.pass
+
+$(BUILD)/equiv/eco.pass: $(ECO_NETLIST) $(NETLIST15) $(STAMPS)/equiv.sha
+	$(EQUIV_RUN) $(BUILD)/equiv/eco $(ECO_NETLIST) $(SYNTH15_DIR)/stages $(TOP) $(RTL_FILES)
+	touch $@
+
+$(BUILD)/equiv/placed.pass: $(PLACED_NETLIST) $(NETLIST) $(STAMPS)/equiv-base.sha
+	$(EQUIV_RUN) $(BUILD)/equiv/placed $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(TOP) $(BASE_RTL_FILES)
 	touch $@
 
 $(BUILD)/equiv/synth.pass: $(NETLIST) $(STAMPS)/equiv-synth.sha
-	$(EQUIV_RUN) $(BUILD)/equiv/synth $(NETLIST) $(SYNTH_DIR)/stages $(TOP) $(RTL_FILES)
+	$(EQUIV_RUN) $(BUILD)/equiv/synth $(NETLIST) $(SYNTH_DIR)/stages $(TOP) $(BASE_RTL_FILES)
+	touch $@
+
+$(BUILD)/equiv/synth15.pass: $(NETLIST15) $(STAMPS)/equiv-synth15.sha
+	$(EQUIV_RUN) $(BUILD)/equiv/synth15 $(NETLIST15) $(SYNTH15_DIR)/stages $(TOP) $(RTL_FILES)
 	touch $@
 
 # testbench runs in Verilator, with the kit's behavioural SRAM cores inside the bench's macro models
@@ -355,8 +480,8 @@ early: $(PLACED_DEF)
 
 # on the placed layout, and on the final one once there is one
 check-targets: $(PLACED_DEF)
-	@failed=0; for def in $(PLACED_DEF) $(wildcard $(FINAL_DEF)); do \
-	  log=$(FLOW_DIR)/check_targets_$$(basename $$def .def).log; \
+	@failed=0; for def in $(PLACED_DEF) $(wildcard $(LAYOUT_DEF)); do \
+	  log=$$(dirname $$def)/check_targets_$$(basename $$def .def).log; \
 	  echo "check-targets on $$def"; \
 	  CHECK_DEF=$(CURDIR)/$$def $(PNR_RUN) -log $$log scripts/check_floorplan.tcl > /dev/null || failed=1; \
 	  grep -E '^(PASS|FAIL)' $$log || failed=1; \
@@ -366,8 +491,9 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
 # what CI runs on every landing: each step runs even after another has failed,
-# once the preflight check has found what they need
-CI_STEPS := ci-signoff model synth place equiv early check-targets
+# once the preflight check has found what they need. It has no layout of
+# release 1.5, so its equivalence step is the base flow's placed netlist.
+CI_STEPS := ci-signoff model synth synth15 equiv-synth15 place equiv-base early check-targets
 
 ci:
 	@if ! $(MAKE) --no-print-directory preflight-ci; then echo "ci preflight: FAIL"; echo "0 passed, 1 failed"; exit 1; fi
@@ -381,25 +507,30 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole flow from a clean build, then every sign-off check and the
-# project's own checks of the final layout and netlist
+# The whole flow from a clean build, then every sign-off check and the
+# project's own checks of the final layout and netlist. Release 1.5's build
+# runs release 1.4's first, which must give release 1.4's DEF.
 PROJECT_CHECKS := check-targets scan-sim reset-sim bist-sim clock-report reset-tree clock-trunk em-check views selftest
 
 signoff: preflight
 	@$(MAKE) --no-print-directory signoff-checks
 
-signoff-checks: $(FINAL_GDS) equiv $(RELEASE_DB)
-	@failed=0; signoff run $(SIGNOFF_CONFIG) --record || failed=1; \
+signoff-1.4: preflight
+	@$(MAKE) --no-print-directory RELEASE=$(BASE_RELEASE) signoff-checks
+
+signoff-checks: $(RELEASE_BUILD)
+	@failed=0; signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT) || failed=1; \
 	$(MAKE) --no-print-directory signoff-search || failed=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
 	exit $$failed
 
 # each project check is seen to fail on a bad input made from the final layout
-selftest: $(FINAL_DEF) $(FINAL_NETLIST) $(VIEWS_DIR)/built
-	PNR_RUN='$(PNR_RUN)' $(NETLIST_SIM_ENV) scripts/selftest.sh
+selftest: $(LAYOUT_DEF) $(LAYOUT_NETLIST) $(VIEWS_DIR)/built
+	PNR_RUN='$(PNR_RUN)' $(NETLIST_SIM_ENV) SELFTEST_DEF=$(CURDIR)/$(LAYOUT_DEF) SELFTEST_NETLIST=$(CURDIR)/$(LAYOUT_NETLIST) \
+	  SELFTEST_GDS=$(CURDIR)/$(LAYOUT_GDS) SELFTEST_VIEWS=$(CURDIR)/$(VIEWS_DIR) scripts/selftest.sh
 
 versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(BUILD)/equiv $(BENCH_DIR) $(STAMPS)
+	rm -rf $(SYNTH_DIR) $(SYNTH15_DIR) $(FLOW_DIR) $(ECO_DIR) $(BUILD)/views $(BUILD)/views-$(BASE_RELEASE) $(BUILD)/equiv $(BENCH_DIR) $(STAMPS)
