@@ -539,7 +539,8 @@ signoff-checks: $(RELEASE_BUILD)
 # each project check is seen to fail on a bad input made from the final layout
 selftest: $(LAYOUT_DEF) $(LAYOUT_NETLIST) $(VIEWS_DIR)/built
 	PNR_RUN='$(PNR_RUN)' $(NETLIST_SIM_ENV) SELFTEST_DEF=$(CURDIR)/$(LAYOUT_DEF) SELFTEST_NETLIST=$(CURDIR)/$(LAYOUT_NETLIST) \
-	  SELFTEST_GDS=$(CURDIR)/$(LAYOUT_GDS) SELFTEST_VIEWS=$(CURDIR)/$(VIEWS_DIR) scripts/selftest.sh
+	  SELFTEST_GDS=$(CURDIR)/$(LAYOUT_GDS) SELFTEST_VIEWS=$(CURDIR)/$(VIEWS_DIR) SELFTEST_WALK=$(CURDIR)/$(SIGNOFF_OUT) \
+	  SELFTEST_SEARCH=$(CURDIR)/$(SEARCH_OUT) scripts/selftest.sh
 
 versions:
 	@$(TOOL_VERSIONS)

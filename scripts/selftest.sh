@@ -30,6 +30,8 @@ final_def=${SELFTEST_DEF:-$flow/final.def}
 final_netlist=${SELFTEST_NETLIST:-$flow/final.v}
 final_gds=${SELFTEST_GDS:-$flow/final.gds}
 views=${SELFTEST_VIEWS:-$root/build/views}
+walk_window=${SELFTEST_WALK:-$root/build/signoff/brioude_cal}
+search_window=${SELFTEST_SEARCH:-$root/build/signoff/search}
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -151,7 +153,8 @@ if count == 0:
 print(f"{count} straps narrowed")
 EOF
 expected='(VDD|VSS) TopMetal1 +[1-9][0-9]{2,}\.[0-9]% of the limit'
-expect_failure em python3 "$root/scripts/em_check.py" --def "$work/narrow_straps.def" --no-note
+expect_failure em python3 "$root/scripts/em_check.py" --def "$work/narrow_straps.def" --window walk="$walk_window" \
+  --window search="$search_window" --no-note
 
 # EM node balance: the case's tests expect no broken node, then exactly one
 if python3 -m pytest -q -p no:cacheprovider "$root/tests/test_em_balance.py" > "$work/em_balance.log" 2>&1; then
