@@ -86,7 +86,7 @@ LAYOUT_DEF := $(ECO_DEF)
 LAYOUT_NETLIST := $(ECO_NETLIST)
 LAYOUT_GDS := $(ECO_GDS)
 RELEASE_DB := $(ECO_RELEASE_DB)
-RELEASE_BUILD := $(FINAL_GDS) equiv-base $(BASE_RELEASE_DB) $(NETLIST15) $(ECO_GDS) equiv $(ECO_RELEASE_DB)
+RELEASE_BUILD := $(FINAL_GDS) $(BASE_RELEASE_DB) equiv-base $(NETLIST15) $(ECO_GDS) equiv $(ECO_RELEASE_DB)
 VIEWS_DIR := $(BUILD)/views
 SEARCH_OUT := $(BUILD)/signoff/search
 DECAP_DIR := $(BUILD)/decap
@@ -99,10 +99,11 @@ LAYOUT_DEF := $(FINAL_DEF)
 LAYOUT_NETLIST := $(FINAL_NETLIST)
 LAYOUT_GDS := $(FINAL_GDS)
 RELEASE_DB := $(BASE_RELEASE_DB)
-RELEASE_BUILD := $(FINAL_GDS) equiv-base $(BASE_RELEASE_DB)
+RELEASE_BUILD := $(FINAL_GDS) $(BASE_RELEASE_DB) equiv-base
 VIEWS_DIR := $(BUILD)/views-$(BASE_RELEASE)
 SEARCH_OUT := $(BUILD)/signoff/search-$(BASE_RELEASE)
 DECAP_DIR := $(BUILD)/decap-$(BASE_RELEASE)
+# doc/ir_em_note.rst holds the figures of release 1.5
 EM_NOTE := $(FLOW_DIR)/reports/ir_em_note.rst
 else
 $(error RELEASE is $(ECO_RELEASE) or $(BASE_RELEASE), not $(RELEASE))
