@@ -115,7 +115,7 @@ LAYOUT_ENV = RESULTS_DIR=$(CURDIR)/$(LAYOUT_DIR) PARASITICS_DIR=$(CURDIR)/$(SIGN
         decap-report doc-converter picture doc-picture clock-report reset-tree clock-trunk em-check signoff-search views spares \
         scan-sim reset-sim bist-sim netlist-sims selftest \
         equiv equiv-base equiv-synth equiv-synth15 bench model early check-targets liberty-compare preflight preflight-ci \
-        ci ci-signoff signoff signoff-1.4 signoff-checks versions clean FORCE
+        ci ci-signoff signoff signoff-1.4 signoff-checks signoff-run versions clean FORCE
 
 all: gds
 
@@ -531,11 +531,14 @@ signoff: preflight
 signoff-1.4: preflight
 	@$(MAKE) --no-print-directory RELEASE=$(BASE_RELEASE) signoff-checks
 
+# The recorded run is a target of its own, since make -n runs every recipe
+# line that names $(MAKE) and would start it.
 signoff-checks: $(RELEASE_BUILD)
-	@failed=0; signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT) || failed=1; \
-	$(MAKE) --no-print-directory signoff-search || failed=1; \
-	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
+	@failed=0; for check in signoff-run signoff-search $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
 	exit $$failed
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)
 
 # each project check is seen to fail on a bad input made from the final layout
 selftest: $(LAYOUT_DEF) $(LAYOUT_NETLIST) $(VIEWS_DIR)/built
