@@ -1,4 +1,4 @@
-# Release 1.5: the change of flow/eco_1_5.patch, mapped onto release 1.4's
+# Release 1.5: the change of eco/release_1_5_spares.patch, mapped onto release 1.4's
 # spare cells by scripts/eco_map.py, routed into release 1.4's database.
 # No cell is added, removed, moved or resized: only pins change nets, and the
 # nets whose pins changed are routed again.

@@ -5,7 +5,7 @@
 
 OLD and OLD.def are the released netlist and layout, NEW the synthesized
 netlist of the changed RTL, PATCH the change written in the spare cells'
-kinds (flow/eco_1_5.patch). The script
+kinds (eco/release_1_5_spares.patch). The script
 
   1. finds the change's cone (scripts/eco_cone.py) and checks that PATCH
      computes the D input of every new or changed register of NEW, by

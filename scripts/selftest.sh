@@ -20,6 +20,8 @@
 #   decap cells     the final layout cut off inside its components, and a
 #                   search path that holds no ngspice
 #   clipped flag    release 1.4's final netlist, whose CORE_STATUS has no bit 12
+#   spare change    the spare-cell patch with one gate of the flag's cone swapped
+#   masks           release 1.4 against itself, with one cell moved in one DEF
 # Each bad input is written under build/selftest/; the committed files and the
 # build's results are not touched.
 set -uo pipefail
@@ -248,6 +250,26 @@ expect_failure decap_ngspice env PATH="$work/no_ngspice_path" "$interpreter" "$r
 # clipped flag: release 1.4 plays the clipped words but never reports them
 expected='^FAIL at [0-9]+ ns: CORE_STATUS bit 12 is 0 after clipped words'
 expect_failure clip env CLIP_SIM_WORK="$work/clip_sim" "$root/scripts/clip_netlist.sh" "$release_netlist"
+
+# spare-cell change: the patch with one gate of the clipped flag's cone swapped,
+# which the cone's check must refuse before any layout is touched
+release_dir=$root/build/release-1.4
+sed 's/^nand lanes_clipped /nor lanes_clipped /' "$root/eco/release_1_5_spares.patch" > "$work/wrong_gate.patch"
+expected='eco_map: FAIL, the patch.s D input of u_control.clipped differs'
+expect_failure eco_patch python3 "$root/scripts/eco_map.py" --lib "$platform_lib" --old "$release_netlist" \
+  --def "$release_dir/brioude_cal-1.4.def" --new "$root/build/synth15/brioude_cal.v" --patch "$work/wrong_gate.patch" --out "$work/eco_patch"
+
+# masks: release 1.4 against itself, with one cell of the second DEF moved
+python3 - "$release_dir/brioude_cal-1.4.def" "$work/moved_cell.def" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+text = re.sub(r"(- spare_g01_nand0 sg13g2_nand2_1 \+ PLACED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 480), text, count=1)
+open(sys.argv[2], "w").write(text)
+EOF
+expected='mask_diff: DEF COMPONENTS DIFFER'
+expect_failure masks python3 "$root/scripts/mask_diff.py" --before "$release_dir/brioude_cal-1.4.gds" --after "$release_dir/brioude_cal-1.4.gds" \
+  --top brioude_cal --before-def "$release_dir/brioude_cal-1.4.def" --after-def "$work/moved_cell.def"
 
 echo "selftest: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
