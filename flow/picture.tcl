@@ -28,6 +28,13 @@ set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / doub
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/TopMetal1" visible true
 select -type Inst -name spare_g* -highlight 0
+
+# the nets of a change on the spare cells, drawn over the cells
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+  foreach pattern $::env(PICTURE_NETS) {
+    select -type Net -name $pattern -highlight 1
+  }
+}
 save_image -area $area -width 1400 \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} \
