@@ -62,9 +62,8 @@ reason = "command bundle held while req is up; the core captures it after the sy
 
 [[crossing]]
 scheme = "qualified"
-# the spare flops that hold the reply's top bit join this list
-from = ["u_control.reply"]
-reason = "reply bundle held while ack is up; the ring captures it after the synchronized ack"
+from = ["u_control.reply", "spare_g27_flop0"]
+reason = "reply bundle held while ack is up; the ring captures it after the synchronized ack. Release 1.5's top bit (CORE_STATUS bit 12) is held by the spare flop spare_g27_flop0, which the spare-cell change takes for u_control.reply[102]"
 
 [[crossing]]
 scheme = "reset"
