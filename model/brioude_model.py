@@ -104,7 +104,7 @@ class Tables:
 
 # lanes
 
-def lane_code(code, previous, tables):
+def lane_sum(code, previous, tables):
     index = code >> 7
     fraction = code & 0x7F
     offset = int(tables.offset[index])
@@ -113,13 +113,27 @@ def lane_code(code, previous, tables):
     interpolation = (slope * fraction) >> 7
     sum1 = (code << 4) + offset + interpolation
     sum2 = sum1 + correction + 8
-    return saturate_code(sum2 >> FRACTION_BITS)
+    return sum2 >> FRACTION_BITS
+
+
+def lane_code(code, previous, tables):
+    return saturate_code(lane_sum(code, previous, tables))
+
+
+def lane_clipped(code, previous, tables):
+    return not 0 <= lane_sum(code, previous, tables) <= CODE_MAX
 
 
 def lane_word(word, previous_lane3, tables):
     codes = word_codes(word)
     previous = [previous_lane3] + codes[:3]
     return codes_word([lane_code(codes[lane], previous[lane], tables) for lane in range(LANES)])
+
+
+def word_clipped(word, previous_lane3, tables):
+    codes = word_codes(word)
+    previous = [previous_lane3] + codes[:3]
+    return any(lane_clipped(codes[lane], previous[lane], tables) for lane in range(LANES))
 
 
 def lane_stream(words, tables, valid=None, previous_lane3=MID_SCALE):
@@ -134,7 +148,16 @@ def lane_stream(words, tables, valid=None, previous_lane3=MID_SCALE):
     return outputs
 
 
-def lane_codes(codes, tables, previous_lane3=MID_SCALE):
+def clip_stream(words, tables, valid=None, previous_lane3=MID_SCALE):
+    clips = []
+    for clock, word in enumerate(words):
+        word = int(word)
+        clips.append((valid is None or bool(valid[clock])) and word_clipped(word, previous_lane3, tables))
+        previous_lane3 = (word >> 48) & 0xFFFF
+    return clips
+
+
+def lane_sums(codes, tables, previous_lane3=MID_SCALE):
     codes = np.asarray(codes, dtype=np.int64).reshape(-1, LANES)
     previous = np.empty_like(codes)
     previous[:, 1:] = codes[:, :3]
@@ -146,7 +169,48 @@ def lane_codes(codes, tables, previous_lane3=MID_SCALE):
     interpolation = (tables.slope[index] * fraction) >> 7
     sum1 = (codes << 4) + tables.offset[index] + interpolation
     sum2 = sum1 + correction + 8
-    return np.clip(sum2 >> FRACTION_BITS, 0, CODE_MAX)
+    return sum2 >> FRACTION_BITS
+
+
+def lane_codes(codes, tables, previous_lane3=MID_SCALE):
+    return np.clip(lane_sums(codes, tables, previous_lane3), 0, CODE_MAX)
+
+
+def lane_clips(codes, tables, previous_lane3=MID_SCALE):
+    sums = lane_sums(codes, tables, previous_lane3)
+    return (sums < 0) | (sums > CODE_MAX)
+
+
+# clipped flag, CORE_STATUS bit 12
+
+class ClippedFlag:
+    def __init__(self):
+        self.value = False
+
+    def reset(self):
+        self.value = False
+
+    # one core clock edge; clip is a valid word clipped at the DAC port on
+    # this edge, and a reply loaded on the same edge returns the flag as it
+    # stood before the edge
+    def clock(self, clip, reply=False):
+        carried = self.value
+        if reply:
+            self.value = bool(clip)
+            return carried
+        self.value = self.value or bool(clip)
+        return None
+
+
+def clipped_replies(clips, reply_edges):
+    flag = ClippedFlag()
+    replies = []
+    edges = set(reply_edges)
+    for edge, clip in enumerate(clips):
+        carried = flag.clock(clip, edge in edges)
+        if carried is not None:
+            replies.append(carried)
+    return replies
 
 
 # correlator

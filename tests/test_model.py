@@ -93,6 +93,84 @@ def test_lane_vector_matches_scalar():
     assert np.array_equal(bm.lane_codes(codes, tables, previous_lane3=0x1234), expected)
 
 
+# clipped flag
+
+def clip_tables():
+    tables = bm.Tables.identity()
+    tables.offset[0] = -1033
+    tables.offset[1] = -2056
+    tables.offset[510] = 2055
+    tables.offset[511] = 1016
+    return tables
+
+
+def test_lane_clip_boundaries():
+    tables = clip_tables()
+    assert bm.lane_sum(0x0040, 0x8000, tables) == -1
+    assert bm.lane_sum(0x0041, 0x8000, tables) == 0
+    assert bm.lane_sum(0x0080, 0x8000, tables) == 0
+    assert bm.lane_sum(0xFFBF, 0x8000, tables) == bm.CODE_MAX
+    assert bm.lane_sum(0xFF7F, 0x8000, tables) == bm.CODE_MAX
+    assert bm.lane_sum(0xFFC0, 0x8000, tables) == bm.CODE_MAX + 1
+    assert bm.lane_clipped(0x0040, 0x8000, tables)
+    assert bm.lane_clipped(0xFFC0, 0x8000, tables)
+    for code in (0x0041, 0x0080, 0xFFBF, 0xFF7F):
+        assert bm.lane_code(code, 0x8000, tables) in (0, bm.CODE_MAX)
+        assert not bm.lane_clipped(code, 0x8000, tables)
+
+
+@pytest.mark.parametrize("lane", range(bm.LANES))
+def test_clip_stream_each_lane(lane):
+    tables = clip_tables()
+    words = []
+    for code in (0x0040, 0x0041, 0xFFC0, 0xFF7F, 0x8000):
+        codes = [bm.MID_SCALE] * bm.LANES
+        codes[lane] = code
+        words.append(bm.codes_word(codes))
+    assert bm.clip_stream(words, tables) == [True, False, True, False, False]
+    assert bm.clip_stream(words, tables, valid=[False] * len(words)) == [False] * len(words)
+
+
+def test_lane_clips_vector_matches_scalar():
+    generator = np.random.default_rng(3)
+    tables = random_tables(generator, 32768)
+    codes = generator.integers(0, 65536, (300, bm.LANES))
+    words = bm.codes_to_words(codes)
+    expected = bm.clip_stream(words, tables, previous_lane3=0x1234)
+    clips = bm.lane_clips(codes, tables, previous_lane3=0x1234)
+    assert clips.any(axis=1).tolist() == expected
+    assert 0 < sum(expected) < len(expected)
+
+
+def test_clipped_flag_replies():
+    clips = [False] * 40
+    clips[5] = True
+    # held over clocks with no clip, carried by the first reply only
+    assert bm.clipped_replies(clips, [20, 30, 39]) == [True, False, False]
+    # a clip on the reply's own edge goes into the next reply
+    assert bm.clipped_replies(clips, [5, 20]) == [False, True]
+    assert bm.clipped_replies(clips, [6, 20]) == [True, False]
+    assert bm.clipped_replies(clips, [4, 20]) == [False, True]
+
+
+def test_clipped_flag_never_lost():
+    generator = np.random.default_rng(4)
+    for _ in range(200):
+        clips = (generator.random(60) < 0.05).tolist()
+        edges = sorted(generator.choice(60, 6, replace=False).tolist())
+        replies = bm.clipped_replies(clips, edges)
+        bounds = [0] + edges
+        for number, edge in enumerate(edges):
+            assert replies[number] == any(clips[bounds[number]:edge])
+
+
+def test_clipped_flag_reset():
+    flag = bm.ClippedFlag()
+    flag.clock(True)
+    flag.reset()
+    assert flag.clock(False, reply=True) is False
+
+
 # correlator
 
 def calibration_capture(delay, phase=PHASE, tables=None):
