@@ -65,7 +65,8 @@
       "+test=bist",
       "+test=resets_core",
       "+test=resets_ring",
-      "+test=resets_both"
+      "+test=resets_both",
+      "+test=clipping"
     ],
     "timescale": "1ns/1ps"
   },
