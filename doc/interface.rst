@@ -170,7 +170,9 @@ minus infinity, and the final sum is rounded half up.
 
 ``dac_valid`` at edge n+6 is ``seq_valid`` at edge n while the core was ready
 at edge n. While the core is in reset, initializing or in BIST,
-``dac_valid`` is low and ``dac_data`` holds mid-scale.
+``dac_valid`` is low and ``dac_data`` holds mid-scale. A valid word with a
+code out of 0 .. 65535 before the limit sets the clipped flag (section
+Clipped flag).
 
 Records
 -------
@@ -246,10 +248,8 @@ Undefined addresses read as zero and ignore writes.
    * - 0x06
      - CORE_STATUS
      - read
-     - Core state at the last acknowledgement: [0] recording, [1] searching,
-       [2] walking, [3] BIST running, [4] BIST done since reset, [5] BIST
-       fail, [6] swap pending, [7] active pair, [8] found, [9] lag valid,
-       [11:10] reply code of the last command.
+     - Core state at the last acknowledgement, bits 12:0, see below. Bits
+       31:13 read as zero.
    * - 0x07
      - RESULT
      - read
@@ -298,6 +298,54 @@ RING_STATUS bits:
    * - 6
      - pending
      - Sticky. The core replied that a swap is pending.
+
+CORE_STATUS bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - recording
+     - A record is being taken.
+   * - 1
+     - searching
+     - A search is running.
+   * - 2
+     - walking
+     - A walk is running.
+   * - 3
+     - BIST running
+     - Memory BIST is running.
+   * - 4
+     - BIST done
+     - A BIST has finished since core reset.
+   * - 5
+     - BIST fail
+     - The last BIST found a fault.
+   * - 6
+     - swap pending
+     - A SWAP waits for the running operations to end.
+   * - 7
+     - active pair
+     - The buffer pair that records go into.
+   * - 8
+     - found
+     - The last search found a lag.
+   * - 9
+     - lag valid
+     - The last search found a lag, and no BIST has run since.
+   * - 11:10
+     - reply code
+     - Reply to the command acknowledged: 0 accepted, 1 rejected, 2
+       pending.
+   * - 12
+     - clipped
+     - A lane clipped a valid sample since the previous reply (section
+       Clipped flag).
 
 BIST_FAIL bits:
 
@@ -385,6 +433,60 @@ after the core has acknowledged it.
 
 The end of a search or a walk is seen on ``status_search`` and
 ``status_walk`` and by a SNAPSHOT.
+
+Clipped flag
+~~~~~~~~~~~~
+
+CORE_STATUS bit 12 shows the software that the correction has driven a lane
+into its limit, which biases what the estimator learns from the loopback and
+means that the waveform leaves no room for the correction. A lane clips a
+sample when the rounded sum of section Playback, ``(sum + 8) >>> 4``, is
+below 0 or above 65535, so that the code out is forced to 0 or 65535. A code
+out of exactly 0 or 65535 that the sum reaches without the limit is not a
+clip.
+
+The core keeps the flag in a register on ``clk``. It is set by the clock edge
+at which the clipped sample's code is loaded into the DAC port registers,
+which is edge n+6 for a word sampled at edge n, and only for a word that
+leaves with ``dac_valid`` high. A word sampled with ``seq_valid`` low, or
+while the core was not ready, never sets it, although the lanes compute it.
+One clipped lane is enough.
+
+The reply to every command, whatever its code and reply code, carries the
+flag as CORE_STATUS bit 12, and the clock edge that loads a reply into the
+core's reply register clears it. A reply therefore reports the clips of the
+edges from the edge that loaded the previous reply, included, up to its own
+edge, excluded. A clip on the edge that loads a reply goes into the next
+reply, so that no clip is lost and none is reported twice. Between replies
+the flag holds for as long as no reply is loaded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Event
+     - Flag
+   * - ``rst_n``
+     - Cleared. It stays 0 through the initialization that follows, because
+       playback is off until ready rises.
+   * - BIST command
+     - Its reply carries and clears the flag like any other. The words
+       already in the lanes when playback stops still leave with
+       ``dac_valid`` high, and a clip among them sets the flag again. BIST
+       and the initialization after it neither set nor clear it, so after
+       BIST it holds only the clips of those words, and the first reply
+       after BIST reports them.
+   * - Initialization
+     - No effect, because playback is off.
+   * - A command refused or withdrawn before the core replied
+     - No effect, because no reply is loaded.
+   * - ``ring_rst_n``
+     - No effect on the core's flag. A reply that the core loaded before the
+       ring reset, but that the ring had not yet taken, is lost with the
+       flag that it carried.
+
+The flag crosses to ``ring_clk`` as the top bit of the reply bundle, with
+the rest of the reply and under the same handshake.
 
 Correlator
 ----------

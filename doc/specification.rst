@@ -60,7 +60,8 @@ File                    Cells            Function
                                          flops, delays the code to meet the table
                                          words, forms the interpolated sum at
                                          edge 4 and adds the correction, rounds
-                                         and saturates at edge 5.
+                                         and saturates at edge 5, with a clip
+                                         bit that marks a limited code.
 ``cal_table_2p``        with lanes       Two-port table wrapper. Request flops at
                                          the macro pins, the collision flag and
                                          written word for the bypass, the
@@ -70,7 +71,8 @@ File                    Cells            Function
 ``cal_dac_output``      300              65 port flops at the east edge and the
                                          five-stage delay of the valid bit.
                                          Drives mid-scale while the word is not
-                                         valid.
+                                         valid, and reports a valid word that
+                                         any lane clipped.
 ``cal_adc_capture``     500              16 port flops at the east edge. The
                                          capture write control is built in
                                          ``cal_record_buffers``.
@@ -109,7 +111,8 @@ File                    Cells            Function
                                          sticky fail bit.
 ``cal_control``         4,000            Core side of the ring handshake, command
                                          execution, initialization and BIST
-                                         sequencing, and the status port flops.
+                                         sequencing, the status port flops and
+                                         the clipped flag.
 ``cal_ring``            with control     The 40-bit shift register, the ring
                                          registers and the ring side of the
                                          handshake, on ``ring_clk``.
@@ -377,14 +380,21 @@ Edge  Unit                Stage
 3     ``cal_table_2p``    Data-out flops at the macro pins, with the registered
                           collision flag and written word
 4     ``cal_lane``        Collision bypass, interpolation product and first sum
-5     ``cal_lane``        Correction added, rounded and saturated
-6     ``cal_dac_output``  Port flops drive ``dac_data`` and ``dac_valid``
+5     ``cal_lane``        Correction added, rounded and saturated, clip bit
+                          registered
+6     ``cal_dac_output``  Port flops drive ``dac_data`` and ``dac_valid``, and
+                          ``cal_control`` sets the clipped flag
 ====  ==================  =====================================================
 
 The valid bit at edge 0 is ANDed with the playback enable and delayed in
-``cal_dac_output`` to meet the codes. Playback is disabled at once by core
-reset, as soon as a BIST command has been acknowledged, and during
-initialization, and ``dac_data`` then holds mid-scale.
+``cal_dac_output`` to meet the codes. The clip bit of each lane is high when
+bit 21 (below 0) or bit 20 (65536 or more) of the 22-bit rounded sum forced
+the code, and ``cal_dac_output`` ORs the four bits, gated by the delayed valid
+bit, into the clip input of ``cal_control``. The flag register there is
+therefore set by the same edge that loads the clipped code into the DAC port
+flops. Playback is disabled at once by core reset, as soon as a BIST command
+has been acknowledged, and during initialization, and ``dac_data`` then holds
+mid-scale.
 
 Write bus
 ~~~~~~~~~
@@ -509,6 +519,23 @@ synchronized acknowledgement and ready have stayed high for three more ring
 clocks. A request or reply register caught by the other domain's reset is
 therefore never acted on. After ``rst_n`` is released, ready rises after the
 two clocks of the synchronizer and about 520 clocks of initialization.
+
+The request and reply bundles are held steady while their level is up, and the
+other side takes them only after it has seen the synchronized level, so they
+cross with no scheme of their own. The clipped flag travels as the reply's top
+bit.
+
+=========  =====  =============================================================
+Bundle     Bits   Fields, most significant first (bits)
+=========  =====  =============================================================
+Request    60     Command code (4), phase (2), ko (4), ks (4), km (4), kind
+                  (1), index (9), TABLE_WDATA (32)
+Reply      103    CORE_STATUS (13), lag (8), found (1), correlation (25),
+                  BIST_FAIL (24), TABLE_RDATA (32)
+=========  =====  =============================================================
+
+The core loads the reply register on the edge that raises ``ack``, and the
+same edge clears the clipped flag, or sets it if a clip arrives on that edge.
 
 =====  =============  ===========  ============================================
 Mode   ``test_mode``  ``scan_en``  Setting
@@ -909,6 +936,10 @@ Verification
      - Testbench run ``converge``
    * - Memory BIST started and read through the ring
      - Testbench run ``bist``
+   * - Clipped flag: each lane at both ends, the rails reached without
+       clipping, replies, a clip on a reply's own edge, resets and BIST
+     - Testbench run ``clipping``, and the check of CORE_STATUS bit 12 in
+       every run
    * - Macro port enables, by port, read and write, functional and BIST
      - Every testbench run, counted in the macro models
    * - Each reset alone and together, at minimum length, in mid-traffic and
@@ -965,3 +996,15 @@ a core of 4.626 mm2, which at 1.6 to 1 is about 2,721 by 1,700 um. The core
 stays at 2,680.32 by 1,678.32 um (4.498 mm2), where the final utilization is
 53.5% and the placed one 51.6%, since that outline routes with no DRC
 violation and its rows and channels are set around the macros.
+
+Release 1.5 changes the RTL once, at commit e731d61, to add the clipped flag
+in CORE_STATUS bit 12 (interface manual, section Clipped flag). The reason is
+that the instrument's software could not see when the correction drove a lane
+into saturation, although a saturated output biases what the estimator learns
+from the loopback and shows that the waveform's amplitude leaves no room for
+the correction. The change adds the clip register of each lane, the
+valid-gated OR in ``cal_dac_output``, the flag register in ``cal_control`` and
+one bit at the top of the reply bundle, and ``cal_ring`` returns the 13 bits
+of CORE_STATUS. Release 1.4's versions of the six files that changed are kept
+in ``rtl/release_1_4/``, and ``make rtl-diff`` writes the whole change as one
+diff to ``doc/release_1_5_rtl.diff``.
