@@ -323,10 +323,12 @@ rtl-patch:
 # there is, written beside it
 PICTURE_DEF ?= $(firstword $(wildcard $(LAYOUT_DEF) $(FINAL_DEF) $(PLACED_DEF)))
 PICTURE_DIR = $(patsubst %/,%,$(dir $(PICTURE_DEF)))
+# release 1.5's own nets, drawn over the cells
+PICTURE_NETS ?= $(if $(filter $(ECO_RELEASE),$(RELEASE)),eco15_*)
 
 picture:
 	test -n "$(PICTURE_DEF)"
-	PICTURE_DEF=$(CURDIR)/$(PICTURE_DEF) RESULTS_DIR=$(CURDIR)/$(PICTURE_DIR) QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(CURDIR)/$(PICTURE_DEF) RESULTS_DIR=$(CURDIR)/$(PICTURE_DIR) PICTURE_NETS='$(PICTURE_NETS)' QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit -gui -log $(PICTURE_DIR)/picture.log flow/picture.tcl > /dev/null
 	ls $(PICTURE_DIR)/layout.png $(PICTURE_DIR)/congestion.png
 
