@@ -87,10 +87,14 @@ def main():
     rows = []
 
     # vias are drawn as instances of via cells; every other instance is a cell or macro
+    kinds = {}
+
     def is_via(layout, name):
-        layers = set(shapes_of(layout.cell(name), layout))
-        return bool(layers) and all(LAYER_NAMES.get(key, "").startswith(("Metal", "Via", "TopVia", "TopMetal", "Cont"))
-                                    for key in layers) and not name.startswith(("sg13g2_", "RM_"))
+        if (id(layout), name) not in kinds:
+            layers = set(shapes_of(layout.cell(name), layout))
+            kinds[(id(layout), name)] = bool(layers) and not name.startswith(("sg13g2_", "RM_")) and all(
+                LAYER_NAMES.get(key, "").startswith(("Metal", "Via", "TopVia", "TopMetal", "Cont")) for key in layers)
+        return kinds[(id(layout), name)]
 
     def split(cell, layout):
         vias, others = {}, []
