@@ -79,7 +79,7 @@ checksum matches that release's own list.
    CORE_STATUS 00000000 at the next reply, no clip since
    netlist build/release-1.4/brioude_cal-1.4.v
    simulation: 1 s
-   clip: simulation exit 1, log /work/wt-sim/build/netsim/clip/sim.log
+   clip: simulation exit 1, log build/netsim/clip/sim.log
    clip: 0 passed, 1 failed
 
 Release 1.4 plays the same words with the same outputs and fails on bit 12
