@@ -9,20 +9,33 @@ clock, power, time and operate the block. The ports and registers are
 specified in Brioude-CAL interface, and the design with its floorplan and
 clock plan in Brioude-CAL specification.
 
-Every figure names the run that it comes from. Run signoff-16 is the
-sign-off run of release 1.4, ``make signoff`` from an empty build folder at
-commit db24270, and sign-off's verdict in it is SIGNOFF PASS. The project's
-own checks named below (``make clock-report``, ``make reset-tree``, ``make
-clock-trunk``, ``make em-check``, the gate-level runs and ``make views`` with
-its read-back) ran in that same ``make signoff``, and all of them passed. The
-run record "Release 1.4" gives every verdict.
+Release 1.5 adds one function to release 1.4. CORE_STATUS bit 12 is a sticky
+flag that is set when a lane clips a sample that leaves with ``dac_valid``
+high, and that every reply to a command carries and clears (Brioude-CAL
+interface, section Clipped flag). The change was made in the metal layers of
+release 1.4's layout on its spare cells (see "Spare cells"). Every cell of
+release 1.4 keeps its place and master, so the outline, the pins, the supply
+grid and the base layers are those of release 1.4.
+
+Every figure names the run that it comes from. Run signoff-18 is the
+sign-off run of release 1.5, ``make signoff`` from an empty build folder,
+which rebuilds release 1.4's layout, checks that its final DEF is release
+1.4's, makes the change on it and signs off the result. Sign-off's verdict
+in it is SIGNOFF PASS. The project's own checks named below (``make
+clock-report``, ``make reset-tree``, ``make clock-trunk``, ``make
+em-check``, the gate-level runs and ``make views`` with its read-back) ran
+on release 1.5's layout in that same ``make signoff``, and all of them
+passed. Release 1.4's figures come from its sign-off run, signoff-16. The
+run record "The clipped flag on release 1.4's spare cells" describes the
+change.
 
 Outline and orientation
 -----------------------
 
 The block is a rectangle of 2,700.48 by 1,701.00 um with its origin at the
 lower left corner. Its core is 2,680.32 by 1,678.32 um, inset 10.08 um at
-the sides and 11.34 um at the top and bottom. The block is meant to be placed
+the sides and 11.34 um at the top and bottom, as in release 1.4 and as
+sign-off measures them in run signoff-18. The block is meant to be placed
 in R0, with the sequencer to its west and the converter to its east, and the
 abstract declares no symmetry. The edges named below are those of R0.
 
@@ -37,8 +50,8 @@ Signal pins sit on the block's edge, on Metal3 at the west and east edges
 (0.72 um deep and 0.20 um wide) and on Metal2 at the south edge (0.20 um wide
 and 0.72 um deep). The ``clk`` pin is larger, 4.00 by 0.80 um on Metal3, for
 the clock trunk. Positions are measured along the edge from the block's lower
-left corner, at the pin's centre, from the final layout of run signoff-16
-(``build/views/pins.txt``).
+left corner, at the pin's centre, from the final layout of run signoff-18
+(``build/views/pins.txt``). Every pin lies where it lies in release 1.4.
 
 =====  =========  =================  ====  ===================
 Edge   Layer      Port               Pins  Position (um)
@@ -76,8 +89,10 @@ of its two trees. The flow places an input buffer (``sg13g2_buf_2``, named
 after its port, as ``seq_data_5__input_buffer``) beside every data input pin
 but ``scan_en``, and the reset pins have their own buffers (see "Resets").
 The repairs that follow may resize, move or replace these buffers, and the
-table gives what
-each pin drives in the final layout of run signoff-16. The distance is from
+table gives what each pin drives in the final layout of release 1.4 (run
+signoff-16). Release 1.5's change moved no cell and left the net of every
+port as it was in the DEF of release 1.4, so the table holds for release 1.5
+(run signoff-18) as well. The distance is from
 the pin's centre to the cell's origin, along x plus y, and the load is the
 pin capacitance of the slow corner's Liberty view, wire included.
 
@@ -171,7 +186,7 @@ VSS  425.25 and 1,275.75    430.08, 1,330.08, 2,230.08
 ===  =====================  ============================================
 
 The currents below come from the IR and EM note (document "IR drop and
-electromigration") as ``make em-check`` wrote it in run signoff-16, and the
+electromigration") as ``make em-check`` wrote it in run signoff-18, and the
 power and static drop from sign-off's report of that run. The peak of the
 workload is its walk window (144.3 mW against 99.5 mW in the search window),
 and the figures are the walk window's. The note gives each rail's total and
@@ -184,7 +199,7 @@ sides, so a single tap can carry up to twice that segment's current.
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Figure, run signoff-16
+   * - Figure, run signoff-18
      - At the workload
      - At 1.25 times
    * - Power (walk window, typical corner)
@@ -213,7 +228,7 @@ at the chip level.
 
 The free sites of the core hold decoupling cells (``sg13g2_decap_8`` and
 ``sg13g2_decap_4``), and fill cells stand only where neither fits and in
-the boxes of the spare groups (see "Spare cells"). In run signoff-16 the
+the boxes of the spare groups (see "Spare cells"). In run signoff-18 the
 block holds 160,832 decoupling cells with 4.98 nF between VDD and VSS at the
 typical corner, 6.0 times the capacitance that the workload switches in one
 clock. The IR and EM note gives their count and capacitance in each
@@ -252,25 +267,26 @@ divided DAC clock that the converter's retiming uses. Inside
 the block a short branch feeds the 81 converter port flops (65 for
 ``dac_data`` and ``dac_valid``, 16 for ``adc_data``), and the main tree feeds
 every other register and the macros. Both trees of ``clk`` have a repeater
-at least every 800 um along each branch. In run signoff-16 the clock tree
-stage built the main tree with 1,716 buffers on paths 10 to 12 levels deep,
-and the converter branch with 26 buffers on paths of 3 levels (the stage's
-log, ``build/flow/cts.log``). The nets of both trees above the leaves carry
-the tree builder's non-default rule of wider spacing, to keep switching
-neighbours from coupling onto them. Every clock buffer is placed with eight
-sites of padding on each side, because clock buffers packed side by side draw
-more current from one section of the Metal1 rails than it can carry to its
-stacks within the EM limit. Both clocks must run whenever a reset is
-asserted.
+at least every 800 um along each branch. Release 1.5 keeps release 1.4's
+clock trees. In run signoff-18 the clock tree stage of the base layout built
+the main tree with 1,716 buffers on paths 10 to 12 levels deep, and the
+converter branch with 26 buffers on paths of 3 levels (the stage's log,
+``build/flow/cts.log``), as in release 1.4. The nets of both trees above
+the leaves carry the tree builder's non-default rule of wider spacing, to
+keep switching neighbours from coupling onto them. Every clock buffer is
+placed with eight sites of padding on each side, because clock buffers
+packed side by side draw more current from one section of the Metal1 rails
+than it can carry to its stacks within the EM limit. Both clocks must run
+whenever a reset is asserted.
 
 The trunk of ``clk``, from the pin to the first two buffers, is routed at
 twice the minimum width and under the derated EM limit, and patches of the
 same width cover the access to the buffers' input pins; only metal inside a
-pin's own shape is narrower. ``make clock-trunk`` passes in run signoff-16.
+pin's own shape is narrower. ``make clock-trunk`` passes in run signoff-18.
 
 The insertion from the pin is given below, late arrival with the SDC's 5%
 derate, from ``make clock-report`` (``scripts/clock_report.tcl``) in the
-functional mode of run signoff-16, with sign-off's own parasitics of that
+functional mode of run signoff-18, with sign-off's own parasitics of that
 layout. The budget of the converter branch is 1.4 ns at the slow corner.
 
 .. list-table::
@@ -285,28 +301,31 @@ layout. The budget of the converter branch is 1.4 ns at the slow corner.
      - 0.892 (0.881 to 0.906)
      - 0.556 (0.546 to 0.569)
      - 0.362 (0.354 to 0.374)
-   * - Main tree, 6,921 other register pins
+   * - Main tree, 6,919 other register pins
      - 2.499 (2.282 to 3.010)
      - 1.563 (1.412 to 1.894)
      - 1.027 (0.921 to 1.262)
    * - Macro clock pins, 48
-     - 1.956 (1.405 to 2.255)
+     - 1.957 (1.405 to 2.255)
      - 1.230 (0.891 to 1.429)
-     - 0.814 (0.595 to 0.956)
-   * - ``ring_clk`` tree, 385 register pins
-     - 0.965 (0.956 to 0.971)
-     - 0.617 (0.608 to 0.622)
-     - 0.423 (0.416 to 0.429)
+     - 0.814 (0.595 to 0.957)
+   * - ``ring_clk`` tree, 387 register pins
+     - 0.966 (0.956 to 0.982)
+     - 0.617 (0.608 to 0.628)
+     - 0.424 (0.416 to 0.431)
 
-The main tree's register pins include the clock pins of the 122 spare
-flops. Every macro is clocked before its first data-out register at every
-corner, and ``make clock-report`` passes in run signoff-16.
+The main tree's register pins include the clock pins of 120 of the 122
+spare flops, six of them taken by release 1.5 and the rest free. Release 1.5
+moved the other two, which hold ring registers, to leaves of the
+``ring_clk`` tree, so that tree has two more register pins than in release
+1.4. Every macro is clocked before its first data-out register at every
+corner, and ``make clock-report`` passes in run signoff-18.
 
 The SDC of every mode limits the transition to 0.50 ns on clock paths and
 0.64 ns on data (Brioude-CAL specification, section Transition limits).
 ``make clock-report`` reads the slew at every pin of the clock networks in
 each mode and corner and fails where one is over the limit. In run
-signoff-16 the worst is 0.455 ns at the slow corner, at the clock pin of a
+signoff-18 the worst is 0.455 ns at the slow corner, at the clock pin of a
 lane table (``u_lane2.u_snl.g_wide.u_macro/A_CLK``).
 
 The ports other than the converter's count their budgets from the mean clock
@@ -328,7 +347,7 @@ Each reset pin drives a single ``sg13g2_buf_4`` placed beside it
 reset's network. The buffer and the pin's net are kept from every repair, so
 the chip sees one buffer input on each reset pin.
 
-Inside the block the release of ``rst_n`` reaches the reset pins of the 6,878
+Inside the block the release of ``rst_n`` reaches the reset pins of the 6,884
 core registers from its synchronizer through a tree that the flow builds
 before any repair, with every register at the same depth. The tree bounds the
 length of its nets to keep switching neighbours from flipping them. A leaf
@@ -338,32 +357,36 @@ that at most four. Where a node lies over 300 um from the centre of its
 group, every node of that level gets repeaters. The nets above the leaves
 are routed at twice the minimum width and spacing. The leaves are
 ``sg13g2_buf_4``, the second level ``sg13g2_buf_8`` and the levels above
-``sg13g2_buf_16``. In run signoff-16 ``make reset-tree`` finds the core's
-reset pins at depth 15, behind 15 levels of 902, 115, 115, 30, 30, 9, 9, 9,
-3, 3, 3, 3, 3, 1 and 1 buffers from the leaves up. Its figures below are
+``sg13g2_buf_16``. Release 1.5's six new core registers take their reset
+from leaves of this tree that drive fewer than eight pins. In run signoff-18
+``make reset-tree`` finds the core's reset pins at depth 15, behind 15
+levels of 902, 115, 115, 30, 30, 9, 9, 9, 3, 3, 3, 3, 3, 1 and 1 buffers
+from the leaves up. Its figures below are
 read with sign-off's parasitics of that layout, from the synchronizer's
 output.
 
-In the same run the repairs of the clock tree, route and ECO stages warn
-that switching neighbours could flip two nets ahead of reset pins, the worst
-the leaf net ``reset_tree_net_l1_583`` (the reset pins of
-``u_seq_input.prev_lane3[12]`` and ``[13]``) by 0.66, 0.71 and 0.76 of the
-supply (``build/flow/cts.log``, ``route.log`` and the first round in
-``eco.log``). The ECO's second round does not repeat the warning, and no
-stage reports a clock net. The figure is the repair's own estimate, and no
-check of the final layout reads coupling.
+In the same run the repairs of the clock tree, route and ECO stages of the
+base layout, which is release 1.4's, warn that switching neighbours could
+flip two nets ahead of reset pins, the worst the leaf net
+``reset_tree_net_l1_583`` (the reset pins of ``u_seq_input.prev_lane3[12]``
+and ``[13]``) by 0.66, 0.71 and 0.76 of the supply (``build/flow/cts.log``,
+``route.log`` and the first round in ``eco.log``). The ECO's second round
+does not repeat the warning, and no stage reports a clock net. Release 1.5's
+change runs no such repair and does not route that net again. The figure is
+the repair's own estimate, and no check of the final layout reads coupling.
 
 ================================  ===============  ===============  ===============
-Core reset tree, run signoff-16   Slow             Typical          Fast
+Core reset tree, run signoff-18   Slow             Typical          Fast
 ================================  ===============  ===============  ===============
-Insertion, release edge (ns)      2.217 to 2.697   1.405 to 1.747   0.958 to 1.219
-Recovery slack (ns)               +3.361           +5.110           +6.083
-Removal slack (ns)                +1.951           +1.199           +0.790
+Insertion, release edge (ns)      2.217 to 2.697   1.405 to 1.748   0.958 to 1.220
+Recovery slack (ns)               +3.302           +5.083           +6.071
+Removal slack (ns)                +1.952           +1.199           +0.790
 ================================  ===============  ===============  ===============
 
-Sign-off's worst recovery slack in the functional mode is +3.360 ns at the
-slow corner, from the core's reset synchronizer to the reset pin of an
-``adc_data`` register (report of run signoff-16).
+Sign-off's worst recovery slack in the functional mode is +3.301 ns at the
+slow corner, from the core's reset synchronizer to the reset pin of a
+``dac_data`` register (report of run signoff-18). In release 1.4 it was
++3.360 ns, to an ``adc_data`` register (run signoff-16).
 
 ==============  ==============================================================
 Reset           Minimum length
@@ -391,9 +414,9 @@ path needs before the next edge. The converter ports count from the edge at
 the block's ``clk`` pin. The other ports count from the mean clock arrival at
 the block's registers, which the hand-off SDC names as one reference register
 per clock (the register clocked nearest the mean at the slow corner, in run
-signoff-16 ``u_lane0.u_snl.u_collar_b.compare_delay[2]$_DFF_PP0_/CLK``
-for ``clk`` and ``u_ring.reply_shadow[89]$_DFFE_PP0P_/CLK`` for
-``ring_clk``).
+signoff-18 ``u_estimator.window_mem_data[3][13]$_DFFE_PP0P_/CLK`` for
+``clk`` and ``u_ring.reply_shadow[86]$_DFFE_PP0P_/CLK`` for ``ring_clk``).
+Both differ from release 1.4's (run signoff-16).
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +473,7 @@ output as loaded by 10 fF.
 
 The Liberty views give the same requirements at the pins, counted from the
 clock edge at the clock pin. The table gives the worst port of each group
-from the read-back of ``make views`` in run signoff-16, each as the Liberty
+from the read-back of ``make views`` in run signoff-18, each as the Liberty
 view's figure beside the flat block's (netlist, hand-off SPEF and SDC) at the
 same corner: for inputs the setup and hold time, and for outputs the latest
 and earliest clock-to-output time at 10 fF, all in ns. A negative setup time
@@ -461,46 +484,48 @@ since the SDC bounds them by a maximum delay (see "What is not modelled").
 =================  ========  ========  ===============  ===============  ===============
 Port (bits)        Clock     Figure    Slow             Typical          Fast
 =================  ========  ========  ===============  ===============  ===============
-``seq_data`` (64)  clk       setup     -1.297 / -1.297  -0.801 / -0.801  -0.524 / -0.524
+``seq_data`` (64)  clk       setup     -1.297 / -1.298  -0.802 / -0.802  -0.524 / -0.524
                    clk       hold      1.845 / 1.846    1.139 / 1.139    0.741 / 0.741
-``seq_valid``      clk       setup     -1.361 / -1.362  -0.836 / -0.837  -0.545 / -0.545
-                   clk       hold      1.727 / 1.727    1.067 / 1.067    0.684 / 0.684
+``seq_valid``      clk       setup     -1.361 / -1.362  -0.837 / -0.837  -0.545 / -0.545
+                   clk       hold      1.727 / 1.728    1.067 / 1.067    0.684 / 0.684
 ``adc_data`` (16)  clk       setup     1.331 / 1.331    0.805 / 0.805    0.516 / 0.516
                    clk       hold      -0.839 / -0.839  -0.515 / -0.515  -0.347 / -0.347
 ``scan_in`` (7)    clk       setup     1.178 / 1.178    0.636 / 0.636    0.329 / 0.329
                    clk       hold      0.667 / 0.667    0.506 / 0.505    0.391 / 0.391
-``scan_in``        ring_clk  setup     0.764 / 0.763    0.398 / 0.397    0.202 / 0.202
-                   ring_clk  hold      -0.383 / -0.383  -0.172 / -0.173  -0.061 / -0.061
+``scan_in``        ring_clk  setup     0.760 / 0.760    0.396 / 0.395    0.200 / 0.200
+                   ring_clk  hold      -0.379 / -0.379  -0.170 / -0.170  -0.060 / -0.059
 ``ring_in``        ring_clk  setup     0.657 / 0.657    0.370 / 0.370    0.207 / 0.207
                    ring_clk  hold      -0.241 / -0.241  -0.117 / -0.117  -0.045 / -0.045
-``ring_shift``     ring_clk  setup     4.607 / 4.606    2.762 / 2.762    1.741 / 1.740
+``ring_shift``     ring_clk  setup     4.609 / 4.609    2.764 / 2.763    1.742 / 1.741
                    ring_clk  hold      -0.258 / -0.258  -0.126 / -0.125  -0.049 / -0.049
-``ring_update``    ring_clk  setup     3.812 / 3.811    2.282 / 2.281    1.431 / 1.431
-                   ring_clk  hold      -0.100 / -0.100  -0.029 / -0.028  0.014 / 0.014
+``ring_update``    ring_clk  setup     3.819 / 3.819    2.287 / 2.286    1.434 / 1.434
+                   ring_clk  hold      -0.101 / -0.100  -0.030 / -0.029  0.014 / 0.014
 ``rst_n``          clk       setup     -0.806 / -       -0.501 / -       -0.319 / -
 ``ring_rst_n``     ring_clk  setup     -0.323 / -       -0.220 / -       -0.158 / -
 ``dac_data`` (64)  clk       latest    1.269 / 1.332    0.790 / 0.829    0.522 / 0.548
                    clk       earliest  1.045 / 0.992    0.658 / 0.625    0.443 / 0.421
 ``dac_valid``      clk       latest    1.175 / 1.232    0.727 / 0.763    0.481 / 0.504
                    clk       earliest  1.166 / 1.108    0.724 / 0.687    0.479 / 0.455
-``status_bist``    clk       latest    3.464 / 3.636    2.140 / 2.245    1.410 / 1.479
-                   clk       earliest  3.454 / 3.283    2.136 / 2.030    1.407 / 1.337
-``status_fail``    clk       latest    3.731 / 3.916    2.292 / 2.405    1.493 / 1.566
+``status_bist``    clk       latest    3.465 / 3.636    2.140 / 2.245    1.410 / 1.479
+                   clk       earliest  3.455 / 3.283    2.136 / 2.030    1.408 / 1.338
+``status_fail``    clk       latest    3.732 / 3.916    2.292 / 2.406    1.493 / 1.566
                    clk       earliest  3.696 / 3.512    2.260 / 2.148    1.478 / 1.405
-``status_ready``   clk       latest    3.395 / 3.564    2.103 / 2.207    1.388 / 1.456
+``status_ready``   clk       latest    3.396 / 3.564    2.103 / 2.207    1.388 / 1.456
                    clk       earliest  3.377 / 3.210    2.094 / 1.990    1.384 / 1.315
-``status_record``  clk       latest    3.406 / 3.575    2.109 / 2.213    1.391 / 1.460
-                   clk       earliest  3.389 / 3.221    2.101 / 1.996    1.387 / 1.318
-``status_search``  clk       latest    3.495 / 3.668    2.154 / 2.261    1.413 / 1.483
-                   clk       earliest  3.453 / 3.282    2.131 / 2.026    1.401 / 1.331
+``status_record``  clk       latest    3.406 / 3.575    2.109 / 2.214    1.391 / 1.460
+                   clk       earliest  3.389 / 3.221    2.101 / 1.997    1.387 / 1.318
+``status_search``  clk       latest    3.495 / 3.669    2.155 / 2.261    1.413 / 1.483
+                   clk       earliest  3.454 / 3.282    2.132 / 2.026    1.401 / 1.331
 ``status_walk``    clk       latest    3.493 / 3.666    2.157 / 2.263    1.415 / 1.485
-                   clk       earliest  3.442 / 3.272    2.128 / 2.023    1.401 / 1.332
-``ring_out``       ring_clk  latest    2.040 / 2.142    1.276 / 1.340    0.844 / 0.886
-                   ring_clk  earliest  1.926 / 1.831    1.206 / 1.146    0.801 / 0.761
+                   clk       earliest  3.443 / 3.272    2.128 / 2.023    1.401 / 1.332
+``ring_out``       ring_clk  latest    2.031 / 2.133    1.270 / 1.334    0.841 / 0.882
+                   ring_clk  earliest  1.919 / 1.824    1.200 / 1.141    0.798 / 0.758
 =================  ========  ========  ===============  ===============  ===============
 
-Input figures agree within 1 ps at every corner, the hold time of
-``ring_shift`` included. Output figures differ by up to 0.184 ns
+Against release 1.4, the figures of the ring ports and of ``scan_in`` on
+``ring_clk`` have moved by up to 9 ps, and the others by 1 ps at most.
+Input figures agree within 2 ps at every corner, and the hold time of
+``ring_shift`` within 1 ps. Output figures differ by up to 0.184 ns
 (``status_fail`` at the slow corner, 2.2% of the period), because the views
 leave out the SDC's 5% on-chip variation (see "What is not modelled"). No
 port differs by more than 5% of its clock's period.
@@ -509,15 +534,15 @@ port differs by more than 5% of its clock's period.
 ``ring_clk``. The flow holds the D pins of these registers to a slew window
 of 0.02 to 0.07 ns at the slow corner, with a buffer in front of any pin
 over it (``flow/input_slews.tcl``), so that their hold requirements lie close
-together. In run signoff-16 the D pins switch in 0.036 to 0.062 ns, and the
-hold requirements lie within about 0.03 ns of each other (0.761 to 0.791 ns
+together. In run signoff-18 the D pins switch in 0.036 to 0.062 ns, and the
+hold requirements lie within about 0.03 ns of each other (0.761 to 0.792 ns
 after the edge at the ``ring_clk`` pin, from ``make clock-report``).
 
 Every register behind a sequencer port stands in the west band, and the
 setup times of the 64 ``seq_data`` bits lie within 0.18 ns of each other at
-the slow corner (-1.468 to -1.297 ns). In release 1.2 the register of
-``seq_data[31]`` stood in the middle of the die, and that bit needed 1.58 ns
-more setup than the other 63 (run signoff-12).
+the slow corner (-1.469 to -1.297 ns in run signoff-18). In release 1.2 the
+register of ``seq_data[31]`` stood in the middle of the die, and that bit
+needed 1.58 ns more setup than the other 63 (run signoff-12).
 
 Converter ports
 ~~~~~~~~~~~~~~~
@@ -527,14 +552,15 @@ Every register behind a converter port stands in the east band, and each
 port buffer alone. ``make check-targets`` holds every port register of the
 sequencer and the converter, with the buffers and inverters between it and
 its pin, within 190 um of its core edge, and this item passes in run
-signoff-16. The four MSBs (``dac_data[15]``, ``[31]``, ``[47]`` and
+signoff-18. The four MSBs (``dac_data[15]``, ``[31]``, ``[47]`` and
 ``[63]``), whose reset value is 1, are driven from the inverted output
 ``Q_N`` of an ``sg13g2_sdfrbp_1`` flop, so they need no inverter.
 
 ``make clock-report`` times every converter port in the functional mode
 with sign-off's parasitics, and the table below sums up its figures of run
-signoff-16, in ns from the clock edge at the ``clk`` pin. Every bit is
-listed in the document "Converter port timing".
+signoff-18, in ns from the clock edge at the ``clk`` pin. Every bit is
+listed in the document "Converter port timing". Each figure of the table is
+the same as in release 1.4, and no bit has moved by more than 3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -615,6 +641,15 @@ value}``, where ``value`` is the register after the write.
 The registers, commands and their outcomes when they meet are specified in
 Brioude-CAL interface, sections Register ring, Registers and Commands.
 
+CORE_STATUS (0x06) bit 12, new in release 1.5, is the clipped flag. The core
+sets it when a lane's code was forced to 0 or 65535 in a word that leaves
+with ``dac_valid`` high, and the reply to every command carries the flag and
+clears it. A SNAPSHOT therefore reports whether any lane clipped since the
+previous reply, which tells software that the correction has reached the
+end of the code range. A reply that a ``ring_rst_n`` reset drops before the
+ring takes it loses the flag with it. The flag is specified in Brioude-CAL
+interface, section Clipped flag. Release 1.4 reads the bit as 0.
+
 BIST tests all fourteen macros with March C- and leaves the tables at the
 identity and the buffers undefined, so tables that must be kept are read out
 first with TABLE_READ.
@@ -626,7 +661,7 @@ first with TABLE_READ.
    record, search or walk stops, and ``status_bist`` rises.
 3. Read RING_STATUS until ready is high again. Commands written meanwhile are
    refused with refused_not_ready. In the gate-level run of the final
-   netlist in run signoff-16, ``status_bist`` stays high for 20,515 core
+   netlist in run signoff-18, ``status_bist`` stays high for 20,515 core
    clocks (170.9 us at 8.33 ns), and the ring sees ready again 178.3 us after
    the command.
 4. Issue SNAPSHOT and read CORE_STATUS (0x06). Bit 4 (BIST done) must be 1.
@@ -637,7 +672,7 @@ first with TABLE_READ.
 
 ``make bist-sim`` runs this procedure through the ring on the final netlist,
 and ``make views`` on the simulation netlist of that layout. In run
-signoff-16 both runs find all 14 macros passing.
+signoff-18 both runs find all 14 macros passing.
 
 Calibration procedure
 ---------------------
@@ -776,8 +811,9 @@ decoupling cells in the other free sites are not spare cells. They have only
 supply pins, and a metal-only change cannot use them.
 
 The groups below are printed by ``make spares`` (``scripts/spare_cells.py
---table``) from the final layout of run signoff-16. The places depend only on
-the floorplan. The corner is the group's lower left corner from the block's
+--table``) from the final layout of release 1.5 (run signoff-18), so the
+free cells are those that release 1.5 left. The places depend only on the
+floorplan. The corner is the group's lower left corner from the block's
 origin, and a cell counts as free while its output is open and its inputs
 are on its group's tie nets.
 
@@ -799,23 +835,23 @@ g12    (499.20, 423.36)        none             12 of 12
 g13    (499.20, 937.44)        none             12 of 12
 g14    (499.20, 1,417.50)      lanes_west       12 of 12
 g15    (666.72, 245.70)        record_buffers   12 of 12
-g16    (666.72, 703.08)        none             12 of 12
+g16    (666.72, 703.08)        none             9 of 12
 g17    (666.72, 1,262.52)      lanes_west       12 of 12
 g18    (701.76, 491.40)        none             12 of 12
 g19    (834.24, 328.86)        record_buffers   12 of 12
-g20    (834.24, 937.44)        none             12 of 12
+g20    (834.24, 937.44)        none             7 of 12
 g21    (834.24, 1,417.50)      lanes_west       12 of 12
 g22    (1,001.76, 245.70)      record_buffers   12 of 12
-g23    (1,001.76, 703.08)      none             12 of 12
+g23    (1,001.76, 703.08)      none             9 of 12
 g24    (1,001.76, 1,262.52)    lanes_west       12 of 12
 g25    (1,101.60, 1,417.50)    lanes_west       12 of 12
 g26    (1,169.28, 328.86)      record_buffers   12 of 12
-g27    (1,169.28, 937.44)      none             12 of 12
+g27    (1,169.28, 937.44)      none             6 of 12
 g28    (1,294.56, 1,542.24)    none             12 of 12
-g29    (1,332.00, 1,054.62)    none             12 of 12
+g29    (1,332.00, 1,054.62)    none             10 of 12
 g30    (1,336.80, 245.70)      record_buffers   12 of 12
 g31    (1,336.80, 703.08)      none             12 of 12
-g32    (1,351.20, 1,262.52)    lanes_east       12 of 12
+g32    (1,351.20, 1,262.52)    lanes_east       5 of 12
 g33    (1,379.52, 1,542.24)    none             12 of 12
 g34    (1,504.32, 328.86)      record_buffers   12 of 12
 g35    (1,504.32, 937.44)      none             12 of 12
@@ -824,7 +860,7 @@ g37    (1,671.84, 245.70)      record_buffers   12 of 12
 g38    (1,671.84, 703.08)      none             12 of 12
 g39    (1,671.84, 1,262.52)    lanes_east       12 of 12
 g40    (1,839.36, 328.86)      record_buffers   12 of 12
-g41    (1,839.36, 937.44)      none             12 of 12
+g41    (1,839.36, 937.44)      none             10 of 12
 g42    (1,839.36, 1,417.50)    lanes_east       12 of 12
 g43    (1,936.32, 143.64)      none             12 of 12
 g44    (1,976.16, 491.40)      none             12 of 12
@@ -836,7 +872,7 @@ g49    (2,174.40, 937.44)      none             12 of 12
 g50    (2,174.40, 1,417.50)    lanes_east       12 of 12
 g51    (2,341.92, 245.70)      record_buffers   12 of 12
 g52    (2,341.92, 703.08)      none             12 of 12
-g53    (2,341.92, 1,262.52)    lanes_east       12 of 12
+g53    (2,341.92, 1,262.52)    lanes_east       4 of 12
 g54    (2,509.44, 423.36)      adc_port_flops   12 of 12
 g55    (2,509.44, 937.44)      adc_port_flops   12 of 12
 g56    (2,524.80, 11.34)       none             12 of 12
@@ -847,12 +883,56 @@ g60    (2,664.00, 1,054.62)    none             12 of 12
 g61    (2,664.00, 1,262.52)    dac_port_flops   12 of 12
 =====  ======================  ===============  ===========
 
-``make release-db``, which ``make signoff`` also runs, keeps the release's
-final database as ``build/release-1.4/brioude_cal-1.4.odb``, with the DEF,
+Release 1.5 took 36 of the 732 spare cells, in 8 of the 61 groups. 29 of
+them hold the logic of the clipped flag, and 7 are ``sg13g2_buf_8`` cells
+that repeat its nets longer than 250 um. By kind they are 9 NAND2, 3 NOR2,
+5 inverters, 3 MUX2, 1 A21OI, 7 buffers and 8 flops. The lanes' gates and
+flops stand in g32 and g53 of ``lanes_east``, the groups nearest the lanes'
+adders. The flag, the reply bit, the ring's two new registers and the read
+of CORE_STATUS bit 12 stand in g16, g20, g23, g27, g29 and g41, outside the
+regions. Six of the flops hold core registers and keep their ``clk``
+leaves, and the two that hold ring registers were moved to leaves of the
+``ring_clk`` tree. Every flop joined the reset network of its domain and a
+scan chain, so chains 4 and 5 hold 986 flops and chain 7 (``ring_clk``)
+holds 387, against 983, 983 and 385 in release 1.4. The spare record of the
+change (``make spare-record``) lists every cell taken with its nets and
+gives what each region has left, counted without the tie cells.
+
+==================  ======  ===========  =====  ====
+Region              Groups  Spare cells  Taken  Free
+==================  ======  ===========  =====  ====
+no region           32      384          21     363
+``record_buffers``  11      132          0      132
+``lanes_east``      7       84           15     69
+``lanes_west``      6       72           0      72
+``adc_port_flops``  3       36           0      36
+``seq_port_flops``  1       12           0      12
+``dac_port_flops``  1       12           0      12
+all                 61      732          36     696
+==================  ======  ===========  =====  ====
+
+The 696 free cells are 114 flops, 113 NAND2, 119 NOR2, 117 inverters,
+58 MUX2, 61 XOR2, 60 A21OI and 54 buffers.
+
+The change costs nine masks. ``make masks`` (``scripts/mask_diff.py``)
+compares the GDS files of releases 1.4 and 1.5 layer by layer, together with
+every placement of a cell or macro, every cell's own layout, and the supply
+nets, components, pins and outline of the two DEF files. On the layout of
+run signoff-18 it finds the placements, the cells' layouts and the DEF
+sections equal, and changed shapes on Metal1 to Metal5 and Via1 to Via4
+alone. Metal1 changes only in the landing pads of new Via1 cuts. TopVia1,
+TopMetal1, the supply grid and every base layer are those of release 1.4.
+
+``make release-db``, which ``make signoff`` also runs, keeps each release's
+final database as ``build/release-N/brioude_cal-N.odb``, with the DEF,
 netlist, GDS and SDC files of the release beside it and their SHA-256 sums
-in ``brioude_cal-1.4.sha256``. The next change, a metal-only change on the
-spare cells, starts from that database. In run signoff-16 the DEF's sum
-begins with 2c667d3cdf3b, the layout that the IR and EM note names.
+in ``brioude_cal-N.sha256``. Release 1.4's database is rebuilt by the flow
+and kept only when its DEF's sum is release 1.4's, which begins with
+2c667d3cdf3b. Release 1.5's change starts from that database, and in run
+signoff-18 release 1.5's DEF sum begins with b93acab6a2b7, the layout that
+the IR and EM note names. The next metal-only change starts from release
+1.5's database, and ``make spares`` lists the spare cells that are still
+free in it.
 
 A metal-only change uses the spare cells as follows.
 
@@ -862,12 +942,14 @@ A metal-only change uses the spare cells as follows.
    group's tie nets are cleared of their marks (``setDoNotTouch 0``), since
    the database refuses to reconnect a marked cell or net. Its inputs are
    taken off the tie net and connected with its output to the nets of the
-   change. A flop keeps its clock pin. Its ``RESET_B`` goes to a leaf net
-   of the reset tree (``reset_tree_net_l1_*``) nearby that drives fewer
-   than eight pins, and ``SCE`` and ``SCD`` go to the ``scan_en`` tree and a chain's link, since
-   the scan checks expect a flop whose output is used on a chain. The reset
-   tree's and the ``scan_en`` tree's nets are marked as well, and are
-   cleared for the connection and marked again after it.
+   change. A flop keeps its clock leaf, or moves to the nearest leaf of the
+   ``ring_clk`` tree with room if it holds a ring register. Its ``RESET_B``
+   goes to a leaf net of its domain's reset network nearby that drives
+   fewer than eight pins (``reset_tree_net_l1_*`` in the core), and ``SCE``
+   and ``SCD`` go to the ``scan_en`` tree and a chain's link, since the scan
+   checks expect a flop whose output is used on a chain. The reset tree's
+   and the ``scan_en`` tree's nets are marked as well, and are cleared for
+   the connection and marked again after it.
 3. The changed nets lose their wires and are routed again: ``global_route
    -start_incremental``, ``odb::dbWire_destroy`` on each changed net,
    ``global_route -end_incremental`` and ``detailed_route``. No cell is
@@ -931,7 +1013,7 @@ of the SRAM macros with their behavioural cores, as the gate-level runs read
 them (``tests/netlist/cells.f``). Neither netlist carries delays.
 After the read-back below, ``make views`` runs the reset and BIST gate-level
 runs on it whatever the read-back finds, and fails if any of the three
-fails. In run signoff-16 both runs pass, as do the same two runs on the
+fails. In run signoff-18 both runs pass, as do the same two runs on the
 final netlist, with its fill and decap cells.
 
 The read-back of ``make views`` (``scripts/check_views.py``) reads
@@ -945,7 +1027,7 @@ Liberty view with the flat block (netlist, SPEF and SDC) at the same corner. Its
 ``build/views/readback.txt``, and the self-test of the project's checks moves
 one pin of the abstract and sees it fail.
 
-In run signoff-16 the read-back passed all 2,725 of its items, and the
+In run signoff-18 the read-back passed all 2,725 of its items, and the
 Liberty views give the hold time of ``ring_shift`` within 1 ps of the flat
 block at every corner. The port figures are in the table under "Port timing"
 above. The reset inputs and the ports that are constant in the functional
@@ -953,39 +1035,40 @@ mode are described under "What is not modelled".
 
 =====  =================  =================  ==================
 Mode   Corner             Hand-off views     Sign-off,
-                          setup / hold (ns)  run signoff-16
+                          setup / hold (ns)  run signoff-18
 =====  =================  =================  ==================
 func   slow_1p08V_125C    +0.764 / +0.104    +0.764 / +0.104
 func   typ_1p20V_25C      +1.721 / +0.103    +1.721 / +0.108
 func   fast_1p32V_m40C    +2.059 / +0.034    +2.059 / +0.034
 bist   every corner       as func            as func
-shift  slow_1p08V_125C    +18.201 / +0.104   +18.201 / +0.104
-shift  typ_1p20V_25C      +20.386 / +0.103   +20.386 / +0.108
-shift  fast_1p32V_m40C    +21.596 / +0.034   +21.595 / +0.034
+shift  slow_1p08V_125C    +18.198 / +0.104   +18.198 / +0.104
+shift  typ_1p20V_25C      +20.384 / +0.103   +20.384 / +0.108
+shift  fast_1p32V_m40C    +21.594 / +0.034   +21.594 / +0.034
 =====  =================  =================  ==================
 
 The worst slack of each mode with the hand-off SDC, netlist and SPEF is
 given above beside sign-off's. The hand-off SPEF is the same extraction as
 sign-off's, made by OpenROAD on the final DEF with the kit's rules and
 sign-off's cut resistances, with the capacitance times 1.12 at the slow
-corner and 0.88 at the fast one. In run signoff-16 the nominal extraction of
+corner and 0.88 at the fast one. In run signoff-18 the nominal extraction of
 ``make views`` equals sign-off's line for line apart from the header's date,
-and the slow and fast SPEFs hold sign-off's scaled wire capacitance of 633.1
-and 497.5 pF.
+and the slow and fast SPEFs hold sign-off's scaled wire capacitance of 634.8
+and 498.8 pF.
 
 With the parasitics equal, what remains between the two is the timer
 session, the cell library and, for paths from and to the ports, the
-reference registers. In run signoff-16 the views, the flow, the read-back and
+reference registers. In run signoff-18 the views, the flow, the read-back and
 sign-off all read the platform's copy of the cells' Liberty views (revision
 0.1.3, see "Cell library"), and the hand-off figures equal sign-off's within
-5 ps in every mode and corner. The largest difference is the hold slack at
-the typical corner, 4.4 ps less with the hand-off files. In run signoff-11,
+5.3 ps in every mode and corner. The largest difference is the hold slack at
+the typical corner, 5.3 ps less with the hand-off files (4.4 ps in release
+1.4, run signoff-16). In run signoff-11,
 when the views read the kit's revision 0.1.4, sign-off found up to 0.022 ns
 more setup slack in the func mode and up to 0.198 ns more in the shift mode.
 The read-back records no path behind its figures, so the worst paths of the
 two have not been compared one by one.
 
-In run signoff-16 every slack in the table is positive, so the read-back's
+In run signoff-18 every slack in the table is positive, so the read-back's
 check of the hand-off timing passes. The typical and fast sessions of ``make
 views`` took 4 and 3 s in that run, and the slow one 21 s, because it also
 extracts the layout and writes the abstract, the hand-off SDC and the
@@ -1074,9 +1157,10 @@ does, and hold against loads about 10% lighter. On the release 1.1 layout
 (run signoff-11), the hand-off views read with 0.1.4 gave the worst setup
 slack 0.022, 0.008 and 0.007 ns below sign-off's at the slow, typical and
 fast corners, a figure that also holds the difference between the two timer
-sessions. With both reading 0.1.3 in run signoff-16, the two agree within
-5 ps (table under "Hand-off views"). The platform's and the kit's views of the 512x64
-macro differ only in the ``A_DOUT`` limit above, at all three corners.
+sessions. With both reading 0.1.3 in run signoff-18, the two agree within
+5.3 ps (table under "Hand-off views"). The platform's and the kit's views of
+the 512x64 macro differ only in the ``A_DOUT`` limit above, at all three
+corners.
 
 What is not modelled
 --------------------
@@ -1096,8 +1180,8 @@ What is not modelled
   flop.
 * The router's timing-model writer leaves out exceptions given with ``-to``
   or ``-through``. The block's exceptions of that kind are the crossings
-  between its two clocks, which no port path passes, and in run signoff-16
-  the read-back finds every input figure of the Liberty views within 1 ps of
+  between its two clocks, which no port path passes, and in run signoff-18
+  the read-back finds every input figure of the Liberty views within 2 ps of
   the flat one.
 * The views carry no power, no noise and no signal-integrity data, and the
   netlists carry no delays. The power of the workload is given under Power.
