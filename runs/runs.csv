@@ -65,3 +65,6 @@ trial-17,2026-12-25,765134c,flow (port chains only into their own group's band; 
 trial-18,2026-12-25,c433a40,flow (scan enable nets above the leaves take repeaters; placed 0.339; no pin over a limit after two ECO rounds; views read-back with joint inputs on failed ring_shift by 0.039 then passed 2725 of 2725 with them off),24,31441,30302,0.761,0.00,0.034,11,0,,views_readback.rst
 signoff-15,2026-12-25,a559c6b,sign-off (clean build; make signoff; SIGNOFF PASS; views read-back 2725 of 2725; the project's scan chain target failed on inverter pairs in the scan enable tree while the shift run passed),24,31441,30302,0.764,0.00,0.034,11,0,869437,release_1_4.rst
 signoff-16,2026-12-25,db24270,sign-off (clean build; make signoff; SIGNOFF PASS and every own check passed; same layout as signoff-15; release run),24,31441,30302,0.764,0.00,0.034,11,0,869437,release_1_4.rst
+trial-19,2026-12-25,969fc7c,spare-cell change (release 1.5's clipped flag on release 1.4's database; 36 spares in 8 groups; 106 nets routed again; DRC 0; antenna 0; frozen crossings slack electrical routing pass with --only),24,31432,30301,0.764,0.00,0.034,0,0,869437,spare_change_1_5.rst
+signoff-17,2026-12-25,8605267,sign-off rehearsal of release 1.5 (clean build; base DEF sum equal to release 1.4's; SIGNOFF PASS; every own check passed but the mask comparison; stopped after 3 minutes),24,31432,30301,0.764,0.00,0.034,11,0,869437,release_1_5.rst
+signoff-18,2026-12-25,08090d3,sign-off of release 1.5 (clean build; make signoff; base DEF sum equal to release 1.4's; SIGNOFF PASS; every own check passed; frozen: 0 cells added removed resized or moved; 107 nets rerouted),24,31432,30301,0.764,0.00,0.034,11,0,869437,release_1_5.rst

@@ -10,13 +10,13 @@ brioude_cal,bench_walk_start_ns,317056
 brioude_cal,cell_area_um2,869437
 brioude_cal,core_area_um2,4.49843e+06
 brioude_cal,die_area_um2,4.59352e+06
-brioude_cal,excepted_endpoints,15552
+brioude_cal,excepted_endpoints,15574
 brioude_cal,exceptions,14
 brioude_cal,hold_slack_ns,0.034268
 brioude_cal,max_delays_ns,48.33
 brioude_cal,period_ns,8.33
-brioude_cal,power_mw,144.333
-brioude_cal,setup_slack_ns,0.76403
-brioude_cal,synth_cells,31441
-brioude_cal,timed_endpoints,70299
-brioude_cal,wire_length_um,3.79902e+06
+brioude_cal,power_mw,144.332
+brioude_cal,setup_slack_ns,0.764421
+brioude_cal,synth_cells,31432
+brioude_cal,timed_endpoints,70371
+brioude_cal,wire_length_um,3.80723e+06
