@@ -3,7 +3,7 @@ IR drop and electromigration
 
 The supply grid is fed at six taps per rail on TopMetal1 and carries the current down TopMetal1 straps of 10 um at 50 um per net, joined on each quarter line by a TopMetal1 bar of each net with Metal5 bridges where a strap crosses the other net's bar, a Metal5 mesh of 2 um straps every six rows per net over cells and macros, and the Metal1 rails. This note gives the static drop and the current of every strap and via of that grid against the derated EM limit, for both windows of the sustained workload.
 
-Every figure comes from the sign-off analyses named below (run signoff-16), on the layout build/flow/final.def (SHA-256 2c667d3cdf3b). The note is written by scripts/em_check.py (make em-check), which reads the power and drop figures from each run's report and the currents from its analysis files, so the figures equal those of the runs. Each strap and via takes the larger current of the two windows, scaled by 1.25, against 35% of the technology LEF's DC limit, which is 70% of a limit halved for a 125 C junction over a 15-year life.
+Every figure comes from the sign-off analyses named below (run signoff-18), on the layout build/eco/brioude_cal-1.5.def (SHA-256 b93acab6a2b7). The note is written by scripts/em_check.py (make em-check), which reads the power and drop figures from each run's report and the currents from its analysis files, so the figures equal those of the runs. Each strap and via takes the larger current of the two windows, scaled by 1.25, against 35% of the technology LEF's DC limit, which is 70% of a limit halved for a 125 C junction over a 15-year life.
 
 .. list-table::
    :header-rows: 1
@@ -16,12 +16,12 @@ Every figure comes from the sign-off analyses named below (run signoff-16), on t
    * - walk (peak)
      - build/signoff/brioude_cal
      - 144.3
-     - 0.30042 % (at most 1.6), 3.6 mV
-     - 0.26058 % (at most 1.6), 3.13 mV
+     - 0.30033 % (at most 1.6), 3.6 mV
+     - 0.26067 % (at most 1.6), 3.13 mV
    * - search
      - build/signoff/search
      - 99.5
-     - 0.22733 % (at most 1.6), 2.73 mV
+     - 0.22725 % (at most 1.6), 2.73 mV
      - 0.21858 % (at most 1.6), 2.62 mV
 
 VDD
@@ -37,19 +37,19 @@ VDD
      - Use
      - Place (um)
      - Window
-   * - Metal5
-     - 2 um strap
-     - 1.0196
-     - 1.4000
-     - 72.8%
-     - (1342.37, 432.09)
-     - walk
    * - Metal1
      - 0.44 um rail, bound
-     - 0.1121
+     - 0.1122
      - 0.1540
      - 72.8%
      - y 1224.72, x 1255.08 to 1305.08
+     - walk
+   * - Metal5
+     - 2 um strap
+     - 1.0195
+     - 1.4000
+     - 72.8%
+     - (1342.37, 432.09)
      - walk
    * - TopVia1
      - via of 33 cuts (per cut)
@@ -253,7 +253,7 @@ The decoupling cells sg13g2_decap_8 and sg13g2_decap_4 stand in free sites of th
      - 36.87
      - 12.49
 
-The cells are counted on the layout build/flow/final.def (SHA-256 2c667d3cdf3b). A cell belongs to the placement region whose box holds its origin, and fill cells are listed for comparison.
+The cells are counted on the layout build/eco/brioude_cal-1.5.def (SHA-256 b93acab6a2b7). A cell belongs to the placement region whose box holds its origin, and fill cells are listed for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +339,7 @@ The cells are counted on the layout build/flow/final.def (SHA-256 2c667d3cdf3b).
      - 4.976
      - 5.172
 
-At 144.333 mW (sign-off's power check of the workload run signoff-16), 1.2 V and 120 MHz, the block switches the charge below in every clock. The droop is a bound from charge balance, not a transient simulation, because the grid and its taps resupply the rails within the clock.
+At 144.332 mW (sign-off's power check of the workload run signoff-18), 1.2 V and 120 MHz, the block switches the charge below in every clock. The droop is a bound from charge balance, not a transient simulation, because the grid and its taps resupply the rails within the clock.
 
 .. list-table::
    :header-rows: 1
