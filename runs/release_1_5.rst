@@ -44,6 +44,10 @@ RTL, kept it as ``build/release-1.5/brioude_cal-1.5.*``, then ran ``signoff
 run signoff/brioude_cal.toml --record``, power and ir of the search window,
 and the project's checks on release 1.5, and exited with status 0.
 
+``.ci/run`` from a clean clone of commit 34cdcfd (the records after the
+layout's commit) with an empty home passed all ten steps of ``make ci`` in
+7.5 minutes.
+
 Verdicts
 --------
 
@@ -55,7 +59,16 @@ The release run on the same build:
 
 .. code-block:: none
 
-   RELEASE_LINES
+   PASS  frozen       3 of 3 items passed, 224 s
+   PASS  drc          3 of 3 items passed, 829 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS brioude_cal: 31 passed; not applicable: rebuilt, levels, faults
+
+Run signoff-18 ran the kit's extra rules (its drc check took 27 minutes)
+with no violation. The release run took 26 minutes.
 
 The search window's run: power 99.5 mW, ir 2 of 2 (SIGNOFF PARTIAL, as
 ``--only`` gives).
