@@ -1007,4 +1007,5 @@ valid-gated OR in ``cal_dac_output``, the flag register in ``cal_control`` and
 one bit at the top of the reply bundle, and ``cal_ring`` returns the 13 bits
 of CORE_STATUS. Release 1.4's versions of the six files that changed are kept
 in ``rtl/release_1_4/``, and ``make rtl-diff`` writes the whole change as one
-diff to ``doc/release_1_5_rtl.diff``.
+diff to ``eco/release_1_5_rtl.diff``, which ``make rtl-patch`` applies to a
+copy of release 1.4's files and holds to ``rtl/``.
