@@ -95,19 +95,19 @@ each tapped net gains one gate input and a branch of that length. Worst
 path through each tapped net, before (release 1.4) and after, on the
 extraction of each layout:
 
-===========  ======================================  =================  =================
-Net          Path's end                              Setup slow (ns)    Hold fast (ns)
-===========  ======================================  =================  =================
-``_00973_``  lane 0 ``out_code[7]``                  +1.370 / +0.945    +0.440 / +0.472
-``_00967_``  lane 0 ``out_code[7]``                  +1.463 / +1.056    +0.501 / +0.526
-``_01109_``  lane 1 ``out_code[14]``                 +1.637 / +1.263    +0.403 / +0.473
-``_01103_``  lane 1 ``out_code[14]``                 +1.723 / +1.337    +0.477 / +0.542
-``_01249_``  lane 2 ``out_code[14]``                 +1.666 / +1.227    +0.407 / +0.439
-``_01243_``  lane 2 ``out_code[5]``                  +1.654 / +1.168    +0.415 / +0.443
-``_01386_``  lane 3 ``out_code[8]``                  +1.494 / +1.171    +0.396 / +0.438
-``_01380_``  lane 3 ``out_code[8]``                  +1.594 / +1.330    +0.411 / +0.461
-``net86658`` ``dac_data[56]`` (``valid_delay[4]``)   +3.086 / +3.118    +1.345 / +0.574
-===========  ======================================  =================  =================
+============  =====================================  ===============  ===============
+Net           Path's end                             Setup slow (ns)  Hold fast (ns)
+============  =====================================  ===============  ===============
+``_00973_``   lane 0 ``out_code[7]``                 +1.370 / +0.945  +0.440 / +0.472
+``_00967_``   lane 0 ``out_code[7]``                 +1.463 / +1.056  +0.501 / +0.526
+``_01109_``   lane 1 ``out_code[14]``                +1.637 / +1.263  +0.403 / +0.473
+``_01103_``   lane 1 ``out_code[14]``                +1.723 / +1.337  +0.477 / +0.542
+``_01249_``   lane 2 ``out_code[14]``                +1.666 / +1.227  +0.407 / +0.439
+``_01243_``   lane 2 ``out_code[5]``                 +1.654 / +1.168  +0.415 / +0.443
+``_01386_``   lane 3 ``out_code[8]``                 +1.494 / +1.171  +0.396 / +0.438
+``_01380_``   lane 3 ``out_code[8]``                 +1.594 / +1.330  +0.411 / +0.461
+``net86658``  ``dac_data[56]`` (``valid_delay[4]``)  +3.086 / +3.118  +1.345 / +0.574
+============  =====================================  ===============  ===============
 
 The lanes' paths lose 0.26 to 0.49 ns and keep at least +0.945 ns. The
 branches also slow the tapped nets' edges: lane 2's XOR2 output ``_01243_``
