@@ -1,8 +1,9 @@
 Brioude-CAL design review
 =========================
 
-Rows R1 to R11 come from the first review of the plan and S1 to S5 from the
-second. Each case was worked through the plan by hand. Each row gives the failing case, its severity, the fix
+Rows R1 to R11 come from the first review of the plan, S1 to S5 from the
+second, and T1 to T7 from the review of release 1.5's clipped flag, which
+was given the requirements, the specification and the interface manual. Each case was worked through the plan by hand. Each row gives the failing case, its severity, the fix
 now in the Brioude-CAL specification or the reason for none, and the test or
 run that covers it.
 
@@ -184,3 +185,78 @@ with ``make bench``.
        falls first, the request is withdrawn and refused_not_ready is set.
      - Testbench run ``resets_core`` (a core reset at 0 to 45 clocks after a
        command, in steps of 3) and ``resets_both``.
+   * - T1
+     - A ring reset while the core held an accepted command: the interface
+       manual said both that the core finishes the command and that a ring
+       reset has no effect on the flag, so the flag after the next command
+       could not be predicted.
+     - medium
+     - The manual now states that a command whose request falls before the
+       core raises its acknowledge loads no reply and keeps the flag, and
+       that a reply loaded before the core saw the request fall, up to three
+       ``clk`` edges after the reset, is lost with its flag.
+     - Testbench runs ``resets_ring`` and ``clipping`` (a ring reset with the
+       flag set, which must keep it). The loss of a reply loaded in those
+       three edges has no test (README, "Open items").
+   * - T2
+     - BIST entry: the manual said playback stops as soon as the BIST command
+       is acknowledged, while the ring takes that reply only after ready has
+       stayed high for three more ``ring_clk`` edges, so the clips that the
+       first reply after BIST carries were not defined.
+     - medium
+     - The specification and the manual now state that ready and playback
+       fall together once the ring has taken the BIST reply and dropped its
+       request, and that the first reply after BIST carries the clips of the
+       words played after the BIST reply was loaded.
+     - Testbench run ``clipping`` (clipped words played up to BIST entry,
+       reported by the first reply after BIST).
+   * - T3
+     - The plan did not show that the flag can be built from release 1.4's
+       spare cells: a flag path across the block from the lanes to the
+       reply register needs spare buffers along the route, and each new
+       flop a clock leaf, a reset leaf and a scan chain of its own clock.
+     - medium
+     - None in the plan: the change's run record lists every spare cell
+       taken with its group, nets and routed lengths, the repeaters, the
+       clock, reset and scan links, and the timing of the new paths.
+     - Run record "The clipped flag on release 1.4's spare cells"; sign-off
+       of run signoff-18 (slack, electrical, frozen) and ``make scan-sim``.
+   * - T4
+     - The frozen RTL was changed in place, against the rule that an ECO's
+       RTL change is a patch applied to a copy, so that a rebuild of release
+       1.4 could pick up release 1.5's logic.
+     - medium
+     - Release 1.4's six changed files are kept verbatim in
+       ``rtl/release_1_4``, which the base synthesis reads, and the base flow
+       stops unless its final DEF is release 1.4's; the change stands in
+       ``eco/release_1_5_rtl.diff``, which make applies to a copy of those
+       files and holds to ``rtl/``. The specification named the diff's old
+       place and now names ``eco/``.
+     - ``make sum-check`` and ``make rtl-patch`` (in CI), run signoff-18.
+   * - T5
+     - The specification tested bits 21 and 20 of "the rounded sum", which
+       the manual defines after the shift by four: a code of 0 with offset
+       -1 would then clip, and a code of 65535 with offset +8 would not.
+     - low
+     - The specification now names the sum with its rounding constant
+       (sum + 8) before the shift, which the RTL uses.
+     - Model tests of the clip at both ends in every lane and testbench run
+       ``clipping`` (rails reached without clipping). The two vectors of this
+       case are not among them.
+   * - T6
+     - The rule that a clip on a reply's own edge goes into the next reply is
+       tied to an inner edge, so it cannot be checked from the ports alone.
+     - low
+     - The manual gives the port-level property (a single clipped word reads
+       1 in exactly one of the two replies around it) and why the boundary
+       moves by one ``clk`` edge.
+     - Testbench run ``clipping`` (a clipped word swept over seven to twelve
+       clocks after the request).
+   * - T7
+     - Each reply overwrites the ring's copy of CORE_STATUS, so software that
+       reads it only after a series of commands misses clips reported by the
+       earlier replies.
+     - low
+     - No design change: the manual tells software to read CORE_STATUS after
+       each command whose reply matters.
+     - Not applicable.

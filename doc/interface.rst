@@ -470,23 +470,36 @@ the flag holds for as long as no reply is loaded.
      - Cleared. It stays 0 through the initialization that follows, because
        playback is off until ready rises.
    * - BIST command
-     - Its reply carries and clears the flag like any other. The words
-       already in the lanes when playback stops still leave with
-       ``dac_valid`` high, and a clip among them sets the flag again. BIST
-       and the initialization after it neither set nor clear it, so after
-       BIST it holds only the clips of those words, and the first reply
-       after BIST reports them.
+     - Its reply carries and clears the flag like any other. The core stays
+       ready, and keeps playing, until the ring has taken that reply and
+       dropped its request; ready and playback then fall at the same edge,
+       and the words already in the lanes still leave with ``dac_valid``
+       high. A clip among the words played after the reply was loaded sets
+       the flag again. BIST and the initialization after it neither set nor
+       clear it, so after BIST it holds only the clips of those words, and
+       the first reply after BIST reports them.
    * - Initialization
      - No effect, because playback is off.
    * - A command refused or withdrawn before the core replied
      - No effect, because no reply is loaded.
    * - ``ring_rst_n``
-     - No effect on the core's flag. A reply that the core loaded before the
-       ring reset, but that the ring had not yet taken, is lost with the
-       flag that it carried.
+     - No effect on the core's flag. A command whose request falls before
+       the core raises its acknowledge completes without loading a reply,
+       and the flag is kept. A reply that the core loaded before it saw the
+       request fall, which is up to three ``clk`` edges after ``ring_rst_n``
+       is asserted (the request's synchronizer), but that the ring had not
+       yet taken, is lost with the flag that it carried.
 
 The flag crosses to ``ring_clk`` as the top bit of the reply bundle, with
 the rest of the reply and under the same handshake.
+
+Seen at the ports, a single clipped word reads 1 in exactly one of the two
+replies around it. Which one depends on the edge that raises the core's
+acknowledge, which follows the COMMAND frame's update by the request's
+synchronizer and the core's confirm and settle clocks, and so moves by one
+``clk`` edge against ``ring_clk``. Each reply overwrites the ring's copy of
+CORE_STATUS, so software that needs every clip reads CORE_STATUS after each
+command whose reply matters.
 
 Correlator
 ----------

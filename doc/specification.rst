@@ -388,12 +388,13 @@ Edge  Unit                Stage
 
 The valid bit at edge 0 is ANDed with the playback enable and delayed in
 ``cal_dac_output`` to meet the codes. The clip bit of each lane is high when
-bit 21 (below 0) or bit 20 (65536 or more) of the 22-bit rounded sum forced
-the code, and ``cal_dac_output`` ORs the four bits, gated by the delayed valid
+bit 21 (below 0) or bit 20 (65536 or more) of the 22-bit sum, taken with its
+rounding constant (sum + 8) before the shift by four, forced the code, and ``cal_dac_output`` ORs the four bits, gated by the delayed valid
 bit, into the clip input of ``cal_control``. The flag register there is
 therefore set by the same edge that loads the clipped code into the DAC port
-flops. Playback is disabled at once by core reset, as soon as a BIST command
-has been acknowledged, and during initialization, and ``dac_data`` then holds
+flops. Playback is disabled at once by core reset, during initialization,
+and for BIST at the edge that lowers ready, which comes once the ring has taken
+the BIST command's reply and dropped its request; ``dac_data`` then holds
 mid-scale.
 
 Write bus
