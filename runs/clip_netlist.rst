@@ -94,11 +94,23 @@ command or ``PDK_ROOT`` unset, with a simulator that is not installed
 (exit 127), and, in a copy of the bench with a 20 us limit, at the bench's
 time limit.
 
+Release 1.5's final netlist
+---------------------------
+
+In run signoff-18 ``make clip-sim`` ran on release 1.5's final netlist
+(``build/eco/brioude_cal-1.5.v``, the spare-cell change) and passed, with
+the same words, outputs and CORE_STATUS values as the synthesized netlist
+above (bit 12 set after the clipped words, clear after the next reply), and
+``make selftest`` ran the release 1.4 case with 18 of 18 cases passing::
+
+   CORE_STATUS 00001000 after the clipped words
+   CORE_STATUS 00000000 at the next reply, no clip since
+   NETLIST clip PASS at 91307 ns
+   clip: 1 passed, 0 failed
+
 Not run
 -------
 
-The run has not been made on a release 1.5 layout netlist, which does not
-exist yet, and the whole ``make selftest`` has not run, because this build
-holds no final layout. The run covers one clip per end in all lanes at
-once. A clip in the clock that loads a reply, reset, BIST, table
-initialization and each lane alone are left to the RTL testbench.
+The run covers one clip per end in all lanes at once. A clip in the clock
+that loads a reply, reset, BIST, table initialization and each lane alone
+are left to the RTL testbench.
