@@ -48,6 +48,25 @@ and the project's checks on release 1.5, and exited with status 0.
 layout's commit) with an empty home passed all ten steps of ``make ci`` in
 7.5 minutes.
 
+Release 1.4 from the same tree
+------------------------------
+
+``make signoff-1.4`` on the same build (run signoff-19, 50 minutes) ran
+sign-off with ``signoff/brioude_cal_1_4.toml`` (release 1.4's RTL in
+``design_1_4.json``, its testbench in ``tb/release_1_4``, the base flow's
+layout) and the project's checks with ``RELEASE=1.4``, and exited with
+status 0:
+
+.. code-block:: none
+
+   SIGNOFF PASS brioude_cal_1_4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its recorded figures (``runs/signoff.csv``, rows ``brioude_cal_1_4``) are
+those of run signoff-16, the views read back 2,725 of 2,725 items and the
+self-test passed 18 of 18 cases. The lock check counts one item there
+against two for release 1.5's configuration: it holds only a configuration
+named after the limits file to including it.
+
 Verdicts
 --------
 

@@ -68,3 +68,4 @@ signoff-16,2026-12-25,db24270,sign-off (clean build; make signoff; SIGNOFF PASS 
 trial-19,2026-12-25,969fc7c,spare-cell change (release 1.5's clipped flag on release 1.4's database; 36 spares in 8 groups; 106 nets routed again; DRC 0; antenna 0; frozen crossings slack electrical routing pass with --only),24,31432,30301,0.764,0.00,0.034,0,0,869437,spare_change_1_5.rst
 signoff-17,2026-12-25,8605267,sign-off rehearsal of release 1.5 (clean build; base DEF sum equal to release 1.4's; SIGNOFF PASS; every own check passed but the mask comparison; stopped after 3 minutes),24,31432,30301,0.764,0.00,0.034,11,0,869437,release_1_5.rst
 signoff-18,2026-12-25,08090d3,sign-off of release 1.5 (clean build; make signoff; base DEF sum equal to release 1.4's; SIGNOFF PASS; every own check passed; frozen: 0 cells added removed resized or moved; 107 nets rerouted),24,31432,30301,0.764,0.00,0.034,11,0,869437,release_1_5.rst
+signoff-19,2026-12-25,08090d3,sign-off of release 1.4 from this tree (make signoff-1.4 on run signoff-18's build; signoff/brioude_cal_1_4.toml; SIGNOFF PASS 29 checks; every own check with RELEASE=1.4 passed; figures equal to signoff-16),24,31441,30302,0.764,0.00,0.034,11,0,869437,release_1_5.rst
