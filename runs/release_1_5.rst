@@ -64,8 +64,9 @@ status 0:
 Its recorded figures (``runs/signoff.csv``, rows ``brioude_cal_1_4``) are
 those of run signoff-16, the views read back 2,725 of 2,725 items and the
 self-test passed 18 of 18 cases. The lock check counts one item there
-against two for release 1.5's configuration: it holds only a configuration
-named after the limits file to including it.
+against two for release 1.5's configuration, because its rule that a
+configuration includes the locked limits applies to the configuration named
+after them, and release 1.4's configuration has a name of its own.
 
 Verdicts
 --------
