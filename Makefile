@@ -20,7 +20,8 @@ BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_TESTS ?= workload collisions search walk converge bist resets_core resets_ring resets_both clipping
-SDC_FILES := $(wildcard constraints/*.sdc)
+# the 120 MHz grade's constraints; the 140 MHz grade's are constraints/brioude_cal_140_*.sdc
+SDC_FILES := $(addprefix constraints/brioude_cal_,bist.sdc common.sdc func.sdc shift.sdc)
 FUNC_SDC := constraints/$(TOP)_func.sdc
 MODES := func shift bist
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
