@@ -1,0 +1,28 @@
+# Each macro is clocked ahead of its data-out registers by a planned offset,
+# because its read access at the slow corner (6.25 to 6.56 ns at the sharpest
+# clock edge, 5% more with the late derate) takes nearly all of the 140 MHz
+# grade's 7.14 ns period. One buffer beside the macro's clock pins drives all
+# of them (A_CLK, B_CLK and both BIST clocks), from a net of the register
+# tree that arrives the offset earlier. Offsets are late arrivals at the slow
+# corner, the data-out registers' mean less the macro's clock pins.
+set macro_clock_offsets [dict create \
+  {u_lane0.u_snl.g_wide.u_macro} 0.80 \
+  {u_lane0.u_mem.g_narrow.u_macro} 0.80 \
+  {u_lane1.u_snl.g_wide.u_macro} 0.80 \
+  {u_lane1.u_mem.g_narrow.u_macro} 0.80 \
+  {u_lane2.u_snl.g_wide.u_macro} 0.80 \
+  {u_lane2.u_mem.g_narrow.u_macro} 0.80 \
+  {u_lane3.u_snl.g_wide.u_macro} 0.80 \
+  {u_lane3.u_mem.g_narrow.u_macro} 0.80 \
+  {u_estimator.snl_table.g_wide.u_macro} 0.80 \
+  {u_estimator.mem_table.g_narrow.u_macro} 0.80 \
+  {u_buffers.g_pair[0].u_hist.g_wide.u_macro} 0.80 \
+  {u_buffers.g_pair[1].u_hist.g_wide.u_macro} 0.80 \
+  {u_buffers.g_pair[0].u_cap.g_narrow.u_macro} 0.80 \
+  {u_buffers.g_pair[1].u_cap.g_narrow.u_macro} 0.80]
+
+# the built offset may stand this far from the plan at the slow corner
+set macro_clock_offset_tolerance 0.15
+
+# the clock pins of one macro may differ by at most this much at any corner
+set macro_clock_pin_tolerance 0.010
