@@ -27,6 +27,14 @@ set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 if {![info exists ::env(CLOCK_REPORT_MODE)]} {
   set failed 0
   set report [open $results_dir/reports/clock_report.txt w]
+  foreach name {CLOCK_REPORT_PLAN CLOCK_REPORT_INSERTION} {
+    if {[info exists ::env($name)] && $::env($name) ne "" && "func" ni $modes} {
+      set line "clock_report FAIL: $name is set, but the functional mode that it is checked in is not run"
+      puts $line
+      puts $report $line
+      set failed 1
+    }
+  }
   foreach mode $modes {
     foreach corner $corners {
       set status [catch {
@@ -54,6 +62,78 @@ if {![info exists ::env(CLOCK_REPORT_MODE)]} {
 set mode $::env(CLOCK_REPORT_MODE)
 set corner $::env(CLOCK_REPORT_CORNER)
 set sram_corner [string map {m40C m55C} $corner]
+
+proc stop {message} {
+  puts "clock_report $::mode $::corner FAIL: $message"
+  exit 1
+}
+
+# macro clock plan, read in an interpreter of its own
+set plan_file ""
+if {[info exists ::env(CLOCK_REPORT_PLAN)] && $::env(CLOCK_REPORT_PLAN) ne ""} {
+  set plan_file $::env(CLOCK_REPORT_PLAN)
+  set reader [interp create]
+  if {[catch {$reader eval [list source $plan_file]} message]} {
+    stop "plan $plan_file: $message"
+  }
+  foreach name {macro_clock_offsets macro_clock_offset_tolerance macro_clock_pin_tolerance} {
+    if {[catch {$reader eval [list set $name]} value]} {
+      stop "plan $plan_file sets no $name"
+    }
+    set $name $value
+  }
+  interp delete $reader
+  if {![string is double -strict $macro_clock_offset_tolerance] || ![string is double -strict $macro_clock_pin_tolerance]} {
+    stop "plan $plan_file: a tolerance is not a number"
+  }
+  if {[catch {dict size $macro_clock_offsets}]} {
+    stop "plan $plan_file: macro_clock_offsets is not a dict"
+  }
+  set planned_offsets {}
+  dict for {name offset} $macro_clock_offsets {
+    if {![string is double -strict $offset]} {
+      stop "plan $plan_file: offset of $name is not a number"
+    }
+    dict set planned_offsets [string map {\\ ""} $name] $offset
+  }
+}
+
+# reference insertion of each tree, by corner
+set corner_key [lindex [split $corner _] 0]
+set reference {}
+if {[info exists ::env(CLOCK_REPORT_INSERTION)] && $::env(CLOCK_REPORT_INSERTION) ne ""} {
+  set tokens [regexp -all -inline {\S+} $::env(CLOCK_REPORT_INSERTION)]
+  set index 0
+  while {$index < [llength $tokens]} {
+    set clock [lindex $tokens $index]
+    if {$clock ni {clk ring_clk}} {
+      stop "insertion reference: '$clock' where clk or ring_clk is expected"
+    }
+    incr index
+    while {[lindex $tokens $index] in {slow typ fast}} {
+      set value [lindex $tokens $index+1]
+      if {![string is double -strict $value]} {
+        stop "insertion reference: '$value' for $clock [lindex $tokens $index] is not a number"
+      }
+      dict set reference $clock [lindex $tokens $index] $value
+      incr index 2
+    }
+  }
+  foreach clock {clk ring_clk} {
+    foreach key {slow typ fast} {
+      if {![dict exists $reference $clock $key]} {
+        stop "insertion reference gives no $key figure for $clock"
+      }
+    }
+  }
+}
+set insertion_tolerance 0.050
+if {[info exists ::env(CLOCK_REPORT_INSERTION_TOLERANCE)] && $::env(CLOCK_REPORT_INSERTION_TOLERANCE) ne ""} {
+  set insertion_tolerance $::env(CLOCK_REPORT_INSERTION_TOLERANCE)
+  if {![string is double -strict $insertion_tolerance]} {
+    stop "insertion tolerance '$insertion_tolerance' is not a number"
+  }
+}
 
 # final layout with one corner's views, or an earlier stage's on estimated wires
 set library_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -182,11 +262,15 @@ if {$mode ne "shift" && [string match slow* $corner] && $latest > $converter_bud
   lappend failures [format "converter insertion %.3f ns over %.1f" $latest $converter_budget]
 }
 
-# macro clock pins against their data-out registers
+# macro clock pins against their data-out registers, and the offset
+# between them: the registers' mean less the macro's latest pin
 set macro_times {}
 set late_macros 0
+set layout_macros {}
 foreach name $macros {
   set cell [get_cells $name]
+  set full_name [get_full_name $cell]
+  lappend layout_macros $full_name
   set pins [lmap pin [get_pins -of_objects $cell] {
     if {![get_property $pin is_clock]} continue
     set pin
@@ -195,17 +279,66 @@ foreach name $macros {
   set macro_times [dict merge $macro_times $times]
   set outputs [get_pins -of_objects $cell -filter "direction == output"]
   set capture [arrivals [clock_pins [get_fanout -from $outputs -endpoints_only -only_cells]]]
+  set line [format "clock_report %s %s macro %s" $mode $corner $full_name]
+  set offset ""
+  if {[dict size $times]} {
+    lassign [summary $times] pin_count low high mean spread
+    append line [format " clock pins %.3f .. %.3f ns (spread %.3f)" $low $high $spread]
+  } else {
+    append line " no timed clock pin"
+  }
+  if {[dict size $capture]} {
+    lassign [summary $capture] capture_count capture_low capture_high capture_mean
+    append line [format ", %d data-out registers from %.3f ns, mean %.3f" $capture_count $capture_low $capture_mean]
+  } else {
+    append line ", no data-out register"
+  }
   if {[dict size $times] && [dict size $capture]} {
-    set macro_latest [tcl::mathfunc::max {*}[dict values $times]]
-    set capture_earliest [tcl::mathfunc::min {*}[dict values $capture]]
-    if {$macro_latest > $capture_earliest} {
+    set offset [expr {$capture_mean - $high}]
+    append line [format ", offset %.3f ns" $offset]
+    if {$high > $capture_low} {
       incr late_macros
-      lappend failures [format "%s clocked %.3f ns after its first data-out register" $name [expr {$macro_latest - $capture_earliest}]]
+      lappend failures [format "%s clocked %.3f ns after its first data-out register" $name [expr {$high - $capture_low}]]
     }
+  }
+  if {$plan_file eq ""} {
+    puts $line
+    continue
+  }
+  if {![dict exists $planned_offsets $full_name]} {
+    puts "$line, not planned"
+    continue
+  }
+  set planned [dict get $planned_offsets $full_name]
+  puts [format "%s, plan %.3f" $line $planned]
+  if {$offset eq ""} {
+    lappend failures "$full_name has no offset to hold to the plan"
+    continue
+  }
+  if {$spread > $macro_clock_pin_tolerance} {
+    set order [lsort -stride 2 -index 1 -real $times]
+    lappend failures [format "%s clock pins %.3f ns apart (%s to %s), over %.3f" \
+      $full_name $spread [lindex $order 0] [lindex $order end-1] $macro_clock_pin_tolerance]
+  }
+  if {$mode eq "func" && $corner_key eq "slow" && abs($offset - $planned) > $macro_clock_offset_tolerance} {
+    lappend failures [format "%s offset %.3f ns, %+.3f from the plan's %.3f, over %.3f" \
+      $full_name $offset [expr {$offset - $planned}] $planned $macro_clock_offset_tolerance]
   }
 }
 group_line macro_pins $macro_times
 puts "clock_report $mode $corner macros clocked after their data-out registers: $late_macros"
+if {$plan_file ne ""} {
+  foreach name $layout_macros {
+    if {![dict exists $planned_offsets $name]} {
+      lappend failures "$name is in the layout but not in the plan"
+    }
+  }
+  foreach name [dict keys $planned_offsets] {
+    if {$name ni $layout_macros} {
+      lappend failures "$name is planned but not in the layout"
+    }
+  }
+}
 
 # the other registers of each clock
 set converter_names [dict keys $converter]
@@ -215,8 +348,24 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
   if {$name in $converter_names || [dict exists $macro_times $name]} continue
   lappend core $pin
 }
-group_line core_registers [arrivals $core]
-group_line ring_clk [arrivals [all_registers -clock [get_clocks ring_clk] -clock_pins]]
+set tree_times [dict create clk [arrivals $core] ring_clk [arrivals [all_registers -clock [get_clocks ring_clk] -clock_pins]]]
+group_line core_registers [dict get $tree_times clk]
+group_line ring_clk [dict get $tree_times ring_clk]
+
+# mean insertion of each tree against the reference
+if {$mode eq "func" && [dict size $reference]} {
+  foreach clock {clk ring_clk} {
+    lassign [summary [dict get $tree_times $clock]] count low high mean
+    set target [dict get $reference $clock $corner_key]
+    set difference [expr {$mean - $target}]
+    puts [format "clock_report %s %s insertion %s %d pins mean %.3f ns, reference %.3f, difference %+.3f, tolerance %.3f" \
+      $mode $corner $clock $count $mean $target $difference $insertion_tolerance]
+    if {!$count || abs($difference) > $insertion_tolerance} {
+      lappend failures [format "%s mean insertion %.3f ns, %+.3f from the reference %.3f, over %.3f" \
+        $clock $mean $difference $target $insertion_tolerance]
+    }
+  }
+}
 
 # slew at every pin of the clock networks
 set worst_slew 0.0
