@@ -14,6 +14,11 @@
 #                   the middle of the die
 #   views           a hand-off abstract with one pin moved 10 um along its edge
 #   reset tree      a layout with one reset pin moved from a leaf up one level
+#   clock plan      a plan and insertion reference taken from the layout's own
+#                   figures, which must pass, then the plan with one macro's
+#                   offset moved 0.5 ns, one macro left out and one made up, the
+#                   reference moved 0.1 ns, and the layout with one clock pin of
+#                   a macro moved onto the clock port's net
 #   Liberty         the slow cell library cut off after half its lines
 #   preflight       a search path that holds no program
 #   spare cells     the floorplan DEF, which has no spare cells yet
@@ -224,6 +229,130 @@ EOF
 expected='FAIL: the core.s reset pins sit at depths'
 expect_failure reset_tree env RESET_REPORT_CORNER=typ_1p20V_25C RESET_REPORT_DEF="$work/reset_depth.def" RESULTS_DIR="$work" \
   $PNR_RUN -log "$work/reset_tree_run.log" "$root/scripts/reset_report.tcl"
+
+# clock plan: every run is the functional mode at the slow corner on wires
+# estimated from placement, because the extractor refuses a layout whose moved
+# pin has left its metal
+mkdir -p "$work/clock/reports"
+python3 - "$final_def" "$work/moved_clock_pin.def" > "$work/moved_clock_pin.txt" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+start = text.index("\nNETS")
+end = text.index("\nEND NETS", start)
+nets = text[start:end]
+statements = {match.group(1): match.group(0) for match in re.finditer(r"\n *- (\S+) .*?;", nets, re.S)}
+clock_pins = ("A_CLK", "B_CLK", "A_BIST_CLK", "B_BIST_CLK")
+macros = {}
+for net, statement in statements.items():
+    for instance, pin in re.findall(r"\( (\S+u_macro) (\S+) \)", statement):
+        if pin in clock_pins:
+            macros.setdefault(instance, []).append((clock_pins.index(pin), net))
+shared = [name for name in sorted(macros) if len(macros[name]) > 1 and len({net for index, net in macros[name]}) == 1]
+if not shared or "clk" not in statements:
+    sys.exit("no macro with all its clock pins on one net, or no net clk")
+instance = shared[0]
+index, net = max(macros[instance])
+connection = f"( {instance} {clock_pins[index]} )"
+nets = nets.replace(statements[net], statements[net].replace(" " + connection, "", 1), 1)
+nets = nets.replace(statements["clk"], statements["clk"].replace("( PIN clk )", "( PIN clk ) " + connection, 1), 1)
+open(sys.argv[2], "w").write(text[:start] + nets + text[end:])
+print(re.escape(instance.replace("\\", "")), clock_pins[index])
+EOF
+read -r moved_macro moved_pin < "$work/moved_clock_pin.txt"
+
+cat > "$work/clock/def_to_db.tcl" <<'EOF'
+set library_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+read_lef $library_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach lef [glob $library_dir/sg13g2_sram/lef/RM_IHPSG13_*_bm_bist.lef] {
+  read_lef $lef
+}
+read_def $::env(SELFTEST_DEF_IN)
+write_db $::env(SELFTEST_DB_OUT)
+EOF
+def_to_db() {
+  env SELFTEST_DEF_IN="$1" SELFTEST_DB_OUT="$2" $PNR_RUN -log "$2.log" "$work/clock/def_to_db.tcl" > "$2.out" 2>&1
+}
+def_to_db "$final_def" "$work/clock/final.odb"
+def_to_db "$work/moved_clock_pin.def" "$work/clock/moved_clock_pin.odb"
+
+clock_run() {
+  local database=$1
+  shift
+  env CLOCK_REPORT_MODE=func CLOCK_REPORT_CORNER=slow_1p08V_125C RESULTS_DIR="$work/clock" CLOCK_REPORT_DB="$database" \
+    CLOCK_REPORT_PLAN= CLOCK_REPORT_INSERTION= CLOCK_REPORT_INSERTION_TOLERANCE= "$@" \
+    $PNR_RUN -log "$work/clock/run.log" "$root/scripts/clock_report.tcl"
+}
+clock_run "$work/clock/final.odb" > "$work/clock_measure.log" 2>&1
+
+# the plan keeps the committed tolerances, widened for the pins to the
+# layout's own widest spread, since release 1.5 drives one macro's pins from
+# several nets
+python3 - "$work/clock_measure.log" "$root/flow/macro_clock_plan.tcl" "$work/clock" > "$work/clock/changed_macro.txt" <<'EOF'
+import re
+import sys
+log, committed, folder = sys.argv[1:4]
+offsets = {}
+spread = 0.0
+means = {}
+for line in open(log):
+    macro = re.match(r"clock_report \S+ \S+ macro (\S+) clock pins .*\(spread ([0-9.]+)\).*, offset (-?[0-9.]+) ns", line)
+    tree = re.match(r"clock_report \S+ \S+ (core_registers|ring_clk) .* mean ([0-9.]+)", line)
+    if macro:
+        offsets[macro.group(1)] = float(macro.group(3))
+        spread = max(spread, float(macro.group(2)))
+    elif tree:
+        means[tree.group(1)] = float(tree.group(2))
+if not offsets or len(means) != 2:
+    sys.exit(f"{log}: no macro offsets or tree insertion found")
+plan = [f"source {{{committed}}}", "set macro_clock_offsets [dict create \\"]
+plan += [f"  {{{name}}} {offset:.3f} \\" for name, offset in offsets.items()]
+plan += ["]", f"set macro_clock_pin_tolerance [expr {{max($macro_clock_pin_tolerance, {spread + 0.001:.3f})}}]"]
+changed = next(iter(offsets))
+variants = {
+    "good": [],
+    "offset": [f"dict set macro_clock_offsets {{{changed}}} {offsets[changed] + 0.5:.3f}"],
+    "unplanned": [f"dict unset macro_clock_offsets {{{changed}}}"],
+    "absent": ["dict set macro_clock_offsets {u_lane4.u_snl.g_wide.u_macro} 0.800"],
+}
+for name, lines in variants.items():
+    open(f"{folder}/{name}_plan.tcl", "w").write("\n".join(plan + lines) + "\n")
+# typ and fast repeat the slow figure, as only the slow session runs
+for name, shift in (("good", 0.0), ("moved", 0.1)):
+    clk = means["core_registers"] + shift
+    ring = means["ring_clk"]
+    open(f"{folder}/{name}_reference.txt", "w").write(
+        f"clk slow {clk:.3f} typ {clk:.3f} fast {clk:.3f} ring_clk slow {ring:.3f} typ {ring:.3f} fast {ring:.3f}\n")
+print(re.escape(changed))
+EOF
+changed_macro=$(cat "$work/clock/changed_macro.txt")
+good_reference=$(cat "$work/clock/good_reference.txt" 2>/dev/null)
+
+if clock_run "$work/clock/final.odb" CLOCK_REPORT_PLAN="$work/clock/good_plan.tcl" CLOCK_REPORT_INSERTION="$good_reference" \
+  > "$work/clock_good.log" 2>&1 && grep -q 'insertion ring_clk' "$work/clock_good.log"; then
+  echo "selftest clock_good: pass, the layout's own plan and insertion pass: $(grep -m 1 'insertion clk' "$work/clock_good.log")"
+  passed=$((passed + 1))
+else
+  echo "selftest clock_good: FAIL, the layout's own plan and insertion did not pass (log $work/clock_good.log)"
+  failed=$((failed + 1))
+fi
+
+expected="FAIL: $changed_macro offset -?[0-9.]+ ns, -0\.[0-9]+ from the plan's"
+expect_failure clock_offset clock_run "$work/clock/final.odb" CLOCK_REPORT_PLAN="$work/clock/offset_plan.tcl"
+
+expected="FAIL: $changed_macro is in the layout but not in the plan"
+expect_failure clock_unplanned clock_run "$work/clock/final.odb" CLOCK_REPORT_PLAN="$work/clock/unplanned_plan.tcl"
+
+expected='FAIL: u_lane4.u_snl.g_wide.u_macro is planned but not in the layout'
+expect_failure clock_absent clock_run "$work/clock/final.odb" CLOCK_REPORT_PLAN="$work/clock/absent_plan.tcl"
+
+expected='FAIL: clk mean insertion [0-9.]+ ns, -0\.[0-9]+ from the reference'
+expect_failure clock_insertion clock_run "$work/clock/final.odb" \
+  CLOCK_REPORT_INSERTION="$(cat "$work/clock/moved_reference.txt" 2>/dev/null)"
+
+expected="FAIL: $moved_macro clock pins [0-9.]+ ns apart \\($moved_macro/$moved_pin to"
+expect_failure clock_pin clock_run "$work/clock/moved_clock_pin.odb" CLOCK_REPORT_PLAN="$work/clock/good_plan.tcl"
 
 # spare cells: the floorplan DEF, made before the spares are placed
 expected='FAIL: .* holds no spare cells'
