@@ -18,6 +18,14 @@ if {[llength $converter_clock_pins] != 81} {
   error "cts: [llength $converter_clock_pins] converter port registers found, 81 expected"
 }
 
+# The 140 MHz grade takes the macros off the tree: each gets a driver of its
+# own, tapped from the built tree at its planned offset.
+set macro_plan [expr {[setting FLOW_GRADE 120] == 140}]
+if {$macro_plan} {
+  source $flow_dir/macro_clocks.tcl
+  macro_clock_detach
+}
+
 # main tree, the macros included
 # Liberty allows a fanout of 8 on clock nets too, so leaf clusters hold at
 # most 8 sinks. Sign-off holds clock pins to 150 ps of slew at the typical
@@ -45,6 +53,13 @@ set tree_skew 0.3
 # (-apply_ndr full): with its default, only 14 of about 320 such nets had
 # it, and nets of up to 1.8 mm of route ran at the least spacing beside
 # switching wires.
+# The 140 MHz grade builds its trees with the two largest buffers, so that
+# each comes out faster than release 1.5's and can be brought to its
+# insertion by delay at the root. The ring_clk tree of the grade's first
+# layouts, built as release 1.5's, took 0.1 to 0.2 ns longer.
+if {$macro_plan} {
+  set tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
+}
 clock_tree_synthesis -sink_clustering_size $fanout_limit -sink_clustering_max_diameter 60 \
   -buf_list $tree_buffers -root_buf sg13g2_buf_8 -distance_between_buffers $tree_distance \
   -max_slew $tree_slew -max_sink_slew $tree_slew -max_skew $tree_skew -apply_ndr full
@@ -91,7 +106,7 @@ detailed_placement
 set fastest_leaf [[ord::get_db] findMaster sg13g2_buf_16]
 set macro_leaves 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || $macro_plan} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -138,7 +153,7 @@ report_corners tree
 set table_margin 1.0
 set raised 0
 set tables [lmap inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {![[$inst getMaster] isBlock] || $macro_plan} continue
   set inst
 }]
 foreach inst $tables {
@@ -228,6 +243,29 @@ foreach inst $tables {
   }
 }
 puts "cts: $raised table clock nets moved up"
+
+# register trees to release 1.5's insertion, then the macro tree, a driver
+# beside each macro's pins, and delay to the planned offsets
+if {$macro_plan} {
+  source $flow_dir/insertion_trim.tcl
+  foreach clock {clk ring_clk} {
+    set root NULL
+    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_converter_root"} {
+        set root [$iterm getInst]
+      }
+    }
+    insertion_trim $clock $root [dict get $insertion_targets $clock] $insertion_tolerance
+  }
+  set macro_drivers [macro_clock_tree]
+  estimate_parasitics -placement
+  puts "cts: [macro_clock_tune $macro_drivers] delay cells ahead of the macro drivers"
+  foreach {inst driver} $macro_drivers {
+    $driver setDoNotTouch 1
+  }
+  source $flow_dir/join_regions.tcl
+  detailed_placement
+}
 
 # Spare flops hang on leaves of the tree like any register, so that a later
 # change finds them clocked, and from here on no repair may touch them. They

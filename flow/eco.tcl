@@ -140,7 +140,8 @@ foreach round {1 2 3 4 5 6} {
   # every table up on estimated wires, and tables of the routed layout still
   # came up to 67 ps late at the slow corner and 10 ps at the fast one. The
   # late arrivals are the slow corner's and the early ones the fast corner's.
-  foreach inst [expr {$moves_clocks ? [$block getInsts] : {}}] {
+  # The 140 MHz grade's macros keep the taps of their planned offsets.
+  foreach inst [expr {$moves_clocks && [setting FLOW_GRADE 120] != 140 ? [$block getInsts] : {}}] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }

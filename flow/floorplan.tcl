@@ -87,16 +87,29 @@ set row_d_y 0.0
 set history_x 270.0
 set capture_x [expr {$core_width - $band_width - $halo_x - 2 * $capture_width}]
 
+# The 140 MHz grade opens the gap between lane 2's and lane 3's tables in row
+# B from 200 to 464 um. Global routes of release 1.4 overflowed at the gap's
+# corners, where the nets from the middle band turn into it beside the
+# tables' pins. Lane 3 stands at the east edge of the core, below the
+# converter band, and lane 2 keeps 40 um to the west edge for the lowest
+# sequencer pins, which sit level with the top of row B.
+set row_b_west_x $lane_row_x
+set row_b_east_x $east_lane_x
+if {[setting FLOW_GRADE 120] == 140} {
+  set row_b_west_x 40.0
+  set row_b_east_x [expr {$core_width - $lane_width}]
+}
+
 # pin edge faces the channel: R0 south, MX north
 set macro_places [list \
   [dict get $lane_snl 0] $lane_row_x $row_a_y R0 \
   [dict get $lane_mem 0] [expr {$lane_row_x + $snl_width}] $row_a_y R0 \
   [dict get $lane_snl 1] $east_lane_x $row_a_y R0 \
   [dict get $lane_mem 1] [expr {$east_lane_x + $snl_width}] $row_a_y R0 \
-  [dict get $lane_snl 2] $lane_row_x $row_b_y MX \
-  [dict get $lane_mem 2] [expr {$lane_row_x + $snl_width}] $row_b_y MX \
-  [dict get $lane_snl 3] $east_lane_x $row_b_y MX \
-  [dict get $lane_mem 3] [expr {$east_lane_x + $snl_width}] $row_b_y MX \
+  [dict get $lane_snl 2] $row_b_west_x $row_b_y MX \
+  [dict get $lane_mem 2] [expr {$row_b_west_x + $snl_width}] $row_b_y MX \
+  [dict get $lane_snl 3] $row_b_east_x $row_b_y MX \
+  [dict get $lane_mem 3] [expr {$row_b_east_x + $snl_width}] $row_b_y MX \
   [dict get $lane_snl estimator] $row_c_x $row_c_y MX \
   [dict get $lane_mem estimator] [expr {$row_c_x + $snl_width}] $row_c_y MX \
   [lindex $history 0] $history_x $row_d_y MX \
@@ -236,6 +249,13 @@ foreach {ports x low high} $port_regions {
     }
   }
   puts "floorplan: [$region getName] holds $members registers and the buffers and inverters ahead of their pins"
+}
+
+# The 140 MHz grade takes release 1.5's pins as they stand, so that the chip
+# takes either grade without a change.
+if {[setting FLOW_GRADE 120] == 140} {
+  source $flow_dir/release_1_5_pins.tcl
+  return
 }
 
 # pins by interface, level with the port flops

@@ -2,6 +2,14 @@ set stage_input floorplan.def
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
 
+# The 140 MHz grade places with each macro clocked its planned offset early,
+# as a clock latency on its clock pins; the tree stage builds the offsets and
+# its session never sets the latencies.
+if {[setting FLOW_GRADE 120] == 140} {
+  source $flow_dir/macro_clocks.tcl
+  macro_clock_latencies
+}
+
 # macro read data go straight into their flops, with no repair buffer between
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -36,7 +44,19 @@ source $flow_dir/regions.tcl
 # registers' regions.
 buffer_ports -outputs
 source $flow_dir/join_regions.tcl
+if {[setting FLOW_GRADE 120] == 140} {
+  set data_registers [macro_data_registers]
+  foreach register $data_registers {
+    $register setPlacementStatus FIRM
+  }
+  puts "place: [llength $data_registers] macro data-out registers beside their pins"
+}
 global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -density $placement_density
+if {[setting FLOW_GRADE 120] == 140} {
+  foreach register $data_registers {
+    $register setPlacementStatus PLACED
+  }
+}
 reset_tree_settle
 
 # Long nets are cut at 800 um. An unbuffered net of 1.5 mm from a lane to a
