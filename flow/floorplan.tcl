@@ -87,17 +87,20 @@ set row_d_y 0.0
 set history_x 270.0
 set capture_x [expr {$core_width - $band_width - $halo_x - 2 * $capture_width}]
 
-# The 140 MHz grade opens the gap between lane 2's and lane 3's tables in row
-# B from 200 to 464 um. Global routes of release 1.4 overflowed at the gap's
-# corners, where the nets from the middle band turn into it beside the
-# tables' pins. Lane 3 stands at the east edge of the core, below the
-# converter band, and lane 2 keeps 40 um to the west edge for the lowest
-# sequencer pins, which sit level with the top of row B.
+# The 140 MHz grade sets row B's tables and the estimator's on the global
+# router's 7.2 um grid of gcells. A macro edge that covers part of a gcell
+# takes part of its capacity for the tracks that pass beside the macro:
+# release 1.4's route overflowed at the gap in row B, where lane 2's east
+# edge covered 4.64 um of its gcell and lane 3's west edge 4.16 um. Here the
+# gap's edges and the pin edges cover at most 0.6 um, with the gap kept at
+# 200 um; a gap of 464 um, with lane 3 at the core's east edge, overflowed
+# by 142 tracks along lane 2's east edge.
 set row_b_west_x $lane_row_x
 set row_b_east_x $east_lane_x
 if {[setting FLOW_GRADE 120] == 140} {
-  set row_b_west_x 40.0
-  set row_b_east_x [expr {$core_width - $lane_width}]
+  set row_b_west_x [expr {158.0 - $margin_x}]
+  set row_b_east_x [expr {1446.7 - $margin_x}]
+  set row_c_y [expr {$row_c_y - 2.0}]
 }
 
 # pin edge faces the channel: R0 south, MX north
@@ -126,6 +129,34 @@ foreach {name x y orient} $macro_places {
 
 # halos: wider at the row ends, narrow at the pin edges to keep data-out flops close
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# The 140 MHz grade keeps cells off a square beside each corner of a macro,
+# where the routes that pass a macro turn; repair buffers placed there took
+# the last track of the gcells at the corners of the gap in row B and of
+# the estimator's tables.
+if {[setting FLOW_GRADE 120] == 140} {
+  set corner_keepout 40.0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach x [list [expr {[$box xMin] - $corner_keepout * $dbu}] [$box xMax]] {
+      foreach y [list [expr {[$box yMin] - $corner_keepout * $dbu}] [$box yMax]] {
+        set core [$block getCoreArea]
+        set x0 [expr {max(round($x), [$core xMin])}]
+        set y0 [expr {max(round($y), [$core yMin])}]
+        set x1 [expr {min(round($x + $corner_keepout * $dbu), [$core xMax])}]
+        set y1 [expr {min(round($y + $corner_keepout * $dbu), [$core yMax])}]
+        if {$x1 <= $x0 || $y1 <= $y0} {
+          continue
+        }
+        set keepout [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+        $keepout setSoft
+      }
+    }
+  }
+}
 
 # port flops in the bands at the height of the channel that they serve: codes
 # enter channel AB from the west, corrected codes leave it to the east, and the

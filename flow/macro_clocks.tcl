@@ -75,21 +75,23 @@ proc new_clock_buffer {name master x y} {
   return $inst
 }
 
-# place beside a macro's clock pins, outside its halo
+# Place beside a macro's clock pins, outside its halo. The pins stand on the
+# macro's pin edge, its south side in R0 and its north side in MX; their
+# places come from the macro's view, since a detached pin has no place.
 proc macro_clock_spot {inst} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
   set xs {}
   foreach iterm [macro_clock_iterms $inst] {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
+    set pin_box [[$iterm getMTerm] getBBox]
+    lappend xs [expr {[$box xMin] + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
   }
-  set box [$inst getBBox]
   set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
   set gap [expr {12.0 * $units}]
-  if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
-    set y [expr {[$box yMin] - $gap - 4.0 * $units}]
-  } else {
-    set y [expr {[$box yMax] + $gap}]
+  switch [$inst getOrient] {
+    R0 { set y [expr {[$box yMin] - $gap - 4.0 * $units}] }
+    MX { set y [expr {[$box yMax] + $gap}] }
+    default { error "macro clocks: [$inst getName] stands [$inst getOrient]" }
   }
   return [list $x $y]
 }
@@ -234,11 +236,13 @@ proc macro_clock_arrival {inst} {
   return [tcl::mathfunc::max {*}$times]
 }
 
-# Each macro is delayed to its planned offset by delay cells ahead of its
-# driver. Each cell added is the largest of the list that keeps the macro no
-# more than half the plan's tolerance behind its plan; cells are added while
-# the macro is more than that ahead of it. A macro later than its plan stays
-# as it is, and the clock report fails it.
+# The tree is drawn to clock every macro its planned offset ahead, and a
+# macro more than the plan's tolerance ahead of that on estimated wires is
+# delayed by cells ahead of its driver. Each cell added is the largest of the
+# list that keeps the macro no more than half the tolerance behind its plan.
+# A macro later than its plan stays as it is, and the clock report fails it.
+# Routed wires add more to the macro tree's long nets than the estimate
+# does: a macro brought to its plan here came out 0.25 ns behind it.
 proc macro_clock_tune {drivers} {
   set block [ord::get_db_block]
   set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
@@ -250,7 +254,7 @@ proc macro_clock_tune {drivers} {
     set stage 0
     while {$stage < 8} {
       set offset [expr {[macro_capture_arrival $inst] - [macro_clock_arrival $inst]}]
-      if {$offset - $plan <= $margin} {
+      if {$offset - $plan <= ($stage ? $margin : $::macro_clock_offset_tolerance)} {
         break
       }
       incr stage

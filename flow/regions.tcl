@@ -44,6 +44,16 @@ proc fan_in_cells {registers} {
 
 # registers by unit, from the hierarchy kept in their names
 set groups [dict create lanes_west {} lanes_east {} record_buffers {} bist {} other {}]
+
+# The 140 MHz grade keeps the ring_clk registers in the middle band's west
+# end, near the ring's pins, so that the ring_clk tree comes out short enough
+# to be brought to release 1.5's insertion; left free, they were placed as
+# far as 1.6 mm from the ring_clk pin, and the tree took 0.3 ns longer.
+set ring_region [expr {[setting FLOW_GRADE 120] == 140}]
+set ring_clock_net [[$block findBTerm ring_clk] getNet]
+if {$ring_region} {
+  dict set groups ring {}
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
     continue
@@ -55,6 +65,8 @@ foreach inst [$block getInsts] {
     set group record_buffers
   } elseif {[string match u_bist.* $name]} {
     set group bist
+  } elseif {$ring_region && [$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] eq $ring_clock_net} {
+    set group ring
   } elseif {[$inst getRegion] ne "NULL"} {
     set group [[$inst getRegion] getName]
   } else {
@@ -87,6 +99,9 @@ if {[$block findRegion lanes_west] eq "NULL"} {
     lanes_east [list $lane_split $channel_ab_low [expr {$core_width - $band_width}] $row_a_y] \
     record_buffers [list $band_width $buffer_height [expr {$core_width - $band_width}] $row_c_y] \
     bist [list [expr {$core_width / 2 - 150}] [expr {$middle_centre - 75}] [expr {$core_width / 2 + 150}] [expr {$middle_centre + 75}]]]
+  if {$ring_region} {
+    dict set region_boxes ring [list $band_width [expr {$row_c_y + 20}] [expr {$row_c_x - 40}] [expr {$row_b_y - 60}]]
+  }
   dict for {group box} $region_boxes {
     lassign $box x0 y0 x1 y1
     set region [odb::dbRegion_create $block $group]
