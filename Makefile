@@ -77,9 +77,56 @@ ECO_SPARE_SCRIPTS := $(ECO_PATCH) scripts/eco_map.py scripts/netlist_logic.py fl
 ECO_RELEASE_DIR := $(BUILD)/release-$(ECO_RELEASE)
 ECO_RELEASE_DB := $(ECO_RELEASE_DIR)/$(TOP)-$(ECO_RELEASE).odb
 
-# the release whose final layout and netlist the checks take (make RELEASE=1.4 views)
-RELEASE := $(ECO_RELEASE)
-ifeq ($(RELEASE),$(ECO_RELEASE))
+# Release 1.6 is the 140 MHz grade of release 1.5's RTL, laid out anew by the
+# same flow scripts with FLOW_GRADE set, inside release 1.5's outline, pins
+# and supply taps. A script that only the grade reads goes in its lists alone.
+GRADE_RELEASE := 1.6
+GRADE := 140
+GRADE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_$(GRADE).json"))["files"]))')
+GRADE_SDC_FILES := $(addprefix constraints/$(TOP)_,$(GRADE)_bist.sdc $(GRADE)_converter.sdc $(GRADE)_func.sdc $(GRADE)_shift.sdc common.sdc)
+GRADE_FUNC_SDC := constraints/$(TOP)_$(GRADE)_func.sdc
+SYNTH16_DIR := $(BUILD)/synth-$(GRADE_RELEASE)
+FLOW16_DIR := $(BUILD)/flow-$(GRADE_RELEASE)
+NETLIST16 := $(SYNTH16_DIR)/$(TOP).v
+FLOORPLAN16_DEF := $(FLOW16_DIR)/floorplan.def
+PLACED16_DEF := $(FLOW16_DIR)/placed.def
+PLACED16_NETLIST := $(FLOW16_DIR)/placed.v
+CTS16_DB := $(FLOW16_DIR)/cts.odb
+ROUTED16_DB := $(FLOW16_DIR)/routed.odb
+FINAL16_DB := $(FLOW16_DIR)/final.odb
+FINAL16_DEF := $(FLOW16_DIR)/final.def
+FINAL16_NETLIST := $(FLOW16_DIR)/final.v
+FINAL16_GDS := $(FLOW16_DIR)/final.gds
+FLOW16_ENV = FLOW_GRADE=$(GRADE) NETLIST=$(CURDIR)/$(NETLIST16) SDC_FILE=$(CURDIR)/$(GRADE_FUNC_SDC) RESULTS_DIR=$(CURDIR)/$(FLOW16_DIR)
+FLOORPLAN16_SCRIPTS := $(FLOORPLAN_SCRIPTS) flow/macro_clock_plan.tcl
+PLACE16_SCRIPTS := $(PLACE_SCRIPTS) flow/macro_clock_plan.tcl
+CTS16_SCRIPTS := $(CTS_SCRIPTS) flow/macro_clock_plan.tcl
+ROUTE16_SCRIPTS := $(ROUTE_SCRIPTS) flow/macro_clock_plan.tcl
+ECO16_SCRIPTS := $(ECO_SCRIPTS) flow/macro_clock_plan.tcl
+GRADE_RELEASE_DIR := $(BUILD)/release-$(GRADE_RELEASE)
+GRADE_RELEASE_DB := $(GRADE_RELEASE_DIR)/$(TOP)-$(GRADE_RELEASE).odb
+
+# the release whose final layout and netlist the checks take (make RELEASE=1.5 views)
+RELEASE := $(GRADE_RELEASE)
+ifeq ($(RELEASE),$(GRADE_RELEASE))
+SIGNOFF_CONFIG := signoff/$(TOP)_$(GRADE).toml
+LAYOUT_DIR := $(FLOW16_DIR)
+LAYOUT_DB := $(FINAL16_DB)
+LAYOUT_DEF := $(FINAL16_DEF)
+LAYOUT_NETLIST := $(FINAL16_NETLIST)
+LAYOUT_GDS := $(FINAL16_GDS)
+RELEASE_DB := $(GRADE_RELEASE_DB)
+# the grade starts from release 1.5's kept layout, which its sign-off freezes
+RELEASE_BUILD := $(FINAL_GDS) $(BASE_RELEASE_DB) equiv-base $(NETLIST15) $(ECO_GDS) equiv $(ECO_RELEASE_DB) \
+                 $(FINAL16_GDS) equiv16 $(GRADE_RELEASE_DB)
+RELEASE_SDC_FILES := $(GRADE_SDC_FILES)
+RELEASE_PLACED_DEF := $(PLACED16_DEF)
+VIEWS_CONFIG := $(SIGNOFF_CONFIG)
+VIEWS_DIR := $(BUILD)/views-$(GRADE_RELEASE)
+SEARCH_OUT := $(BUILD)/signoff/search-$(GRADE_RELEASE)
+DECAP_DIR := $(BUILD)/decap-$(GRADE_RELEASE)
+EM_NOTE := doc/ir_em_note_$(GRADE).rst
+else ifeq ($(RELEASE),$(ECO_RELEASE))
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 LAYOUT_DIR := $(ECO_DIR)
 LAYOUT_DB := $(ECO_DB)
@@ -88,6 +135,9 @@ LAYOUT_NETLIST := $(ECO_NETLIST)
 LAYOUT_GDS := $(ECO_GDS)
 RELEASE_DB := $(ECO_RELEASE_DB)
 RELEASE_BUILD := $(FINAL_GDS) $(BASE_RELEASE_DB) equiv-base $(NETLIST15) $(ECO_GDS) equiv $(ECO_RELEASE_DB)
+RELEASE_SDC_FILES := $(SDC_FILES)
+RELEASE_PLACED_DEF := $(PLACED_DEF)
+VIEWS_CONFIG := signoff/$(TOP).toml
 VIEWS_DIR := $(BUILD)/views
 SEARCH_OUT := $(BUILD)/signoff/search
 DECAP_DIR := $(BUILD)/decap
@@ -101,22 +151,33 @@ LAYOUT_NETLIST := $(FINAL_NETLIST)
 LAYOUT_GDS := $(FINAL_GDS)
 RELEASE_DB := $(BASE_RELEASE_DB)
 RELEASE_BUILD := $(FINAL_GDS) $(BASE_RELEASE_DB) equiv-base
+RELEASE_SDC_FILES := $(SDC_FILES)
+RELEASE_PLACED_DEF := $(PLACED_DEF)
+# the abstract takes release 1.5's taps, which are release 1.4's
+VIEWS_CONFIG := signoff/$(TOP).toml
 VIEWS_DIR := $(BUILD)/views-$(BASE_RELEASE)
 SEARCH_OUT := $(BUILD)/signoff/search-$(BASE_RELEASE)
 DECAP_DIR := $(BUILD)/decap-$(BASE_RELEASE)
 # doc/ir_em_note.rst holds the figures of release 1.5
 EM_NOTE := $(FLOW_DIR)/reports/ir_em_note.rst
 else
-$(error RELEASE is $(ECO_RELEASE) or $(BASE_RELEASE), not $(RELEASE))
+$(error RELEASE is $(GRADE_RELEASE), $(ECO_RELEASE) or $(BASE_RELEASE), not $(RELEASE))
 endif
 SIGNOFF_OUT := $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+# the core clock's period in the release's functional constraints, for the checks that run a clock
+CLK_PERIOD := $(shell sed -n 's/^set clk_period \([0-9.]*\)$$/\1/p' $(filter %_func.sdc,$(RELEASE_SDC_FILES)))
+ifeq ($(CLK_PERIOD),)
+$(error no clk_period in the functional constraints of release $(RELEASE))
+endif
 LAYOUT_ENV = RESULTS_DIR=$(CURDIR)/$(LAYOUT_DIR) PARASITICS_DIR=$(CURDIR)/$(SIGNOFF_OUT)/parasitics
 
 .PHONY: all synth floorplan place cts route eco gds flow sum-check synth15 eco15 gds15 release-db rtl-diff rtl-patch spare-record masks \
+        synth16 floorplan16 place16 cts16 route16 eco16 gds16 flow16 supply-straps \
         decap-report doc-converter picture doc-picture clock-report reset-tree clock-trunk em-check signoff-search views spares \
         scan-sim reset-sim bist-sim clip-sim netlist-sims selftest \
-        equiv equiv-base equiv-synth equiv-synth15 bench model early check-targets liberty-compare preflight preflight-ci \
-        ci ci-signoff signoff signoff-1.4 signoff-checks signoff-run versions clean FORCE
+        equiv equiv-base equiv-synth equiv-synth15 equiv16 equiv-synth16 bench model early check-targets liberty-compare preflight \
+        preflight-ci ci ci-signoff early-1.5 check-targets-1.5 ci-signoff-1.5 signoff signoff-1.5 signoff-1.4 signoff-checks signoff-run \
+        versions clean FORCE
 
 all: gds
 
@@ -159,23 +220,34 @@ $(eval $(call stamp,equiv-synth,$(EQUIV_RUN),tools/equiv.sh $(BASE_RTL_FILES) $(
 $(eval $(call stamp,equiv-synth15,$(EQUIV_RUN),tools/equiv.sh $(RTL_FILES) $(NETLIST15)))
 $(eval $(call stamp,equiv,$(EQUIV_RUN),tools/equiv.sh $(RTL_FILES) $(NETLIST15) $(ECO_NETLIST)))
 $(eval $(call stamp,bench,verilator $(BENCH_TESTS),$(RTL_FILES) $(BENCH_FILES) tb/sram_models.sv))
-$(eval $(call stamp,views-$(RELEASE),$(PNR_RUN),$(VIEW_SCRIPTS) signoff/$(TOP).toml $(SDC_FILES) $(LAYOUT_DB)))
+$(eval $(call stamp,views-$(RELEASE),$(PNR_RUN),$(VIEW_SCRIPTS) $(VIEWS_CONFIG) $(RELEASE_SDC_FILES) $(LAYOUT_DB)))
+
+# the grade's stages
+$(eval $(call stamp,synth16,$(SYNTH_RUN),tools/synth.tcl tools/tools.mk $(GRADE_SDC_FILES) $(GRADE_RTL_FILES)))
+$(eval $(call stamp,floorplan16,FLOW_GRADE=$(GRADE) $(PNR_RUN),$(FLOORPLAN16_SCRIPTS) $(GRADE_SDC_FILES) $(NETLIST16)))
+$(eval $(call stamp,place16,FLOW_GRADE=$(GRADE) $(PNR_RUN),$(PLACE16_SCRIPTS) $(GRADE_SDC_FILES) $(FLOORPLAN16_DEF)))
+$(eval $(call stamp,cts16,FLOW_GRADE=$(GRADE) $(PNR_RUN),$(CTS16_SCRIPTS) $(GRADE_SDC_FILES) $(PLACED16_DEF)))
+$(eval $(call stamp,route16,FLOW_GRADE=$(GRADE) $(PNR_RUN),$(ROUTE16_SCRIPTS) $(GRADE_SDC_FILES) $(CTS16_DB)))
+$(eval $(call stamp,eco16,FLOW_GRADE=$(GRADE) $(PNR_RUN),$(ECO16_SCRIPTS) $(GRADE_SDC_FILES) $(ROUTED16_DB)))
+$(eval $(call stamp,gds16,python3,scripts/merge_gds.py $(FINAL16_DEF)))
+$(eval $(call stamp,equiv-synth16,$(EQUIV_RUN),tools/equiv.sh $(GRADE_RTL_FILES) $(NETLIST16)))
+$(eval $(call stamp,equiv16,$(EQUIV_RUN),tools/equiv.sh $(GRADE_RTL_FILES) $(NETLIST16) $(FINAL16_NETLIST)))
 
 # synthesis at the slow corner, with a cell count
 synth: $(NETLIST)
 	@cat $(SYNTH_DIR)/cell_count.txt
 	@grep -E '^(worst|total negative) slack' $(SYNTH_DIR)/results.txt
 
-# one recipe for both releases: output folder, then the RTL files
+# one recipe for every release: output folder, RTL files, then constraints
 define synthesize
 rm -rf $(1)
 mkdir -p $(1)
-$(SYNTH_RUN) $(1) $(FUNC_SDC) $(TOP) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+$(SYNTH_RUN) $(1) $(3) $(TOP) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 grep -E '$(SYNTH_NOTES)' $(1)/synth.log || true
 endef
 
 $(NETLIST): $(STAMPS)/synth.sha
-	$(call synthesize,$(SYNTH_DIR),$(BASE_RTL_FILES))
+	$(call synthesize,$(SYNTH_DIR),$(BASE_RTL_FILES),$(FUNC_SDC))
 
 # synthesis of release 1.5's RTL, which the change on the spare cells maps
 synth15: $(NETLIST15)
@@ -183,7 +255,7 @@ synth15: $(NETLIST15)
 	@grep -E '^(worst|total negative) slack' $(SYNTH15_DIR)/results.txt
 
 $(NETLIST15): $(STAMPS)/synth15.sha
-	$(call synthesize,$(SYNTH15_DIR),$(RTL_FILES))
+	$(call synthesize,$(SYNTH15_DIR),$(RTL_FILES),$(FUNC_SDC))
 
 # floorplan, scan flops and power grid
 floorplan: $(FLOORPLAN_DEF)
@@ -240,17 +312,18 @@ $(BASE_SUM_PASS): $(FINAL_DEF) $(STAMPS)/sum-check.sha
 	touch $@
 
 # A release's final database, layout, netlist, GDS and constraints under its
-# name, with their sums, for a metal-only change on the spare cells. Its
-# arguments are the database, DEF, netlist and GDS; the database is copied last.
+# name, with their sums, for a metal-only change on the spare cells or a
+# grade's frozen start. Its arguments are the database, DEF, netlist, GDS and
+# constraints; the database is copied last.
 define keep_release
 rm -rf $(@D)
 mkdir -p $(@D)
 cp $(2) $(basename $@).def
 cp $(3) $(basename $@).v
 cp $(4) $(basename $@).gds
-cp $(SDC_FILES) $(@D)/
+cp $(5) $(@D)/
 cp $(1) $@.new
-cd $(@D) && sha256sum $(basename $(@F)).{def,v,gds} $(notdir $(SDC_FILES)) > $(basename $(@F)).sha256
+cd $(@D) && sha256sum $(basename $(@F)).{def,v,gds} $(notdir $(5)) > $(basename $(@F)).sha256
 mv $@.new $@
 cd $(@D) && sha256sum $(@F) >> $(basename $(@F)).sha256
 cat $(basename $@).sha256
@@ -259,10 +332,13 @@ endef
 release-db: $(RELEASE_DB)
 
 $(BASE_RELEASE_DB): $(BASE_SUM_PASS) $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
-	$(call keep_release,$(FINAL_DB),$(FINAL_DEF),$(FINAL_NETLIST),$(FINAL_GDS))
+	$(call keep_release,$(FINAL_DB),$(FINAL_DEF),$(FINAL_NETLIST),$(FINAL_GDS),$(SDC_FILES))
 
 $(ECO_RELEASE_DB): $(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS)
-	$(call keep_release,$(ECO_DB),$(ECO_DEF),$(ECO_NETLIST),$(ECO_GDS))
+	$(call keep_release,$(ECO_DB),$(ECO_DEF),$(ECO_NETLIST),$(ECO_GDS),$(SDC_FILES))
+
+$(GRADE_RELEASE_DB): $(FINAL16_DB) $(FINAL16_DEF) $(FINAL16_NETLIST) $(FINAL16_GDS)
+	$(call keep_release,$(FINAL16_DB),$(FINAL16_DEF),$(FINAL16_NETLIST),$(FINAL16_GDS),$(GRADE_SDC_FILES))
 
 # release 1.5: the changed logic mapped onto free spare cells of release 1.4's
 # final database, then wired on the metal layers alone
@@ -293,6 +369,59 @@ masks: $(ECO_GDS) $(BASE_RELEASE_DB)
 	mkdir -p $(ECO_DIR)/reports
 	python3 scripts/mask_diff.py --before $(BASE_RELEASE_DIR)/$(TOP)-$(BASE_RELEASE).gds --after $(ECO_GDS) --top $(TOP) \
 	  --before-def $(BASE_RELEASE_DEF) --after-def $(ECO_DEF) --rst $(ECO_DIR)/reports/masks.rst
+
+# release 1.6: release 1.5's RTL synthesized at the grade's period, then every
+# stage of the base flow with the grade's constraints, into its own folder
+synth16: $(NETLIST16)
+	@cat $(SYNTH16_DIR)/cell_count.txt
+	@grep -E '^(worst|total negative) slack' $(SYNTH16_DIR)/results.txt
+
+$(NETLIST16): $(STAMPS)/synth16.sha
+	$(call synthesize,$(SYNTH16_DIR),$(GRADE_RTL_FILES),$(GRADE_FUNC_SDC))
+
+floorplan16: $(FLOORPLAN16_DEF)
+
+$(FLOORPLAN16_DEF): $(NETLIST16) $(STAMPS)/floorplan16.sha
+	mkdir -p $(FLOW16_DIR)
+	$(FLOW16_ENV) $(PNR_RUN) -log $(FLOW16_DIR)/floorplan.log flow/run_floorplan.tcl > /dev/null
+
+place16: $(PLACED16_DEF)
+
+$(PLACED16_DEF) $(PLACED16_NETLIST) &: $(FLOORPLAN16_DEF) $(STAMPS)/place16.sha
+	$(FLOW16_ENV) $(PNR_RUN) -log $(FLOW16_DIR)/place.log flow/run_place.tcl > /dev/null
+	grep -E '^place ' $(FLOW16_DIR)/place.log
+
+cts16: $(CTS16_DB)
+
+$(CTS16_DB): $(PLACED16_DEF) $(STAMPS)/cts16.sha
+	$(FLOW16_ENV) $(PNR_RUN) -log $(FLOW16_DIR)/cts.log flow/cts.tcl > /dev/null
+	grep -E '^cts ' $(FLOW16_DIR)/cts.log
+
+route16: $(ROUTED16_DB)
+
+$(ROUTED16_DB): $(CTS16_DB) $(STAMPS)/route16.sha
+	$(FLOW16_ENV) $(PNR_RUN) -log $(FLOW16_DIR)/route.log flow/route.tcl > /dev/null
+	grep -E '^(global_route|repair|route)[ :]' $(FLOW16_DIR)/route.log
+
+eco16: $(FINAL16_DB)
+
+$(FINAL16_DB) $(FINAL16_DEF) $(FINAL16_NETLIST) &: $(ROUTED16_DB) $(STAMPS)/eco16.sha
+	$(FLOW16_ENV) $(PNR_RUN) -log $(FLOW16_DIR)/eco.log flow/eco.tcl > /dev/null
+	grep -E '^(routed|eco|final)[ :]' $(FLOW16_DIR)/eco.log
+
+gds16: $(FINAL16_GDS)
+
+flow16: $(FINAL16_GDS)
+
+$(FINAL16_GDS): $(FINAL16_DEF) $(STAMPS)/gds16.sha
+	python3 scripts/merge_gds.py $(FINAL16_DEF) $@ --top $(TOP)
+
+# The grade's TopMetal1 under each of the chip's taps, and the taps of its
+# sign-off configuration, must be release 1.5's, since the chip's TopMetal2
+# lands on them where it did.
+supply-straps: $(LAYOUT_GDS) $(ECO_RELEASE_DB)
+	python3 scripts/mask_diff.py --before $(ECO_RELEASE_DIR)/$(TOP)-$(ECO_RELEASE).gds --after $(LAYOUT_GDS) --top $(TOP) \
+	  --taps signoff/$(TOP).toml $(SIGNOFF_CONFIG) --layer TopMetal1
 
 # the RTL change of release 1.5, file by file
 RTL_DIFF := eco/release_1_5_rtl.diff
@@ -394,7 +523,7 @@ clip-sim: $(SIM_NETLIST)
 	$(NETLIST_SIM_ENV) scripts/clip_netlist.sh $(SIM_NETLIST)
 
 netlist-sims:
-	@failed=0; for run in scan-sim reset-sim bist-sim $(if $(filter $(ECO_RELEASE),$(RELEASE)),clip-sim); do $(MAKE) --no-print-directory $$run || failed=1; done; exit $$failed
+	@failed=0; for run in scan-sim reset-sim bist-sim $(if $(filter-out $(BASE_RELEASE),$(RELEASE)),clip-sim); do $(MAKE) --no-print-directory $$run || failed=1; done; exit $$failed
 
 # hand-off views: the layout, abstract, Liberty and parasitics per corner, the
 # netlists and the constraints per mode, each read back against the database
@@ -402,7 +531,8 @@ views: $(VIEWS_DIR)/passed
 
 # The views are built, then read back; the self-test needs only the first.
 # flow/views.tcl reads final.odb and final.def in RESULTS_DIR, so the release's
-# files are linked there under those names.
+# files are linked there under those names, and takes the release's
+# constraints from model_sdc, where each mode's file finds those it sources.
 $(VIEWS_DIR)/built: $(LAYOUT_DB) $(LAYOUT_DEF) $(LAYOUT_NETLIST) $(LAYOUT_GDS) $(STAMPS)/views-$(RELEASE).sha
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/work/model_sdc $(VIEWS_DIR)/work/layout
@@ -410,7 +540,7 @@ $(VIEWS_DIR)/built: $(LAYOUT_DB) $(LAYOUT_DEF) $(LAYOUT_NETLIST) $(LAYOUT_GDS) $
 	ln -s $(CURDIR)/$(LAYOUT_DEF) $(VIEWS_DIR)/work/layout/final.def
 	cp $(LAYOUT_GDS) $(VIEWS_DIR)/$(TOP).gds
 	cp $(LAYOUT_NETLIST) $(VIEWS_DIR)/$(TOP).v
-	cp $(SDC_FILES) $(VIEWS_DIR)/work/model_sdc/
+	cp $(RELEASE_SDC_FILES) $(VIEWS_DIR)/work/model_sdc/
 	sed -i '/^set_driving_cell/d' $(VIEWS_DIR)/work/model_sdc/$(TOP)_common.sdc
 	for corner in $(CORNERS); do \
 	  start=$$(date +%s); \
@@ -456,8 +586,8 @@ liberty-compare:
 	  | grep -E '^(summary|  FAIL)'
 	@echo "report in $(BUILD)/liberty_compare.txt"
 
-# equivalence with the RTL: release 1.5's final netlist, release 1.4's placed
-# one, and each release's synthesized one
+# equivalence with the RTL: the final netlists of releases 1.5 and 1.6,
+# release 1.4's placed one, and each release's synthesized one
 equiv: $(BUILD)/equiv/eco.pass
 
 equiv-base: $(BUILD)/equiv/placed.pass
@@ -465,6 +595,10 @@ equiv-base: $(BUILD)/equiv/placed.pass
 equiv-synth: $(BUILD)/equiv/synth.pass
 
 equiv-synth15: $(BUILD)/equiv/synth15.pass
+
+equiv16: $(BUILD)/equiv/final16.pass
+
+equiv-synth16: $(BUILD)/equiv/synth16.pass
 
 $(BUILD)/equiv/eco.pass: $(ECO_NETLIST) $(NETLIST15) $(STAMPS)/equiv.sha
 	$(EQUIV_RUN) $(BUILD)/equiv/eco $(ECO_NETLIST) $(SYNTH15_DIR)/stages $(TOP) $(RTL_FILES)
@@ -480,6 +614,14 @@ $(BUILD)/equiv/synth.pass: $(NETLIST) $(STAMPS)/equiv-synth.sha
 
 $(BUILD)/equiv/synth15.pass: $(NETLIST15) $(STAMPS)/equiv-synth15.sha
 	$(EQUIV_RUN) $(BUILD)/equiv/synth15 $(NETLIST15) $(SYNTH15_DIR)/stages $(TOP) $(RTL_FILES)
+	touch $@
+
+$(BUILD)/equiv/final16.pass: $(FINAL16_NETLIST) $(NETLIST16) $(STAMPS)/equiv16.sha
+	$(EQUIV_RUN) $(BUILD)/equiv/final16 $(FINAL16_NETLIST) $(SYNTH16_DIR)/stages $(TOP) $(GRADE_RTL_FILES)
+	touch $@
+
+$(BUILD)/equiv/synth16.pass: $(NETLIST16) $(STAMPS)/equiv-synth16.sha
+	$(EQUIV_RUN) $(BUILD)/equiv/synth16 $(NETLIST16) $(SYNTH16_DIR)/stages $(TOP) $(GRADE_RTL_FILES)
 	touch $@
 
 # testbench runs in Verilator, with the kit's behavioural SRAM cores inside the bench's macro models
@@ -521,13 +663,13 @@ $(BENCH_DIR)/passed: $(STAMPS)/bench.sha
 model:
 	python3 -m pytest -q tests/test_model.py
 
-# constraints and taps of the placed layout, and the floorplan and scan targets
-early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+# constraints and taps of the release's placed layout, and the floorplan and scan targets
+early: $(RELEASE_PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(RELEASE_PLACED_DEF)
 
 # on the placed layout, and on the final one once there is one
-check-targets: $(PLACED_DEF)
-	@failed=0; for def in $(PLACED_DEF) $(wildcard $(LAYOUT_DEF)); do \
+check-targets: $(RELEASE_PLACED_DEF)
+	@failed=0; for def in $(RELEASE_PLACED_DEF) $(wildcard $(LAYOUT_DEF)); do \
 	  log=$$(dirname $$def)/check_targets_$$(basename $$def .def).log; \
 	  echo "check-targets on $$def"; \
 	  CHECK_DEF=$(CURDIR)/$$def $(PNR_RUN) -log $$log scripts/check_floorplan.tcl > /dev/null || failed=1; \
@@ -537,10 +679,16 @@ check-targets: $(PLACED_DEF)
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
-# what CI runs on every landing: each step runs even after another has failed,
+# release 1.5's checks among the grade's in CI
+early-1.5 check-targets-1.5 ci-signoff-1.5:
+	@$(MAKE) --no-print-directory RELEASE=$(ECO_RELEASE) $(@:-$(ECO_RELEASE)=)
+
+# What CI runs on every landing: each step runs even after another has failed,
 # once the preflight check has found what they need. It has no layout of
-# release 1.5, so its equivalence step is the base flow's placed netlist.
-CI_STEPS := ci-signoff model rtl-patch synth synth15 equiv-synth15 place equiv-base early check-targets
+# release 1.5, so its equivalence step is the base flow's placed netlist, and
+# the grade's is its synthesized one.
+CI_STEPS := ci-signoff-1.5 model rtl-patch synth synth15 equiv-synth15 place equiv-base early-1.5 check-targets-1.5 \
+            ci-signoff synth16 equiv-synth16 place16 early check-targets
 
 ci:
 	@if ! $(MAKE) --no-print-directory preflight-ci; then echo "ci preflight: FAIL"; echo "0 passed, 1 failed"; exit 1; fi
@@ -556,14 +704,33 @@ ci:
 
 # The whole flow from a clean build, then every sign-off check and the
 # project's own checks of the final layout and netlist. Release 1.5's build
-# runs release 1.4's first, which must give release 1.4's DEF.
+# runs release 1.4's first, which must give release 1.4's DEF, and the grade's
+# runs both before its own.
 PROJECT_CHECKS := check-targets scan-sim reset-sim bist-sim clock-report reset-tree clock-trunk em-check views selftest
 ifeq ($(RELEASE),$(ECO_RELEASE))
 PROJECT_CHECKS += clip-sim spare-record masks
+else ifeq ($(RELEASE),$(GRADE_RELEASE))
+PROJECT_CHECKS := check-targets scan-sim reset-sim bist-sim clip-sim clock-report reset-tree clock-trunk em-check views selftest \
+                  supply-straps
+endif
+
+# The checks read the release's clock period, and the grade's checks its
+# FLOW_GRADE as its flow does, from the environment; private keeps them from
+# the stages that a check may rebuild first.
+scan-sim reset-sim bist-sim clip-sim selftest: private export CLK_PERIOD := $(CLK_PERIOD)
+ifeq ($(RELEASE),$(GRADE_RELEASE))
+$(PROJECT_CHECKS) decap-report $(VIEWS_DIR)/built: private export FLOW_GRADE := $(GRADE)
+# release 1.5's mean clock insertion (ns), which the grade must keep within the tolerance
+clock-report selftest: private export CLOCK_REPORT_PLAN := flow/macro_clock_plan.tcl
+clock-report selftest: private export CLOCK_REPORT_INSERTION := clk slow 2.499 typ 1.563 fast 1.027 ring_clk slow 0.966 typ 0.617 fast 0.424
+clock-report selftest: private export CLOCK_REPORT_INSERTION_TOLERANCE := 0.050
 endif
 
 signoff: preflight
 	@$(MAKE) --no-print-directory signoff-checks
+
+signoff-1.5: preflight
+	@$(MAKE) --no-print-directory RELEASE=$(ECO_RELEASE) signoff-checks
 
 signoff-1.4: preflight
 	@$(MAKE) --no-print-directory RELEASE=$(BASE_RELEASE) signoff-checks
@@ -587,4 +754,5 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(SYNTH15_DIR) $(FLOW_DIR) $(ECO_DIR) $(BUILD)/views $(BUILD)/views-$(BASE_RELEASE) $(BUILD)/equiv $(BENCH_DIR) $(STAMPS)
+	rm -rf $(SYNTH_DIR) $(SYNTH15_DIR) $(FLOW_DIR) $(ECO_DIR) $(SYNTH16_DIR) $(FLOW16_DIR) $(BUILD)/views $(BUILD)/views-$(BASE_RELEASE) \
+	  $(BUILD)/views-$(GRADE_RELEASE) $(BUILD)/equiv $(BENCH_DIR) $(STAMPS)
