@@ -24,6 +24,9 @@ fi
 [ -f "$netlist" ] || finish fail "netlist $netlist not found"
 [ -n "${NETLIST_SIM:-}" ] || finish fail "NETLIST_SIM is not set (the simulator command)"
 [ -n "${PDK_ROOT:-}" ] || finish fail "PDK_ROOT is not set"
+# the core clock's period in ns, the grade's where the Makefile sets it
+period=${CLK_PERIOD:-8.33}
+[[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]] || finish fail "CLK_PERIOD '$period' is not a period in ns"
 netlist_path=$(realpath "$netlist")
 
 mkdir -p "$work"
@@ -36,13 +39,14 @@ LIST
 # started and read through the register ring and the sequencer port only
 cd "$work"
 start=$(date +%s)
-timeout --kill-after=10 $time_limit $NETLIST_SIM -f files.f > sim.log 2>&1
+timeout --kill-after=10 $time_limit $NETLIST_SIM -f files.f +period_ns=$period > sim.log 2>&1
 status=$?
-grep -E '^(reset released|the ring|[0-9]+ words|word |CORE_STATUS|FAIL|NETLIST)' sim.log
+grep -E '^(clk period|reset released|the ring|[0-9]+ words|word |CORE_STATUS|FAIL|NETLIST)' sim.log
 echo "netlist $netlist"
 echo "simulation: $(( $(date +%s) - start )) s"
 [ $status -eq 124 ] && finish fail "simulation ran past $time_limit s, log $work/sim.log"
 if [ $status -ne 0 ] || ! grep -q '^NETLIST clip PASS' sim.log; then
   finish fail "simulation exit $status, log $work/sim.log"
 fi
+grep -q "^clk period $(printf '%.2f' "$period") ns" sim.log || finish fail "the bench did not run at $period ns, log $work/sim.log"
 finish pass

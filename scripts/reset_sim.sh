@@ -24,6 +24,9 @@ fi
 [ -f "$netlist" ] || finish fail "netlist $netlist not found"
 [ -n "${NETLIST_SIM:-}" ] || finish fail "NETLIST_SIM is not set (the simulator command)"
 [ -n "${PDK_ROOT:-}" ] || finish fail "PDK_ROOT is not set"
+# the core clock's period in ns, the grade's where the Makefile sets it
+period=${CLK_PERIOD:-8.33}
+[[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]] || finish fail "CLK_PERIOD '$period' is not a period in ns"
 netlist_path=$(realpath "$netlist")
 
 mkdir -p "$work"
@@ -34,12 +37,13 @@ $root/tests/netlist/netlist_tb.sv
 LIST
 
 cd "$work"
-timeout --kill-after=10 $time_limit $NETLIST_SIM -f files.f +test=reset > sim.log 2>&1
+timeout --kill-after=10 $time_limit $NETLIST_SIM -f files.f +test=reset +period_ns=$period > sim.log 2>&1
 status=$?
-grep -E '^(reset released|unknown|status_ready|FAIL)' sim.log
+grep -E '^(clk period|reset released|unknown|status_ready|FAIL)' sim.log
 echo "netlist $netlist"
 [ $status -eq 124 ] && finish fail "simulation ran past $time_limit s, log $work/sim.log"
 if [ $status -ne 0 ] || ! grep -q '^NETLIST reset PASS' sim.log; then
   finish fail "simulation exit $status, log $work/sim.log"
 fi
+grep -q "^clk period $(printf '%.2f' "$period") ns" sim.log || finish fail "the bench did not run at $period ns, log $work/sim.log"
 finish pass

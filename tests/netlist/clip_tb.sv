@@ -2,7 +2,6 @@
 
 module clip_tb;
 
-  localparam real CLK_PERIOD = 8.33;
   localparam real RING_PERIOD = 50.0;
   localparam real RING_PHASE = 7.3;
   localparam real RESET_LENGTH = 4 * RING_PERIOD;
@@ -66,7 +65,15 @@ module clip_tb;
 
   brioude_cal dut (.*);
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  // the core clock at the grade's period (+period_ns), 8.33 ns by default
+  real clk_period;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 8.33;
+    end
+    $display("clk period %0.2f ns", clk_period);
+    forever #(clk_period / 2) clk = ~clk;
+  end
 
   initial begin
     #(RING_PHASE);

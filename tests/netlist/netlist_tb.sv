@@ -2,7 +2,6 @@
 
 module netlist_tb;
 
-  localparam real CLK_PERIOD = 8.33;
   localparam real RING_PERIOD = 50.0;
   localparam real RING_PHASE = 7.3;
 
@@ -47,7 +46,15 @@ module netlist_tb;
 
   brioude_cal dut (.*);
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  // the core clock at the grade's period (+period_ns), 8.33 ns by default
+  real clk_period;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 8.33;
+    end
+    $display("clk period %0.2f ns", clk_period);
+    forever #(clk_period / 2) clk = ~clk;
+  end
 
   initial begin
     #(RING_PHASE);
@@ -272,7 +279,7 @@ module netlist_tb;
     start = command_time;
     do begin
       ring_read(ADDR_RING_STATUS, ring_status);
-    end while (!(bist_rise > start && ring_status[0] === 1'b1) && $realtime - start < BIST_CLOCKS_MAX * CLK_PERIOD);
+    end while (!(bist_rise > start && ring_status[0] === 1'b1) && $realtime - start < BIST_CLOCKS_MAX * clk_period);
     ready_again = $realtime;
     if (bist_rise < start) begin
       fail("status_bist never rose");
@@ -280,7 +287,7 @@ module netlist_tb;
       fail($sformatf("ready not back %0d clocks after the command", BIST_CLOCKS_MAX));
     end else begin
       $display("status_bist high %0.1f us after the command, for %0.1f us (%0d core clocks)",
-               (bist_rise - start) / 1000, (bist_fall - bist_rise) / 1000, int'((bist_fall - bist_rise) / CLK_PERIOD));
+               (bist_rise - start) / 1000, (bist_fall - bist_rise) / 1000, int'((bist_fall - bist_rise) / clk_period));
       $display("the ring saw ready again %0.1f us after the command", (ready_again - start) / 1000);
     end
     if (ring_status[6:3] !== 4'b0) begin
