@@ -48,9 +48,14 @@ read_spef $spef_file
 # pessimistic than OpenROAD's flat timing (tools/README.rst, "Timing views").
 source $root_dir/tools/views_timer.tcl
 
-# functional mode on the built tree
+# functional mode on the built tree, in the release's constraints that the
+# Makefile copies to model_sdc
+set func_sdc [glob -nocomplain -directory $work_dir/model_sdc *_func.sdc]
+if {[llength $func_sdc] != 1} {
+  error "views: [llength $func_sdc] functional mode files in $work_dir/model_sdc, 1 expected"
+}
 set ::clock_tree_built 1
-read_sdc $work_dir/model_sdc/${design}_func.sdc
+read_sdc [lindex $func_sdc 0]
 set_propagated_clock [all_clocks]
 report_checks -path_delay min_max -format end -digits 3 > $work_dir/checks_$corner.rpt
 puts [format "views %s: setup %.3f ns, hold %.3f ns (functional, no port drivers)" $corner \
@@ -80,9 +85,10 @@ foreach clock {clk ring_clk} {
     [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
 
-# hand-off constraints, which name those registers
+# hand-off constraints, the release's files with those registers named
 file mkdir $views_dir/sdc
-foreach path [glob $root_dir/constraints/${design}_*.sdc] {
+foreach name [glob -tails -directory $work_dir/model_sdc *.sdc] {
+  set path $root_dir/constraints/$name
   set handle [open $path]
   set text [read $handle]
   close $handle
@@ -100,10 +106,14 @@ foreach path [glob $root_dir/constraints/${design}_*.sdc] {
   close $handle
 }
 
-# abstract, then the supply taps and the TopMetal1 cut-outs
+# abstract, then the supply taps of the grade's sign-off configuration and
+# the TopMetal1 cut-outs
+set config $root_dir/signoff/$design.toml
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  set config $root_dir/signoff/${design}_$::env(FLOW_GRADE).toml
+}
 write_abstract_lef -bloat_occupied_layers $work_dir/abstract.lef
-puts [exec python3 $root_dir/scripts/abstract_lef.py $work_dir/abstract.lef $root_dir/signoff/$design.toml \
-  $views_dir/$design.lef]
+puts [exec python3 $root_dir/scripts/abstract_lef.py $work_dir/abstract.lef $config $views_dir/$design.lef]
 
 # netlist for simulation, without the cells that only the layout needs
 set physical_only {}

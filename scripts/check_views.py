@@ -468,6 +468,11 @@ def check_timing(arguments, def_pins, related, check_kinds):
     signals = {name: pin for name, pin in def_pins.items() if pin["use"] not in ("POWER", "GROUND")}
     macros = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", open(os.path.join(arguments.views, f"{DESIGN}.v")).read(), re.M)))
 
+    # each mode's file as the sign-off configuration names it
+    with open(arguments.config, "rb") as handle:
+        modes = {mode["name"]: os.path.basename(mode["sdc"][0]) for mode in tomllib.load(handle).get("mode", [])}
+    check(set(MODES) <= set(modes), "sign-off configuration modes", f"{sorted(modes)} in {arguments.config}")
+
     # hand-off constraints read as they are, and again without drivers and port delays
     sdc_dir = os.path.join(arguments.views, "sdc")
     readback_dir = os.path.join(work, "readback_sdc")
@@ -527,10 +532,10 @@ def check_timing(arguments, def_pins, related, check_kinds):
             for mode in MODES:
                 jobs[("sdc", corner, mode)] = pool.submit(session, arguments, "sdc", corner, {
                     "CHECK_MODE": mode, "CHECK_MACROS": " ".join(macros),
-                    "CHECK_SDC": os.path.abspath(os.path.join(sdc_dir, f"{DESIGN}_{mode}.sdc"))})
+                    "CHECK_SDC": os.path.abspath(os.path.join(sdc_dir, modes.get(mode, f"{DESIGN}_{mode}.sdc")))})
             jobs[("flat", corner, "func")] = pool.submit(session, arguments, "flat", corner, {
                 "CHECK_MACROS": " ".join(macros), "CHECK_TRACE": " ".join(trace),
-                "CHECK_SDC": os.path.abspath(os.path.join(readback_dir, f"{DESIGN}_func.sdc"))})
+                "CHECK_SDC": os.path.abspath(os.path.join(readback_dir, modes.get("func", f"{DESIGN}_func.sdc")))})
         results = {key: job.result() for key, job in jobs.items()}
 
     # the hand-off SDC of each mode with the netlist and SPEF
