@@ -316,7 +316,9 @@ def main():
 
     if not os.path.exists(arguments.def_file):
         sys.exit(f"clock_trunk: FAIL, {arguments.def_file} is missing")
-    with open(os.path.join(root, "design.json")) as stream:
+    # the clock periods of the speed grade's design description (FLOW_GRADE=140), or the 120 MHz grade's
+    grade = os.environ.get("FLOW_GRADE", "")
+    with open(os.path.join(root, f"design_{grade}.json" if grade else "design.json")) as stream:
         clocks = json.load(stream)["clocks"]
     period_ns = next(clock["period_ns"] for clock in clocks if clock["port"] == (arguments.clock or arguments.net))
     layers = tech_layers(arguments.lef)

@@ -334,7 +334,8 @@ def main():
     parser.add_argument("--power-mw", type=float, required=True)
     parser.add_argument("--power-source", help="where the power figure comes from, for the fragment")
     parser.add_argument("--vdd", type=float, default=1.2)
-    parser.add_argument("--clock-mhz", type=float, default=120.0)
+    # a speed grade's clock (FLOW_GRADE, in MHz), or the 120 MHz grade's
+    parser.add_argument("--clock-mhz", type=float, default=float(os.environ.get("FLOW_GRADE") or 120.0))
     parser.add_argument("--rst", help="write the note's fragment to this file")
     arguments = parser.parse_args()
     started = time.monotonic()

@@ -60,8 +60,13 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {
 }]] {
   read_liberty $library_dir/sg13g2_sram/lib/${master}_$sram_corner.lib
 }
+# the speed grade's functional constraints (FLOW_GRADE=140), or the 120 MHz grade's
+set func_sdc $root_dir/constraints/${design}_func.sdc
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  set func_sdc $root_dir/constraints/${design}_$::env(FLOW_GRADE)_func.sdc
+}
 set ::clock_tree_built 1
-read_sdc $root_dir/constraints/${design}_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 # parasitics: sign-off's where its last run read this layout, else extracted
