@@ -2,18 +2,25 @@
 """Layers whose shapes differ between two layouts of one block.
 
     mask_diff.py --before OLD.gds --after NEW.gds --top TOP [--before-def OLD.def --after-def NEW.def] [--rst OUT.rst]
+    mask_diff.py --before OLD.gds --after NEW.gds --top TOP --taps OLD.toml NEW.toml [--layer NAME].. [--reach UM]
 
 Compares, layer by layer, the shapes drawn in the top cell itself (the
 routing), the placements of every cell and macro, and every other cell's
 own shapes. With both DEF files it also compares their supply nets
 (SPECIALNETS) and the cells' places. Prints one line per layer and exits 1
 if a placement, a cell's layout or a supply shape differs.
+
+With --taps, only the supply taps ([power] sources) of two sign-off
+configurations are compared, and at each tap the metal of the named layers
+that touches it, within the reach, in the two layouts; two layouts of
+different placements compare there too.
 """
 
 import argparse
 import hashlib
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 import klayout.db as kdb
@@ -62,6 +69,65 @@ def def_section(path, name):
     return match.group(1) if match else None
 
 
+def tap_sources(path):
+    with open(path, "rb") as handle:
+        return tomllib.load(handle).get("power", {}).get("sources", {})
+
+
+def metal_at(layout, cell, key, x, y, reach):
+    """The merged shapes of one layer within the reach of a point that touch it."""
+    index = layout.find_layer(*key)
+    if index is None:
+        return kdb.Region()
+    scale = layout.dbu
+    window = kdb.Box(round((x - reach) / scale), round((y - reach) / scale), round((x + reach) / scale), round((y + reach) / scale))
+    point = kdb.Box(round(x / scale) - 1, round(y / scale) - 1, round(x / scale) + 1, round(y / scale) + 1)
+    region = kdb.Region(cell.begin_shapes_rec_touching(index, window)) & kdb.Region(window)
+    region.merge()
+    return region.interacting(kdb.Region(point))
+
+
+def compare_taps(args, layouts, tops):
+    failed = False
+    before, after = (tap_sources(path) for path in args.taps)
+    if not before:
+        print(f"mask_diff: FAIL, no [power] sources in {args.taps[0]}")
+        failed = True
+    for net in sorted(set(before) | set(after)):
+        equal = before.get(net) == after.get(net)
+        print(f"mask_diff: taps of {net}: {len(before.get(net, []))} in {args.taps[0]}, {len(after.get(net, []))} in "
+              f"{args.taps[1]}: {'equal' if equal else 'DIFFER'}")
+        failed |= not equal
+
+    if layouts[0].dbu != layouts[1].dbu:
+        print(f"mask_diff: FAIL, database units {layouts[0].dbu} and {layouts[1].dbu} differ")
+        return 1
+    keys = {name: key for key, name in LAYER_NAMES.items()}
+    unknown = [name for name in args.layer or [] if name not in keys]
+    if unknown:
+        print(f"mask_diff: FAIL, no layer {', '.join(unknown)}")
+        return 1
+    area = layouts[0].dbu ** 2
+    compared = 0
+    for net, taps in sorted(before.items()):
+        for tap_layer, x, y in taps:
+            for name in args.layer or [tap_layer]:
+                old, new = (metal_at(layout, top, keys[name], x, y, args.reach) for layout, top in zip(layouts, tops))
+                differ = old ^ new
+                if old.is_empty():
+                    state = "FAIL, no metal under the tap"
+                elif differ.is_empty():
+                    state = "equal"
+                else:
+                    state = f"DIFFER by {differ.area() * area:.3f} um2"
+                print(f"mask_diff: {net} tap ({x}, {y}) {name}: {old.area() * area:.3f} um2 before, "
+                      f"{new.area() * area:.3f} um2 after within {args.reach:g} um: {state}")
+                failed |= state != "equal"
+                compared += 1
+    print(f"mask_diff: supply metal at {compared} taps {'DIFFERS' if failed else 'equal'}")
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("--before", required=True)
@@ -70,6 +136,10 @@ def main():
     parser.add_argument("--before-def")
     parser.add_argument("--after-def")
     parser.add_argument("--rst")
+    parser.add_argument("--taps", nargs=2, metavar=("BEFORE.toml", "AFTER.toml"),
+                        help="compare only the supply taps of two sign-off configurations and the metal under them")
+    parser.add_argument("--layer", action="append", help="with --taps, a layer compared at each tap (default the tap's own)")
+    parser.add_argument("--reach", type=float, default=40.0, help="with --taps, um around each tap that are compared")
     args = parser.parse_args()
 
     layouts = []
@@ -82,6 +152,8 @@ def main():
         layouts.append(layout)
     before, after = layouts
     top_before, top_after = before.cell(args.top), after.cell(args.top)
+    if args.taps:
+        sys.exit(compare_taps(args, layouts, [top_before, top_after]))
 
     failed = False
     rows = []

@@ -22,6 +22,9 @@
 #   clipped flag    release 1.4's final netlist, whose CORE_STATUS has no bit 12
 #   spare change    the spare-cell patch with one gate of the flag's cone swapped
 #   masks           release 1.4 against itself, with one cell moved in one DEF
+#   supply straps   release 1.4 against a copy with a notch in the TopMetal1
+#                   under one tap, and its taps against a configuration with
+#                   one tap moved to the next strap
 # Each bad input is written under build/selftest/; the committed files and the
 # build's results are not touched.
 set -uo pipefail
@@ -270,6 +273,40 @@ EOF
 expected='mask_diff: DEF COMPONENTS DIFFER'
 expect_failure masks python3 "$root/scripts/mask_diff.py" --before "$release_dir/brioude_cal-1.4.gds" --after "$release_dir/brioude_cal-1.4.gds" \
   --top brioude_cal --before-def "$release_dir/brioude_cal-1.4.def" --after-def "$work/moved_cell.def"
+
+# supply straps: a 2 um notch in the TopMetal1 beside the first VDD tap, then
+# that tap moved onto the VSS strap 25 um east in a copy of the configuration
+python3 - "$release_dir/brioude_cal-1.4.gds" "$root/signoff/brioude_cal.toml" "$work/notched_strap.gds" "$work/moved_tap.toml" <<'EOF'
+import re
+import sys
+import tomllib
+import klayout.db as kdb
+source, config, notched, moved = sys.argv[1:]
+with open(config, "rb") as handle:
+    layer, x, y = tomllib.load(handle)["power"]["sources"]["VDD"][0]
+layout = kdb.Layout()
+layout.read(source)
+top = layout.cell("brioude_cal")
+index = layout.find_layer(126, 0)
+scale = layout.dbu
+notch = kdb.Box(round((x + 2) / scale), round((y - 1) / scale), round((x + 4) / scale), round((y + 1) / scale))
+shapes = kdb.Region(top.shapes(index)) - kdb.Region(notch)
+top.shapes(index).clear()
+top.shapes(index).insert(shapes)
+layout.write(notched)
+text, count = re.subn(rf'(sources\.VDD = \[\["{layer}", ){x}, ', rf"\g<1>{x + 25:.2f}, ", open(config).read())
+if count != 1:
+    sys.exit("no first VDD tap found in the configuration")
+open(moved, "w").write(text)
+EOF
+expected='^mask_diff: VDD tap \([0-9.]+, [0-9.]+\) TopMetal1: .* DIFFER by'
+expect_failure supply_straps python3 "$root/scripts/mask_diff.py" --before "$release_dir/brioude_cal-1.4.gds" \
+  --after "$work/notched_strap.gds" --top brioude_cal --taps "$root/signoff/brioude_cal.toml" "$root/signoff/brioude_cal.toml" \
+  --layer TopMetal1
+expected='^mask_diff: taps of VDD: .*: DIFFER'
+expect_failure supply_taps python3 "$root/scripts/mask_diff.py" --before "$release_dir/brioude_cal-1.4.gds" \
+  --after "$release_dir/brioude_cal-1.4.gds" --top brioude_cal --taps "$root/signoff/brioude_cal.toml" "$work/moved_tap.toml" \
+  --layer TopMetal1
 
 echo "selftest: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
