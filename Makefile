@@ -714,9 +714,9 @@ PROJECT_CHECKS := check-targets scan-sim reset-sim bist-sim clip-sim clock-repor
                   supply-straps
 endif
 
-# The checks read the release's clock period, and the grade's checks its
-# FLOW_GRADE as its flow does, from the environment; private keeps them from
-# the stages that a check may rebuild first.
+# The checks take the release's clock period from the environment, and the
+# grade's checks take FLOW_GRADE as its flow does. They are private, so the
+# stages that a check may rebuild first never see them.
 scan-sim reset-sim bist-sim clip-sim selftest: private export CLK_PERIOD := $(CLK_PERIOD)
 ifeq ($(RELEASE),$(GRADE_RELEASE))
 $(PROJECT_CHECKS) decap-report $(VIEWS_DIR)/built: private export FLOW_GRADE := $(GRADE)
