@@ -126,6 +126,7 @@ VIEWS_DIR := $(BUILD)/views-$(GRADE_RELEASE)
 SEARCH_OUT := $(BUILD)/signoff/search-$(GRADE_RELEASE)
 DECAP_DIR := $(BUILD)/decap-$(GRADE_RELEASE)
 EM_NOTE := doc/ir_em_note_$(GRADE).rst
+CONVERTER_DOC := doc/converter_ports_$(GRADE).rst
 else ifeq ($(RELEASE),$(ECO_RELEASE))
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 LAYOUT_DIR := $(ECO_DIR)
@@ -142,6 +143,7 @@ VIEWS_DIR := $(BUILD)/views
 SEARCH_OUT := $(BUILD)/signoff/search
 DECAP_DIR := $(BUILD)/decap
 EM_NOTE := doc/ir_em_note.rst
+CONVERTER_DOC := doc/converter_ports.rst
 else ifeq ($(RELEASE),$(BASE_RELEASE))
 SIGNOFF_CONFIG := signoff/$(TOP)_1_4.toml
 LAYOUT_DIR := $(FLOW_DIR)
@@ -160,6 +162,7 @@ SEARCH_OUT := $(BUILD)/signoff/search-$(BASE_RELEASE)
 DECAP_DIR := $(BUILD)/decap-$(BASE_RELEASE)
 # doc/ir_em_note.rst holds the figures of release 1.5
 EM_NOTE := $(FLOW_DIR)/reports/ir_em_note.rst
+CONVERTER_DOC := doc/converter_ports.rst
 else
 $(error RELEASE is $(GRADE_RELEASE), $(ECO_RELEASE) or $(BASE_RELEASE), not $(RELEASE))
 endif
@@ -451,7 +454,7 @@ rtl-patch:
 
 # pictures of the layout and of the global-route congestion, from the last DEF
 # there is, written beside it
-PICTURE_DEF ?= $(firstword $(wildcard $(LAYOUT_DEF) $(FINAL_DEF) $(PLACED_DEF)))
+PICTURE_DEF ?= $(firstword $(wildcard $(LAYOUT_DEF) $(if $(filter $(GRADE_RELEASE),$(RELEASE)),$(PLACED16_DEF),$(FINAL_DEF) $(PLACED_DEF))))
 PICTURE_DIR = $(patsubst %/,%,$(dir $(PICTURE_DEF)))
 # release 1.5's own nets, drawn over the cells
 PICTURE_NETS ?= $(if $(filter $(ECO_RELEASE),$(RELEASE)),eco15_*)
@@ -474,7 +477,7 @@ clock-report: $(LAYOUT_DB)
 # the committed per-bit table of the converter ports, from the clock report of run RUN
 doc-converter: clock-report
 	test -n "$(RUN)" || { echo "doc-converter: name the sign-off run, RUN=..."; exit 1; }
-	python3 scripts/converter_table.py $(LAYOUT_DIR)/reports $(RUN) doc/converter_ports.rst
+	python3 scripts/converter_table.py $(LAYOUT_DIR)/reports $(RUN) $(CONVERTER_DOC)
 
 # free spare cells of the final layout nearest a point (AT="x y" in um), or every group
 spares: $(LAYOUT_DEF)
