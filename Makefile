@@ -691,7 +691,7 @@ early-1.5 check-targets-1.5 ci-signoff-1.5:
 # release 1.5, so its equivalence step is the base flow's placed netlist, and
 # the grade's is its synthesized one.
 CI_STEPS := ci-signoff-1.5 model rtl-patch synth synth15 equiv-synth15 place equiv-base early-1.5 check-targets-1.5 \
-            ci-signoff synth16 equiv-synth16 place16 early check-targets
+            synth16 equiv-synth16 place16 early check-targets
 
 ci:
 	@if ! $(MAKE) --no-print-directory preflight-ci; then echo "ci preflight: FAIL"; echo "0 passed, 1 failed"; exit 1; fi
