@@ -9,6 +9,9 @@
 #   EM              a layout whose TopMetal1 straps are narrowed to 0.5 um
 #   EM balance      a small grid case that balances, and the same case with one
 #                   via current raised, which must break exactly that node
+#   tap currents    the walk window's VDD listing without the rows at one tap, and
+#                   a small case with a tap missing, current lost or a LEF
+#                   without TopVia2's limit
 #   floorplan       the floorplan DEF, which has no scan chains
 #   port registers  the final layout with the register of dac_data[0] moved to
 #                   the middle of the die
@@ -166,6 +169,43 @@ if python3 -m pytest -q -p no:cacheprovider "$root/tests/test_em_balance.py" > "
   passed=$((passed + 1))
 else
   echo "selftest em_balance: FAIL, the balance tests did not pass (log $work/em_balance.log)"
+  failed=$((failed + 1))
+fi
+
+# tap currents: the walk window with the VDD listing's rows at the first VDD tap left out
+mkdir -p "$work/tap_window/ir"
+ln -sf "$walk_window/report.json" "$work/tap_window/report.json"
+for file in VDD.log VSS.log VSS.current.csv; do
+  ln -sf "$walk_window/ir/$file" "$work/tap_window/ir/$file"
+done
+python3 - "$walk_window/ir/VDD.current.csv" "$work/tap_window/ir/VDD.current.csv" "$root/signoff/brioude_cal.toml" <<'EOF'
+import sys
+import tomllib
+layer, x, y = tomllib.load(open(sys.argv[3], "rb"))["power"]["sources"]["VDD"][0]
+def near(words):
+    return words[0] == layer and abs(float(words[1]) - x) <= 5.005 and abs(float(words[2]) - y) <= 5.005
+dropped = 0
+with open(sys.argv[1]) as source, open(sys.argv[2], "w") as target:
+    target.write(next(source))
+    for line in source:
+        words = line.split(",")
+        if near(words[0:3]) or near(words[3:6]):
+            dropped += 1
+            continue
+        target.write(line)
+if dropped == 0:
+    sys.exit("no row at the first VDD tap found")
+print(f"{dropped} rows left out")
+EOF
+expected='tap_currents: FAIL, walk window: no node of the listing lies in the 10 um square of VDD tap south west'
+expect_failure tap_currents python3 "$root/scripts/tap_currents.py" --window walk="$work/tap_window"
+
+# tap currents: the small case's tests expect each bad input to fail
+if python3 -m pytest -q -p no:cacheprovider "$root/tests/test_tap_currents.py" > "$work/tap_cases.log" 2>&1; then
+  echo "selftest tap_cases: pass, every bad case failed as it should: $(tail -1 "$work/tap_cases.log")"
+  passed=$((passed + 1))
+else
+  echo "selftest tap_cases: FAIL, the tap current tests did not pass (log $work/tap_cases.log)"
   failed=$((failed + 1))
 fi
 
