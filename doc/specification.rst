@@ -4,13 +4,14 @@ Brioude-CAL specification
 Brioude-CAL corrects the codes that a waveform sequencer sends to a 16-bit,
 480 MS/s DAC, and learns the corrections from a loopback ADC that watches the
 DAC's output. It is one flat block in IHP SG13G2, clocked at 120 MHz, with
-about 31,000 cells (estimate) and fourteen SRAM macros. Four correction lanes
-look every code up in a static-nonlinearity (SNL) table and a memory table and
-add the corrections. Played and measured records are kept in ping-pong
-buffers, a correlator finds the loop delay between them, and an LMS estimator
-walks the aligned records and updates all five copies of each table. Memory
-BIST covers every macro, and a register ring on its own clock controls the
-block.
+about 31,000 cells (estimate) and fourteen SRAM macros. A 140 MHz grade of
+the same RTL fits the same outline, pins and supply taps (section "140 MHz
+grade"). Four correction lanes look every code up in a static-nonlinearity
+(SNL) table and a memory table and add the corrections. Played and measured
+records are kept in ping-pong buffers, a correlator finds the loop delay
+between them, and an LMS estimator walks the aligned records and updates all
+five copies of each table. Memory BIST covers every macro, and a register
+ring on its own clock controls the block.
 
 What is seen at the ports and registers, with the exact arithmetic, the ring
 protocol and the outcome wherever requests meet, is given in the interface
@@ -671,6 +672,136 @@ flop placed within a few tens of microns, with no logic or mux between. The
 address and data inputs need 0.85 to 1.03 ns of hold at the slow corner and
 about 0.4 ns at the fast corner.
 
+140 MHz grade
+-------------
+
+The 140 MHz grade is the same block with ``clk`` at 7.14 ns, for a DAC at
+560 MS/s. It is built from release 1.5's RTL by a full layout flow of its own,
+and it drops into a chip built for release 1.5. Its die, core, pin shapes and
+pin order, the TopMetal1 straps of the supply grid under the six taps of each
+rail, and the taps themselves are release 1.5's. The rest of this
+specification holds for both grades except where this section gives the
+grade its own limit or rule.
+
+Limits
+~~~~~~
+
+==============================  ========================  ========================
+Limit                           120 MHz grade             140 MHz grade
+==============================  ========================  ========================
+``clk``, func and bist          8.33 ns                   7.14 ns
+``clk``, shift                  40 ns                     40 ns
+``ring_clk``                    50 ns, asynchronous,      as the 120 MHz grade
+                                40 ns in shift
+Uncertainty, both clocks        0.25 ns setup, 0.05 ns    as the 120 MHz grade
+                                hold
+Corners                         setup at slow (1.08 V,    as the 120 MHz grade
+                                125 C), hold at every
+                                corner
+Sequencer input, ``seq_*``      3.75 ns                   3.75 ns
+Status output, ``status_*``     3.3 ns                    3.3 ns
+DAC output, ADC input           5.4 ns                    4.641 ns (65%)
+Ring ports                      40% of ``ring_clk``       40% of ``ring_clk``
+IR and EM current               1.25 times the peak       1.25 times the peak
+                                workload's power at       workload's power at
+                                8.33 ns                   7.14 ns
+==============================  ========================  ========================
+
+The function, the latency of six clocks (at most seven), the search cycles,
+the outline, the routing layers, the taps, the IR and EM limits, the clock
+trunk and BIST on all fourteen macros are those of release 1.5. The size
+target is the same, about 31,000 cells, since the RTL is unchanged (release
+1.5 synthesizes to 31,432 standard cells).
+
+The devices at the other end of the sequencer and status ports do not get
+faster with the block, so these budgets stay in ns, and the block gives up
+the whole 1.19 ns of the shorter period on those paths. The converters'
+retiming windows scale with their clock, so their ports keep 65% of the
+period.
+
+===============================  =======  ===============  ===============
+Ports                            Budget   Inside, 8.33 ns  Inside, 7.14 ns
+===============================  =======  ===============  ===============
+``seq_*`` in                     3.75 ns  4.58 ns          3.39 ns
+``status_*`` out                 3.3 ns   5.03 ns          3.84 ns
+``dac_*`` out and ``adc_*`` in   65%      2.93 ns          2.499 ns
+===============================  =======  ===============  ===============
+
+On the converter branch, the derivation of section "Clock plan" leaves
+2.499 - 0.65 - 0.25 = 1.599 ns, about 1.5 ns of insertion with the 5% derate
+(estimate). The branch's budget of 1.4 ns then keeps about 0.1 ns for the
+wire from a port flop to its pin, against 0.5 ns at 8.33 ns.
+
+Macro clocks
+~~~~~~~~~~~~
+
+With the read path of section "SRAM read path", the margin at 7.14 ns is
+
+.. code-block:: none
+
+   7.14 - 0.25 - 6.95 - 0.34 = -0.40 ns
+
+so a macro clocked with its data-out registers cannot be read within one
+period. Each macro is therefore clocked earlier than its data-out registers
+by a designed offset, which must cover the 0.40 ns and the wire from the
+data-out pin to its flop. ``flow/macro_clock_plan.tcl`` holds the planned
+offset of each of the 14 macros as a late arrival at the slow corner, taken
+as the mean clock arrival of the macro's data-out registers less the arrival
+at its clock pins. The built tree must stand within 0.15 ns of the plan.
+
+All clock pins of a macro (``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and
+``B_BIST_CLK``) are driven by one buffer from one net, and they may differ by
+at most 0.010 ns at any corner. The macro's outputs are timed from ``A_CLK``
+and ``B_CLK`` only, so a BIST clock on another branch would be read in the
+bist mode against the wrong edge. A lead of one port's clock over the other
+would shorten a read in the clock after a write by that lead, and no timing
+check sees it. The data-out registers of a two-port table are those of both
+ports, ``read_word`` of port A and ``write_port_word`` of port B, which BIST
+reads.
+
+The offset is bounded on both sides.
+
+* Hold at the data-out registers. The word changes at the macro's fastest
+  access after its clock, so the offset must stay below that access at the
+  fast corner, less the register's hold time and the 0.05 ns hold
+  uncertainty.
+* Setup at the macro's inputs. The request flops are clocked at the
+  registers' mean, so the offset comes out of their path into the macro.
+  Address and data have negative setup times in the macros' Liberty views,
+  so the enables set the bound. Their path from the request flops and their
+  setup of at most 0.97 ns must fit in the period, after uncertainty, less
+  the offset. The inputs' hold requirement (section "SRAM read path")
+  shrinks by the same offset.
+
+With ideal clocks every macro read would stand about 0.40 ns short at
+placement, and the placement repair would work on paths that the tree will
+mend. The placement stage therefore gives each macro's clock pins its
+planned offset as clock latency, and removes it when the tree is built. It
+must end with setup slack no worse than -0.357 ns at the slow corner, 5% of
+the period, as the 120 MHz grade's -0.42 ns is of 8.33 ns.
+
+Drop-in at the chip
+~~~~~~~~~~~~~~~~~~~
+
+The chip balances the clocks of the sequencer, the status receivers and the
+ring controller to the block's mean insertion, which release 1.5 measured as
+below (functional mode, late arrivals, as ``make clock-report`` computes
+them). The grade must hold each within 0.050 ns at every corner, so that a
+chip built for release 1.5 keeps its port budgets with either grade.
+
+=============================  ========  ========  ========
+Mean insertion (ns)            Slow      Typical   Fast
+=============================  ========  ========  ========
+``clk``, main tree registers   2.499     1.563     1.027
+``ring_clk`` tree              0.966     0.617     0.424
+=============================  ========  ========  ========
+
+The grade draws more current through each tap, about 29 mA against 25 mA at
+1.25 times the peak workload's power (estimate, release 1.5's current taken
+as proportional to the clock). The integration notes give each grade's tap
+currents and the TopVia2 cuts of each tap, and a chip built for either grade
+is sized by the 140 MHz figures.
+
 Floorplan
 ---------
 
@@ -966,6 +1097,12 @@ Verification
    * - Utilization, keep-outs, pin sides, macro orientation, chains and
        routing layers of the placed design
      - ``make check-targets``, in CI
+   * - 140 MHz grade: each macro's clock offset against its plan and the
+       spread of its clock pins, the mean insertion against release 1.5's,
+       placed timing with the planned offsets, the supply straps under the
+       taps, and the current of each tap
+     - ``make clock-report``, the flow's place stage, ``make
+       supply-straps`` and ``make tap-currents``
    * - Each of the project's layout and netlist checks fails on a bad input
      - ``scripts/selftest.sh``
 
@@ -978,7 +1115,8 @@ RTL freeze
 
 The RTL is frozen at commit 7ac9b24, with ``LAGS`` at 24. Later RTL changes
 need a reason from a report, a review or a failing test, named in their
-commit.
+commit. The 140 MHz grade is built from release 1.5's RTL without change,
+synthesized with the grade's own constraints.
 
 Synthesis gives 31,496 standard cells besides the 14 macros, 30,467 of them
 logic (buffers and ties aside), and 7,265 registers. Measured on the layout
