@@ -2,8 +2,10 @@ Brioude-CAL design review
 =========================
 
 Rows R1 to R11 come from the first review of the plan, S1 to S5 from the
-second, and T1 to T7 from the review of release 1.5's clipped flag, which
-was given the requirements, the specification and the interface manual. Each case was worked through the plan by hand. Each row gives the failing case, its severity, the fix
+second, T1 to T7 from the review of release 1.5's clipped flag, which
+was given the requirements, the specification and the interface manual, and
+U1 to U4 from the review of the plan of the 140 MHz grade. Each case was
+worked through the plan by hand. Each row gives the failing case, its severity, the fix
 now in the Brioude-CAL specification or the reason for none, and the test or
 run that covers it.
 
@@ -260,3 +262,61 @@ with ``make bench``.
      - No design change: the manual tells software to read CORE_STATUS after
        each command whose reply matters.
      - Not applicable.
+   * - U1
+     - The plan gave each macro one clock offset without saying which of its
+       four clock pins take it or which registers it counts from. The
+       macro's outputs are timed from ``A_CLK`` and ``B_CLK`` only, so a
+       ``*_BIST_CLK`` pin on another branch is read in the bist mode against
+       the wrong edge. A lead of ``B_CLK`` over ``A_CLK`` shortens a read in
+       the clock after a write by that lead, which no check sees. BIST reads
+       port B through ``write_port_word``, whose registers the offset did not
+       count.
+     - high
+     - One buffer on one net drives all four clock pins of a macro, which may
+       differ by at most 0.010 ns at any corner. The offset counts from the
+       data-out registers of both ports, and it is bounded at hold by the
+       macro's fastest access and on the input side by the enables' setup
+       (at most 0.97 ns).
+     - The clock report's macro lines and pin-spread check (``make
+       clock-report``) and sign-off's timing in the bist mode, on the grade's
+       layout.
+   * - U2
+     - A chip built for release 1.5 balances its clocks to the sequencer, the
+       status receivers and the ring controller to release 1.5's mean
+       insertion (``clk`` 2.499 ns at the slow corner). The plan rebuilt the
+       tree with no target for its mean, so a grade whose mean moves by d
+       takes d from one side of each of those port budgets at the chip, while
+       the grade's sign-off, which counts from its own mean, passes. The
+       grade also draws about 29 mA per tap at 1.25 times the peak against
+       25 mA, and the plan did not tell the chip, whose TopVia2 cuts may be
+       sized for release 1.5.
+     - high
+     - The grade holds the mean insertion of ``clk`` and ``ring_clk`` within
+       0.050 ns of release 1.5's at every corner. Its TopMetal1 straps under
+       the taps and its sources are release 1.5's. The integration notes
+       give both grades' insertion, tap currents and TopVia2 cuts per tap,
+       and state that a chip built for either grade is sized by the 140 MHz
+       figures.
+     - The clock report (``make clock-report``) on the grade's layout, ``make
+       supply-straps``, and the tap current table of the integration notes
+       (``make tap-currents``). Release 1.5, run signoff-18: at most
+       31.93 mA and 10 cuts per tap at 1.25 times.
+   * - U3
+     - The placement stage's bar, 5% of the period (-0.357 ns), is read with
+       ideal clocks, where every macro read stands about 0.40 ns short at
+       7.14 ns (7.14 - 0.25 - 6.95 - 0.34). The stage could not meet its bar,
+       and its repair would work on read paths that the tree's offsets mend.
+     - medium
+     - The placement stage times each macro with its planned offset as clock
+       latency on its clock pins and removes it when the tree is built. The
+       bar stays at -0.357 ns.
+     - The placed-timing line of the flow's place stage in the grade's build.
+   * - U4
+     - The grade's locked limits keep ``cells = 62000``, twice the planned
+       31,000. Sign-off reads the figure as the plan and allows half as much
+       again (in run signoff-18 its size check reads "at most 93000" and
+       "62000 planned"), so a grade of up to three times the planned size would
+       pass.
+     - low
+     - The grade's limits give the plan, ``cells = 31000``.
+     - Sign-off's size figure for the grade.
