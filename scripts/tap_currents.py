@@ -5,6 +5,7 @@ import math
 import os
 import re
 import sys
+import textwrap
 import tomllib
 
 from em_check import EM_SHARE, WORKLOAD_SCALE, run_figures
@@ -222,7 +223,7 @@ def write_table(windows, taps, layer, tap_um, run, release):
                   f"{layer['dc_limit_ma']:g} mA per cut, {allowed_ma:g} mA, at {WORKLOAD_SCALE:g} times the "
                   f"current, and the square holds {fit} cuts of {layer['width']:g} um at the LEF's spacing of "
                   f"{layer['spacing']:g} um and enclosure of {layer['enclosure']:g} um.")
-    lines.append("")
+    lines = textwrap.wrap(lines[0], width=78, break_on_hyphens=False) + [""]
     over = []
     for net, points in taps.items():
         names = next(iter(windows.values()))["names"][net]
