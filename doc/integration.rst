@@ -15,7 +15,9 @@ high, and that every reply to a command carries and clears (Brioude-CAL
 interface, section Clipped flag). The change was made in the metal layers of
 release 1.4's layout on its spare cells (see "Spare cells"). Every cell of
 release 1.4 keeps its place and master, so the outline, the pins, the supply
-grid and the base layers are those of release 1.4.
+grid and the base layers are those of release 1.4. Release 1.6, a 140 MHz
+grade of release 1.5's RTL with a layout of its own, takes the same place in
+the chip (see "140 MHz grade").
 
 Every figure names the run that it comes from. Run signoff-18 is the
 sign-off run of release 1.5, ``make signoff`` from an empty build folder,
@@ -190,10 +192,12 @@ electromigration") as ``make em-check`` wrote it in run signoff-18, and the
 power and static drop from sign-off's report of that run. The peak of the
 workload is its walk window (144.3 mW against 99.5 mW in the search window),
 and the figures are the walk window's. The note gives each rail's total and
-the worst strap segment, not the split between the taps, so the tap figure
-is the rail current shared equally by six taps. The worst TopMetal1 segment
-lies on the stub of a tap in both rails, and a tap feeds its stub on both
-sides, so a single tap can carry up to twice that segment's current.
+the worst strap segment, and the tap figure below is the rail current shared
+equally by six taps. Each tap's own current, from the same analysis, is given
+with the TopVia2 cuts it needs under "140 MHz grade", for both grades. The
+worst TopMetal1 segment lies on the stub of a tap in both rails, and a tap
+feeds its stub on both sides, so a single tap can carry up to twice that
+segment's current.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +244,8 @@ The chip's TopMetal2 must provide the following.
   35% of the technology LEF's 10 mA per cut, gives 3.5 mA per cut. The bound
   of twice the worst segment, 55.3 mA at 1.25 times, needs 16 cuts, and a
   10 um square takes a 5 by 5 array of 0.9 um cuts at 1.06 um spacing, so
-  the whole square should be filled.
+  the whole square should be filled. Each tap's own current needs at most 10
+  cuts in release 1.5 (run signoff-18).
 * A TopMetal2 connection of the tap's own net to every tap. The VDD and VSS
   taps of one quarter line are 25 um apart, so a strap of one net that
   crosses a tap of the other net must carry no via there.
@@ -958,6 +963,197 @@ A metal-only change uses the spare cells as follows.
    that.
 4. The final netlist, DEF and views are written again and the checks of the
    release run on them.
+
+140 MHz grade
+-------------
+
+Release 1.6 is a 140 MHz grade of the block, with ``clk`` at 7.14 ns for a
+DAC at 560 MS/s. It is built from release 1.5's RTL by a layout flow of its
+own, and its function, registers and ring protocol are release 1.5's. It
+drops into a chip built for release 1.5, because the outline, the pin
+shapes, layers and order, the twelve tap squares and the TopMetal1 straps
+under them are release 1.5's. Nothing changes at the chip's top level. The
+grade's own limits are derived in Brioude-CAL specification, section 140 MHz
+grade.
+
+What changes for the chip is the clock at the ``clk`` pin, the budgets of
+the converter ports, the clock insertion behind the other ports and the
+current through each tap. The converter ports take 65% of the period, 4.641
+ns, in place of 5.4 ns, because the converters' retiming windows scale with
+their clock. The sequencer, status and ring budgets of section "Port timing"
+stay as they are, since the devices at the other end do not get faster.
+
+The chip balances the clocks of the sequencer, the status receivers and the
+ring controller to the block's mean insertion (section "Clocks"). A chip
+built for release 1.5 keeps release 1.5's figures, and the grade holds each
+within 0.050 ns at every corner, so the chip needs no change for either
+grade. The table gives the mean over the register pins of
+each tree in the functional mode, late arrival with the SDC's 5% derate,
+from ``make clock-report``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Mean insertion (ns)
+     - Release 1.5, run signoff-18
+     - 140 MHz grade, allowed
+     - 140 MHz grade
+   * - Main tree of ``clk``, slow
+     - 2.499
+     - 2.449 to 2.549
+     -
+   * - Main tree of ``clk``, typical
+     - 1.563
+     - 1.513 to 1.613
+     -
+   * - Main tree of ``clk``, fast
+     - 1.027
+     - 0.977 to 1.077
+     -
+   * - ``ring_clk`` tree, slow
+     - 0.966
+     - 0.916 to 1.016
+     -
+   * - ``ring_clk`` tree, typical
+     - 0.617
+     - 0.567 to 0.667
+     -
+   * - ``ring_clk`` tree, fast
+     - 0.424
+     - 0.374 to 0.474
+     -
+
+The grade switches the same logic 8.33/7.14 times as often, so each tap
+carries more current, about 29 mA against release 1.5's 25 mA on average at
+1.25 times the peak workload's power (estimate). A chip built for either
+grade is therefore sized by the 140 MHz figures, for the TopVia2 cuts in
+every tap square and the TopMetal2 that feeds them. The tables below give
+the current of each tap and the cuts it needs, release 1.5's from run
+signoff-18 and the grade's from its own sign-off run. A 10 um tap square
+holds 25 cuts, 87.5 mA at 1.25 times, and section "Power" asks for the whole
+square to be filled.
+
+Tap currents of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. tap currents 1.5, written by make tap-currents
+
+The currents below are written by ``make tap-currents``
+(``scripts/tap_currents.py``) from the static drop analyses of run signoff-18
+(release 1.5) in the walk window (144.3 mW) and the search window (99.5 mW).
+The analysis holds each tap's 10 um square on TopMetal1 at the supply, and a
+tap's current is the current that leaves the square. The taps of a rail add up
+to within 0.11% of the window's power over the supply. Each tap takes the
+larger current of the windows, which is the walk window's (the peak) at every
+tap. Its TopVia2 cuts may each carry 35% of the technology LEF's DC limit of
+10 mA per cut, 3.5 mA, at 1.25 times the current, and the square holds 25 cuts
+of 0.9 um at the LEF's spacing of 1.06 um and enclosure of 0.5 um.
+
+.. list-table:: VDD, 120.2 mA in the walk window and 82.8 mA in the search window
+   :header-rows: 1
+   :widths: 20 22 14 14 16 14
+
+   * - Tap
+     - Centre (um)
+     - Window
+     - Current (mA)
+     - At 1.25 times (mA)
+     - TopVia2 cuts
+   * - south west
+     - (455.08, 425.25)
+     - walk
+     - 19.83
+     - 24.79
+     - 8
+   * - south middle
+     - (1,355.08, 425.25)
+     - walk
+     - 21.60
+     - 27.00
+     - 8
+   * - south east
+     - (2,255.08, 425.25)
+     - walk
+     - 11.67
+     - 14.59
+     - 5
+   * - north west
+     - (455.08, 1,275.75)
+     - walk
+     - 25.54
+     - 31.93
+     - 10
+   * - north middle
+     - (1,355.08, 1,275.75)
+     - walk
+     - 22.56
+     - 28.20
+     - 9
+   * - north east
+     - (2,255.08, 1,275.75)
+     - walk
+     - 18.98
+     - 23.72
+     - 7
+
+.. list-table:: VSS, 120.2 mA in the walk window and 82.8 mA in the search window
+   :header-rows: 1
+   :widths: 20 22 14 14 16 14
+
+   * - Tap
+     - Centre (um)
+     - Window
+     - Current (mA)
+     - At 1.25 times (mA)
+     - TopVia2 cuts
+   * - south west
+     - (430.08, 425.25)
+     - walk
+     - 20.44
+     - 25.56
+     - 8
+   * - south middle
+     - (1,330.08, 425.25)
+     - walk
+     - 24.33
+     - 30.41
+     - 9
+   * - south east
+     - (2,230.08, 425.25)
+     - walk
+     - 14.06
+     - 17.58
+     - 6
+   * - north west
+     - (430.08, 1,275.75)
+     - walk
+     - 22.26
+     - 27.83
+     - 8
+   * - north middle
+     - (1,330.08, 1,275.75)
+     - walk
+     - 20.21
+     - 25.26
+     - 8
+   * - north east
+     - (2,230.08, 1,275.75)
+     - walk
+     - 18.88
+     - 23.60
+     - 7
+
+.. end of tap currents 1.5
+
+Tap currents of the 140 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. tap currents 1.6, written by make tap-currents
+
+The grade's tap currents are written here from its sign-off run.
+
+.. end of tap currents 1.6
 
 Hand-off views
 --------------
