@@ -281,7 +281,7 @@ with ``make bench``.
        clock-report``) and sign-off's timing in the bist mode, on the grade's
        layout.
    * - U2
-     - A chip built for release 1.5 balances its clocks to the sequencer, the
+     - A chip built for release 1.5 balances the clocks of the sequencer, the
        status receivers and the ring controller to release 1.5's mean
        insertion (``clk`` 2.499 ns at the slow corner). The plan rebuilt the
        tree with no target for its mean, so a grade whose mean moves by d
