@@ -175,7 +175,11 @@ proc set_max_transition {args} {
   sdc_set_max_transition {*}$args
 }
 set ::clock_tree_built 1
-read_sdc $root_dir/constraints/${design}_$mode.sdc
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "140"} {
+  read_sdc $root_dir/constraints/${design}_140_$mode.sdc
+} else {
+  read_sdc $root_dir/constraints/${design}_$mode.sdc
+}
 set_propagated_clock [all_clocks]
 
 # parasitics of the last sign-off run where that run read this layout, else
