@@ -98,11 +98,11 @@ FINAL16_DEF := $(FLOW16_DIR)/final.def
 FINAL16_NETLIST := $(FLOW16_DIR)/final.v
 FINAL16_GDS := $(FLOW16_DIR)/final.gds
 FLOW16_ENV = FLOW_GRADE=$(GRADE) NETLIST=$(CURDIR)/$(NETLIST16) SDC_FILE=$(CURDIR)/$(GRADE_FUNC_SDC) RESULTS_DIR=$(CURDIR)/$(FLOW16_DIR)
-FLOORPLAN16_SCRIPTS := $(FLOORPLAN_SCRIPTS) flow/macro_clock_plan.tcl
-PLACE16_SCRIPTS := $(PLACE_SCRIPTS) flow/macro_clock_plan.tcl
-CTS16_SCRIPTS := $(CTS_SCRIPTS) flow/macro_clock_plan.tcl
-ROUTE16_SCRIPTS := $(ROUTE_SCRIPTS) flow/macro_clock_plan.tcl
-ECO16_SCRIPTS := $(ECO_SCRIPTS) flow/macro_clock_plan.tcl
+FLOORPLAN16_SCRIPTS := $(FLOORPLAN_SCRIPTS) flow/release_1_5_pins.tcl
+PLACE16_SCRIPTS := $(PLACE_SCRIPTS) flow/macro_clock_plan.tcl flow/macro_clocks.tcl
+CTS16_SCRIPTS := $(CTS_SCRIPTS) flow/macro_clock_plan.tcl flow/macro_clocks.tcl flow/insertion_trim.tcl
+ROUTE16_SCRIPTS := $(ROUTE_SCRIPTS)
+ECO16_SCRIPTS := $(ECO_SCRIPTS) flow/macro_clock_plan.tcl flow/macro_clocks.tcl
 GRADE_RELEASE_DIR := $(BUILD)/release-$(GRADE_RELEASE)
 GRADE_RELEASE_DB := $(GRADE_RELEASE_DIR)/$(TOP)-$(GRADE_RELEASE).odb
 

@@ -244,8 +244,9 @@ foreach inst $tables {
 }
 puts "cts: $raised table clock nets moved up"
 
-# register trees to release 1.5's insertion, then the macro tree, a driver
-# beside each macro's pins, and delay to the planned offsets
+# register trees to release 1.5's insertion, then the macro tree with a
+# driver beside each macro's pins; the ECO stage, on extracted wires, delays
+# a macro that is ahead of its plan
 if {$macro_plan} {
   source $flow_dir/insertion_trim.tcl
   foreach clock {clk ring_clk} {
@@ -258,10 +259,14 @@ if {$macro_plan} {
     insertion_trim $clock $root [dict get $insertion_targets $clock] $insertion_tolerance
   }
   set macro_drivers [macro_clock_tree]
-  estimate_parasitics -placement
-  puts "cts: [macro_clock_tune $macro_drivers] delay cells ahead of the macro drivers"
   foreach {inst driver} $macro_drivers {
     $driver setDoNotTouch 1
+  }
+  estimate_parasitics -placement
+  foreach {inst driver} $macro_drivers {
+    set name [macro_plan_name $inst]
+    puts [format "cts: %-44s offset %.3f ns on estimated wires, plan %.2f" $name \
+      [expr {[macro_capture_arrival $inst] - [macro_clock_arrival $inst]}] [dict get $macro_clock_offsets $name]]
   }
   source $flow_dir/join_regions.tcl
   detailed_placement

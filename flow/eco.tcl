@@ -232,6 +232,13 @@ foreach round {1 2 3 4 5 6} {
     }
   }
 
+  # The 140 MHz grade's macros are brought to their planned clock offsets
+  # on the extraction of each of the first three rounds.
+  if {$moves_clocks && [setting FLOW_GRADE 120] == 140} {
+    source $flow_dir/macro_clocks.tcl
+    puts "eco: [macro_clock_tune [macro_clock_drivers] 0] delay cells ahead of macro drivers"
+  }
+
   # repair on the routed design
   # Cells that stay keep their places: only new and resized cells move. The
   # decap cells leave with the fill cells and come back after legalization

@@ -236,14 +236,31 @@ proc macro_clock_arrival {inst} {
   return [tcl::mathfunc::max {*}$times]
 }
 
-# The tree is drawn to clock every macro its planned offset ahead, and a
-# macro more than the plan's tolerance ahead of that on estimated wires is
-# delayed by cells ahead of its driver. Each cell added is the largest of the
-# list that keeps the macro no more than half the tolerance behind its plan.
-# A macro later than its plan stays as it is, and the clock report fails it.
-# Routed wires add more to the macro tree's long nets than the estimate
-# does: a macro brought to its plan here came out 0.25 ns behind it.
-proc macro_clock_tune {drivers} {
+# the driver of each macro's clock pins, as the tree stage made it
+proc macro_clock_drivers {} {
+  set drivers {}
+  foreach inst [macro_instances] {
+    set driver NULL
+    foreach iterm [[[lindex [macro_clock_iterms $inst] 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [$driver getName] ne "[macro_clock_name $inst]_driver"} {
+      error "macro clocks: [macro_plan_name $inst] is not driven by its own driver"
+    }
+    lappend drivers $inst $driver
+  }
+  return $drivers
+}
+
+# A macro found more than half the plan's tolerance ahead of its planned
+# offset is delayed by cells ahead of its driver. Each cell added is the
+# largest of the list that keeps the macro no more than half the tolerance
+# behind its plan. A macro later than its plan stays as it is, and the clock
+# report fails it. On routed wires the new cells' short nets are left to the
+# next extraction.
+proc macro_clock_tune {drivers estimate} {
   set block [ord::get_db_block]
   set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
   set margin [expr {$::macro_clock_offset_tolerance / 2}]
@@ -252,15 +269,15 @@ proc macro_clock_tune {drivers} {
     set name [macro_plan_name $inst]
     set plan [dict get $::macro_clock_offsets $name]
     set stage 0
-    while {$stage < 8} {
-      set offset [expr {[macro_capture_arrival $inst] - [macro_clock_arrival $inst]}]
-      if {$offset - $plan <= ($stage ? $margin : $::macro_clock_offset_tolerance)} {
-        break
-      }
+    set offset [expr {[macro_capture_arrival $inst] - [macro_clock_arrival $inst]}]
+    set start $offset
+    while {$stage < 4 && $offset - $plan > $margin} {
       incr stage
-      set delay_name [macro_clock_name $inst]_delay_$stage
+      set delay_name [macro_clock_name $inst]_delay
+      $driver setDoNotTouch 0
       insert_buffer -load_pins [get_pins [$driver getName]/A] -buffer_cell sg13g2_buf_4 -buffer_name $delay_name \
         -net_name ${delay_name}_net
+      $driver setDoNotTouch 1
       set delay_inst NULL
       foreach iterm [[[$driver findITerm A] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -270,20 +287,21 @@ proc macro_clock_tune {drivers} {
       lassign [$driver getLocation] x y
       $delay_inst setLocation $x $y
       $delay_inst setPlacementStatus PLACED
-      estimate_parasitics -placement
+      if {$estimate} {
+        estimate_parasitics -placement
+      }
       foreach cell $cells {
         $delay_inst swapMaster [[ord::get_db] findMaster $cell]
-        set trial [expr {[macro_capture_arrival $inst] - [macro_clock_arrival $inst]}]
-        if {$trial >= $plan - $margin} {
+        set offset [expr {[macro_capture_arrival $inst] - [macro_clock_arrival $inst]}]
+        if {$offset >= $plan - $margin} {
           break
         }
       }
-      puts [format "macro clocks: %s %s takes the offset from %.3f to %.3f ns" $name $cell $offset $trial]
+      $delay_inst setDoNotTouch 1
+      set driver $delay_inst
       incr added
     }
-    set offset [expr {[macro_capture_arrival $inst] - [macro_clock_arrival $inst]}]
-    puts [format "macro clocks: %-44s offset %.3f ns (plan %.2f), pins %.3f, %d delay cells" $name $offset $plan \
-      [macro_clock_arrival $inst] $stage]
+    puts [format "macro clocks: %-44s offset %.3f ns, plan %.2f, %d delay cells bring it to %.3f ns" $name $start $plan $stage $offset]
   }
   return $added
 }
