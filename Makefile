@@ -102,7 +102,7 @@ FLOORPLAN16_SCRIPTS := $(FLOORPLAN_SCRIPTS) flow/release_1_5_pins.tcl
 PLACE16_SCRIPTS := $(PLACE_SCRIPTS) flow/macro_clock_plan.tcl flow/macro_clocks.tcl
 CTS16_SCRIPTS := $(CTS_SCRIPTS) flow/macro_clock_plan.tcl flow/macro_clocks.tcl flow/insertion_trim.tcl
 ROUTE16_SCRIPTS := $(ROUTE_SCRIPTS)
-ECO16_SCRIPTS := $(ECO_SCRIPTS) flow/macro_clock_plan.tcl flow/macro_clocks.tcl
+ECO16_SCRIPTS := $(ECO_SCRIPTS) flow/macro_clock_plan.tcl flow/macro_clocks.tcl flow/insertion_trim.tcl
 GRADE_RELEASE_DIR := $(BUILD)/release-$(GRADE_RELEASE)
 GRADE_RELEASE_DB := $(GRADE_RELEASE_DIR)/$(TOP)-$(GRADE_RELEASE).odb
 

@@ -53,13 +53,6 @@ set tree_skew 0.3
 # (-apply_ndr full): with its default, only 14 of about 320 such nets had
 # it, and nets of up to 1.8 mm of route ran at the least spacing beside
 # switching wires.
-# The 140 MHz grade builds its trees with the two largest buffers, so that
-# each comes out faster than release 1.5's and can be brought to its
-# insertion by delay at the root. The ring_clk tree of the grade's first
-# layouts, built as release 1.5's, took 0.1 to 0.2 ns longer.
-if {$macro_plan} {
-  set tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
-}
 clock_tree_synthesis -sink_clustering_size $fanout_limit -sink_clustering_max_diameter 60 \
   -buf_list $tree_buffers -root_buf sg13g2_buf_8 -distance_between_buffers $tree_distance \
   -max_slew $tree_slew -max_sink_slew $tree_slew -max_skew $tree_skew -apply_ndr full
@@ -256,6 +249,7 @@ if {$macro_plan} {
         set root [$iterm getInst]
       }
     }
+    insertion_speedup $clock [dict get $insertion_targets $clock]
     insertion_trim $clock $root [dict get $insertion_targets $clock] $insertion_tolerance
   }
   set macro_drivers [macro_clock_tree]

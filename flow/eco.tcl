@@ -232,10 +232,15 @@ foreach round {1 2 3 4 5 6} {
     }
   }
 
-  # The 140 MHz grade's macros are brought to their planned clock offsets
-  # on the extraction of each of the first three rounds.
+  # The 140 MHz grade's register trees are brought to release 1.5's mean
+  # insertion, and its macros to their planned clock offsets, on the
+  # extraction of each of the first three rounds.
   if {$moves_clocks && [setting FLOW_GRADE 120] == 140} {
     source $flow_dir/macro_clocks.tcl
+    source $flow_dir/insertion_trim.tcl
+    dict for {clock targets} $insertion_references {
+      insertion_retrim $clock $targets
+    }
     puts "eco: [macro_clock_tune [macro_clock_drivers] 0] delay cells ahead of macro drivers"
   }
 

@@ -64,6 +64,13 @@ set buffer_height $history_height
 set band_width 190.0
 set halo_x 20.0
 set halo_y 10.0
+# The 140 MHz grade leaves 20 um beside the pin edges: with 10 um, the global
+# route after the route stage's repair was 14 gcell edges over the reserves
+# along row B's pin edge at the gap and at the estimator's corner, with 20 um
+# none.
+if {[setting FLOW_GRADE 120] == 140} {
+  set halo_y 20.0
+}
 set lane_width [expr {$snl_width + $mem_width}]
 # The channel between the lanes carries every net from the middle band into
 # channel AB. At 80 um it held most of the global route's overflow; at 160 and

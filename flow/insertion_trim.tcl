@@ -1,11 +1,12 @@
-# mean late arrival at the register clock pins of a clock, macros and the
-# converter branch left out
-proc insertion_mean {clock} {
+# mean arrival at the register clock pins of a clock, macros and the
+# converter branch left out: late arrivals, or early ones with -early
+proc insertion_mean {clock {edge late}} {
   set converter [dict create]
   foreach register [concat [get_fanin -to [get_ports {dac_data[*] dac_valid}] -startpoints_only -only_cells] \
                       [get_fanout -from [get_ports {adc_data[*]}] -endpoints_only -only_cells]] {
     dict set converter [get_full_name $register] 1
   }
+  set property [expr {$edge eq "early" ? "arrival_min_rise" : "arrival_max_rise"}]
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -13,7 +14,7 @@ proc insertion_mean {clock} {
     if {[dict exists $converter [get_full_name $cell]] || [get_property $cell is_memory]} {
       continue
     }
-    set time [get_property $pin arrival_max_rise]
+    set time [get_property $pin $property]
     if {[string is double -strict $time] && abs($time) < 1e6} {
       set sum [expr {$sum + $time}]
       incr count
@@ -25,13 +26,51 @@ proc insertion_mean {clock} {
   return [expr {$sum / $count}]
 }
 
+# the tree's buffers by level, the root's first
+proc insertion_tree_levels {clock} {
+  set levels [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![regexp "^clkbuf_(\[0-9\]+|leaf)_.*_${clock}\$" $name -> level] || ($clock eq "clk" && [regexp {ring_clk$} $name])} {
+      continue
+    }
+    if {$level eq "leaf"} {
+      set level 99
+    }
+    dict lappend levels $level $inst
+  }
+  return [lmap level [lsort -integer [dict keys $levels]] {dict get $levels $level}]
+}
+
+# A tree that comes out later than its target is made faster level by level
+# from the root, each level's buffers one size up, until it is not.
+proc insertion_speedup {clock target} {
+  set larger [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+  set start [insertion_mean $clock]
+  set mean $start
+  set swapped 0
+  foreach buffers [insertion_tree_levels $clock] {
+    if {$mean <= $target} {
+      break
+    }
+    foreach inst $buffers {
+      set master [[$inst getMaster] getName]
+      if {[dict exists $larger $master]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+        incr swapped
+      }
+    }
+    set mean [insertion_mean $clock]
+  }
+  puts [format "insertion %s: mean %.3f ns, %d tree buffers one size up bring it to %.3f ns (target %.3f)" \
+    $clock $start $swapped $mean $target]
+}
+
 # The chip balances its clocks to release 1.5's mean insertion, so the 140
 # MHz grade brings each tree to that figure with buffers ahead of the tree's
-# root buffer, of the tree's own kind so that the corners scale alike. Each is
-# the size that brings the mean nearest the target; buffers are added while
-# the mean is more than the tolerance below it.
+# root buffer. Each is the size that brings the mean nearest the target;
+# buffers are added while the mean is more than the tolerance below it.
 proc insertion_trim {clock root target tolerance} {
-  set block [ord::get_db_block]
   set cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set stage 0
   set added {}
@@ -68,7 +107,47 @@ proc insertion_trim {clock root target tolerance} {
   foreach delay $added {
     $delay setDoNotTouch 1
   }
-  puts [format "insertion %s: mean %.3f ns, %d cells ahead of its root bring it to %.3f ns (target %.3f)" \
+  puts [format "insertion %s: mean %.3f ns, %d buffers ahead of its root bring it to %.3f ns (target %.3f)" \
     $clock $start $stage $mean $target]
-  return $root
+}
+
+# On extracted wires the buffer of the chain nearest the pin takes the size
+# that brings the slow corner's late mean and the fast corner's nearest their
+# targets, the larger of the two misses counted. The fast corner's late mean
+# is its early one times 1.05 / 0.95, the derates of the constraints.
+proc insertion_retrim {clock targets} {
+  set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
+  set first NULL
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [string match ${clock}_insertion_* [[$iterm getInst] getName]]} {
+      set first [$iterm getInst]
+    }
+  }
+  set slow_target [dict get $targets slow]
+  set fast_target [dict get $targets fast]
+  set slow [insertion_mean $clock]
+  set fast [expr {[insertion_mean $clock early] * 1.05 / 0.95}]
+  if {$first eq "NULL"} {
+    puts [format "insertion %s: slow %.3f ns (target %.3f), fast %.3f ns (target %.3f), no buffer to size" \
+      $clock $slow $slow_target $fast $fast_target]
+    return
+  }
+  set start [list $slow $fast]
+  set best {}
+  $first setDoNotTouch 0
+  foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+    $first swapMaster [[ord::get_db] findMaster $cell]
+    set slow [insertion_mean $clock]
+    set fast [expr {[insertion_mean $clock early] * 1.05 / 0.95}]
+    set miss [expr {max(abs($slow - $slow_target), abs($fast - $fast_target))}]
+    if {$best eq "" || $miss < $best_miss} {
+      set best $cell
+      set best_miss $miss
+      set best_times [list $slow $fast]
+    }
+  }
+  $first swapMaster [[ord::get_db] findMaster $best]
+  $first setDoNotTouch 1
+  puts [format "insertion %s: slow %.3f and fast %.3f ns, %s nearest the pin gives %.3f and %.3f (targets %.3f and %.3f)" \
+    $clock {*}$start $best {*}$best_times $slow_target $fast_target]
 }

@@ -1,5 +1,8 @@
 source [file join [file dirname [file normalize [info script]]] macro_clock_plan.tcl]
 
+# cells beside a macro's pins stand just outside the 20 um halo of its pin edge
+set ::macro_pin_gap 22.0
+
 # the plan names macros as the RTL's hierarchy does, the database with escapes
 proc macro_plan_name {inst} {
   return [string map {\\[ [ \\] ]} [$inst getName]]
@@ -87,7 +90,7 @@ proc macro_clock_spot {inst} {
     lappend xs [expr {[$box xMin] + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
   }
   set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-  set gap [expr {12.0 * $units}]
+  set gap [expr {$::macro_pin_gap * $units}]
   switch [$inst getOrient] {
     R0 { set y [expr {[$box yMin] - $gap - 4.0 * $units}] }
     MX { set y [expr {[$box yMax] + $gap}] }
@@ -192,9 +195,9 @@ proc macro_data_registers {} {
       lassign [$iterm getAvgXY] found x y
       set height [[$register getMaster] getHeight]
       if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
-        set y [expr {[$box yMin] - round(12.0 * $units) - $height}]
+        set y [expr {[$box yMin] - round($::macro_pin_gap * $units) - $height}]
       } else {
-        set y [expr {[$box yMax] + round(12.0 * $units)}]
+        set y [expr {[$box yMax] + round($::macro_pin_gap * $units)}]
       }
       $register setLocation [expr {$x - [[$register getMaster] getWidth] / 2}] $y
       lappend registers $register
