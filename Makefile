@@ -175,7 +175,7 @@ endif
 LAYOUT_ENV = RESULTS_DIR=$(CURDIR)/$(LAYOUT_DIR) PARASITICS_DIR=$(CURDIR)/$(SIGNOFF_OUT)/parasitics
 
 .PHONY: all synth floorplan place cts route eco gds flow sum-check synth15 eco15 gds15 release-db rtl-diff rtl-patch spare-record masks \
-        synth16 floorplan16 place16 cts16 route16 eco16 gds16 flow16 supply-straps \
+        synth16 floorplan16 place16 cts16 route16 eco16 gds16 flow16 supply-straps pins-list pins-check \
         decap-report doc-converter picture doc-picture clock-report reset-tree clock-trunk em-check signoff-search views spares \
         scan-sim reset-sim bist-sim clip-sim netlist-sims selftest \
         equiv equiv-base equiv-synth equiv-synth15 equiv16 equiv-synth16 bench model early check-targets liberty-compare preflight \
@@ -425,6 +425,18 @@ $(FINAL16_GDS): $(FINAL16_DEF) $(STAMPS)/gds16.sha
 supply-straps: $(LAYOUT_GDS) $(ECO_RELEASE_DB)
 	python3 scripts/mask_diff.py --before $(ECO_RELEASE_DIR)/$(TOP)-$(ECO_RELEASE).gds --after $(LAYOUT_GDS) --top $(TOP) \
 	  --taps signoff/$(TOP).toml $(SIGNOFF_CONFIG) --layer TopMetal1
+
+# The 140 MHz grade's floorplan places the signal pins from a list written
+# from release 1.5's final DEF; the list and the grade's final DEF must both
+# hold release 1.5's pins exactly.
+PINS_LIST := flow/release_1_5_pins.tcl
+
+pins-list: $(ECO_RELEASE_DB)
+	python3 scripts/pins_from_def.py $(ECO_RELEASE_DIR)/$(TOP)-$(ECO_RELEASE).def --write $(PINS_LIST)
+
+pins-check: $(LAYOUT_DEF) $(ECO_RELEASE_DB)
+	python3 scripts/pins_from_def.py $(ECO_RELEASE_DIR)/$(TOP)-$(ECO_RELEASE).def --check $(PINS_LIST)
+	python3 scripts/pins_from_def.py $(LAYOUT_DEF) --check $(PINS_LIST)
 
 # the RTL change of release 1.5, file by file
 RTL_DIFF := eco/release_1_5_rtl.diff
@@ -714,7 +726,7 @@ ifeq ($(RELEASE),$(ECO_RELEASE))
 PROJECT_CHECKS += clip-sim spare-record masks
 else ifeq ($(RELEASE),$(GRADE_RELEASE))
 PROJECT_CHECKS := check-targets scan-sim reset-sim bist-sim clip-sim clock-report reset-tree clock-trunk em-check views selftest \
-                  supply-straps
+                  supply-straps pins-check
 endif
 
 # The checks take the release's clock period from the environment, and the

@@ -30,6 +30,7 @@
 #   clipped flag    release 1.4's final netlist, whose CORE_STATUS has no bit 12
 #   spare change    the spare-cell patch with one gate of the flag's cone swapped
 #   masks           release 1.4 against itself, with one cell moved in one DEF
+#   pins            the list of release 1.5's pins with one pin moved 0.42 um
 #   supply straps   release 1.4 against a copy with a notch in the TopMetal1
 #                   under one tap, and its taps against a configuration with
 #                   one tap moved to the next strap
@@ -476,6 +477,13 @@ expected='^mask_diff: taps of VDD: .*: DIFFER'
 expect_failure supply_taps python3 "$root/scripts/mask_diff.py" --before "$release_dir/brioude_cal-1.4.gds" \
   --after "$release_dir/brioude_cal-1.4.gds" --top brioude_cal --taps "$root/signoff/brioude_cal.toml" "$work/moved_tap.toml" \
   --layer TopMetal1
+
+# pins: the final layout's pins against the list of release 1.5's, with one pin moved 0.42 um
+awk '/-pin_name \{seq_valid\}/ { match($0, /-location \{[0-9.]+ [0-9.]+\}/); split(substr($0, RSTART + 11, RLENGTH - 12), xy, " ");
+    sub(/-location \{[0-9.]+ [0-9.]+\}/, sprintf("-location {%.3f %.3f}", xy[1], xy[2] + 0.42)) } { print }' \
+  "$root/flow/release_1_5_pins.tcl" > "$work/moved_pin.tcl"
+expected='^pins-check: FAIL'
+expect_failure pins python3 "$root/scripts/pins_from_def.py" "$final_def" --check "$work/moved_pin.tcl"
 
 echo "selftest: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
