@@ -111,43 +111,38 @@ proc insertion_trim {clock root target tolerance} {
     $clock $start $stage $mean $target]
 }
 
-# On extracted wires the buffer of the chain nearest the pin takes the size
-# that brings the slow corner's late mean and the fast corner's nearest their
-# targets, the larger of the two misses counted. The fast corner's late mean
-# is its early one times 1.05 / 0.95, the derates of the constraints.
-proc insertion_retrim {clock targets} {
-  set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
-  set first NULL
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal] && [string match ${clock}_insertion_* [[$iterm getInst] getName]]} {
-      set first [$iterm getInst]
-    }
-  }
-  set slow_target [dict get $targets slow]
-  set fast_target [dict get $targets fast]
+# On extracted wires each buffer of the chain, from the pin on, takes the
+# size that brings the slow corner's late mean and the fast corner's nearest
+# their targets, the larger of the two misses counted. The fast corner's late
+# mean is its early one times 1.05 / 0.95, the derates of the constraints.
+proc insertion_miss {clock targets} {
   set slow [insertion_mean $clock]
   set fast [expr {[insertion_mean $clock early] * 1.05 / 0.95}]
-  if {$first eq "NULL"} {
-    puts [format "insertion %s: slow %.3f ns (target %.3f), fast %.3f ns (target %.3f), no buffer to size" \
-      $clock $slow $slow_target $fast $fast_target]
-    return
-  }
+  return [list [expr {max(abs($slow - [dict get $targets slow]), abs($fast - [dict get $targets fast]))}] $slow $fast]
+}
+
+proc insertion_retrim {clock targets} {
+  set chain [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+    if {![string match ${clock}_insertion_* [$inst getName]]} continue
+    set inst
+  }]]
+  lassign [insertion_miss $clock $targets] miss slow fast
   set start [list $slow $fast]
-  set best {}
-  $first setDoNotTouch 0
-  foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
-    $first swapMaster [[ord::get_db] findMaster $cell]
-    set slow [insertion_mean $clock]
-    set fast [expr {[insertion_mean $clock early] * 1.05 / 0.95}]
-    set miss [expr {max(abs($slow - $slow_target), abs($fast - $fast_target))}]
-    if {$best eq "" || $miss < $best_miss} {
-      set best $cell
-      set best_miss $miss
-      set best_times [list $slow $fast]
+  foreach inst $chain {
+    $inst setDoNotTouch 0
+    set best [[$inst getMaster] getName]
+    foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      set trial [lindex [insertion_miss $clock $targets] 0]
+      if {$trial < $miss} {
+        set best $cell
+        set miss $trial
+      }
     }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    $inst setDoNotTouch 1
   }
-  $first swapMaster [[ord::get_db] findMaster $best]
-  $first setDoNotTouch 1
-  puts [format "insertion %s: slow %.3f and fast %.3f ns, %s nearest the pin gives %.3f and %.3f (targets %.3f and %.3f)" \
-    $clock {*}$start $best {*}$best_times $slow_target $fast_target]
+  lassign [insertion_miss $clock $targets] miss slow fast
+  puts [format "insertion %s: slow %.3f and fast %.3f ns, %d buffers of the chain sized to %.3f and %.3f (targets %.3f and %.3f)" \
+    $clock {*}$start [llength $chain] $slow $fast [dict get $targets slow] [dict get $targets fast]]
 }

@@ -6,20 +6,20 @@
 # tree that arrives the offset earlier. Offsets are late arrivals at the slow
 # corner, the data-out registers' mean less the macro's clock pins.
 set macro_clock_offsets [dict create \
-  {u_lane0.u_snl.g_wide.u_macro} 0.95 \
-  {u_lane0.u_mem.g_narrow.u_macro} 0.95 \
-  {u_lane1.u_snl.g_wide.u_macro} 0.95 \
-  {u_lane1.u_mem.g_narrow.u_macro} 0.95 \
-  {u_lane2.u_snl.g_wide.u_macro} 0.95 \
-  {u_lane2.u_mem.g_narrow.u_macro} 0.95 \
-  {u_lane3.u_snl.g_wide.u_macro} 0.95 \
-  {u_lane3.u_mem.g_narrow.u_macro} 0.95 \
-  {u_estimator.snl_table.g_wide.u_macro} 0.95 \
-  {u_estimator.mem_table.g_narrow.u_macro} 0.95 \
-  {u_buffers.g_pair[0].u_hist.g_wide.u_macro} 0.95 \
-  {u_buffers.g_pair[1].u_hist.g_wide.u_macro} 0.95 \
-  {u_buffers.g_pair[0].u_cap.g_narrow.u_macro} 0.95 \
-  {u_buffers.g_pair[1].u_cap.g_narrow.u_macro} 0.95]
+  {u_lane0.u_snl.g_wide.u_macro} 1.25 \
+  {u_lane0.u_mem.g_narrow.u_macro} 1.25 \
+  {u_lane1.u_snl.g_wide.u_macro} 1.25 \
+  {u_lane1.u_mem.g_narrow.u_macro} 1.25 \
+  {u_lane2.u_snl.g_wide.u_macro} 1.25 \
+  {u_lane2.u_mem.g_narrow.u_macro} 1.25 \
+  {u_lane3.u_snl.g_wide.u_macro} 1.25 \
+  {u_lane3.u_mem.g_narrow.u_macro} 1.25 \
+  {u_estimator.snl_table.g_wide.u_macro} 1.25 \
+  {u_estimator.mem_table.g_narrow.u_macro} 1.25 \
+  {u_buffers.g_pair[0].u_hist.g_wide.u_macro} 1.25 \
+  {u_buffers.g_pair[1].u_hist.g_wide.u_macro} 1.25 \
+  {u_buffers.g_pair[0].u_cap.g_narrow.u_macro} 1.25 \
+  {u_buffers.g_pair[1].u_cap.g_narrow.u_macro} 1.25]
 
 # the built offset may stand this far from the plan at the slow corner
 set macro_clock_offset_tolerance 0.15
@@ -29,8 +29,8 @@ set macro_clock_pin_tolerance 0.010
 
 # Mean insertion of the register trees: release 1.5's, to which the chip
 # balances its clocks (late arrivals with sign-off's parasitics, slow and
-# fast corners), and the tree stage's target on estimated wires, which
-# release 1.5's tree stage read 0.155 and 0.044 ns above sign-off.
+# fast corners), and the tree stage's target on estimated wires. The grade's
+# tree stage read 0.04 to 0.06 ns above its first extraction.
 set insertion_references [dict create clk {slow 2.499 fast 1.027} ring_clk {slow 0.966 fast 0.424}]
-set insertion_targets [dict create clk 2.654 ring_clk 1.010]
+set insertion_targets [dict create clk 2.550 ring_clk 1.015]
 set insertion_tolerance 0.020

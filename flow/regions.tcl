@@ -45,10 +45,11 @@ proc fan_in_cells {registers} {
 # registers by unit, from the hierarchy kept in their names
 set groups [dict create lanes_west {} lanes_east {} record_buffers {} bist {} other {}]
 
-# The 140 MHz grade keeps the ring_clk registers in the middle band's west
-# end, near the ring's pins, so that the ring_clk tree comes out short enough
-# to be brought to release 1.5's insertion; left free, they were placed as
-# far as 1.6 mm from the ring_clk pin, and the tree took 0.3 ns longer.
+# The 140 MHz grade keeps the ring_clk registers in the south-west corner
+# beside the ring's pins, so that the ring_clk tree comes out short enough to
+# be brought to release 1.5's insertion. Left free they were placed up to
+# 1.6 mm from the ring_clk pin, and in the middle band's west end 0.4 to
+# 0.9 mm from it; the tree then took 0.1 to 0.3 ns longer than release 1.5's.
 set ring_region [expr {[setting FLOW_GRADE 120] == 140}]
 set ring_clock_net [[$block findBTerm ring_clk] getNet]
 if {$ring_region} {
@@ -100,7 +101,7 @@ if {[$block findRegion lanes_west] eq "NULL"} {
     record_buffers [list $band_width $buffer_height [expr {$core_width - $band_width}] $row_c_y] \
     bist [list [expr {$core_width / 2 - 150}] [expr {$middle_centre - 75}] [expr {$core_width / 2 + 150}] [expr {$middle_centre + 75}]]]
   if {$ring_region} {
-    dict set region_boxes ring [list $band_width [expr {$row_c_y + 20}] [expr {$row_c_x - 40}] [expr {$row_b_y - 60}]]
+    dict set region_boxes ring [list 0 0 [expr {$band_width - 5}] [expr {$row_c_y + $table_height}]]
   }
   dict for {group box} $region_boxes {
     lassign $box x0 y0 x1 y1
