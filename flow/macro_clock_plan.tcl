@@ -6,20 +6,20 @@
 # tree that arrives the offset earlier. Offsets are late arrivals at the slow
 # corner, the data-out registers' mean less the macro's clock pins.
 set macro_clock_offsets [dict create \
-  {u_lane0.u_snl.g_wide.u_macro} 1.25 \
-  {u_lane0.u_mem.g_narrow.u_macro} 1.25 \
-  {u_lane1.u_snl.g_wide.u_macro} 1.25 \
-  {u_lane1.u_mem.g_narrow.u_macro} 1.25 \
-  {u_lane2.u_snl.g_wide.u_macro} 1.25 \
-  {u_lane2.u_mem.g_narrow.u_macro} 1.25 \
-  {u_lane3.u_snl.g_wide.u_macro} 1.25 \
-  {u_lane3.u_mem.g_narrow.u_macro} 1.25 \
-  {u_estimator.snl_table.g_wide.u_macro} 1.25 \
-  {u_estimator.mem_table.g_narrow.u_macro} 1.25 \
-  {u_buffers.g_pair[0].u_hist.g_wide.u_macro} 1.25 \
-  {u_buffers.g_pair[1].u_hist.g_wide.u_macro} 1.25 \
-  {u_buffers.g_pair[0].u_cap.g_narrow.u_macro} 1.25 \
-  {u_buffers.g_pair[1].u_cap.g_narrow.u_macro} 1.25]
+  {u_lane0.u_snl.g_wide.u_macro} 1.12 \
+  {u_lane0.u_mem.g_narrow.u_macro} 1.12 \
+  {u_lane1.u_snl.g_wide.u_macro} 1.12 \
+  {u_lane1.u_mem.g_narrow.u_macro} 1.12 \
+  {u_lane2.u_snl.g_wide.u_macro} 1.12 \
+  {u_lane2.u_mem.g_narrow.u_macro} 1.12 \
+  {u_lane3.u_snl.g_wide.u_macro} 1.12 \
+  {u_lane3.u_mem.g_narrow.u_macro} 1.12 \
+  {u_estimator.snl_table.g_wide.u_macro} 1.12 \
+  {u_estimator.mem_table.g_narrow.u_macro} 1.12 \
+  {u_buffers.g_pair[0].u_hist.g_wide.u_macro} 1.12 \
+  {u_buffers.g_pair[1].u_hist.g_wide.u_macro} 1.12 \
+  {u_buffers.g_pair[0].u_cap.g_narrow.u_macro} 1.12 \
+  {u_buffers.g_pair[1].u_cap.g_narrow.u_macro} 1.12]
 
 # the built offset may stand this far from the plan at the slow corner
 set macro_clock_offset_tolerance 0.15
