@@ -34,6 +34,7 @@
 #   supply straps   release 1.4 against a copy with a notch in the TopMetal1
 #                   under one tap, and its taps against a configuration with
 #                   one tap moved to the next strap
+#   release figures the walk window's sign-off report without one hold slack
 # Each bad input is written under build/selftest/; the committed files and the
 # build's results are not touched.
 set -uo pipefail
@@ -484,6 +485,13 @@ awk '/-pin_name \{seq_valid\}/ { match($0, /-location \{[0-9.]+ [0-9.]+\}/); spl
   "$root/flow/release_1_5_pins.tcl" > "$work/moved_pin.tcl"
 expected='^pins-check: FAIL'
 expect_failure pins python3 "$root/scripts/pins_from_def.py" "$final_def" --check "$work/moved_pin.tcl"
+
+# release figures: the walk window's sign-off report without the bist hold slack at the fast corner
+mkdir -p "$work/release_figures"
+python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["hold_slack_bist_fast_1p32V_m40C_ns"]; json.dump(report, open(sys.argv[2], "w"))' \
+  "$walk_window/report.json" "$work/release_figures/report.json"
+expected='^release_figures: FAIL, .* has no figure hold_slack_bist_fast_1p32V_m40C_ns'
+expect_failure release_figures python3 "$root/scripts/release_figures.py" --run missing_hold "$work/release_figures"
 
 echo "selftest: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
