@@ -175,7 +175,7 @@ endif
 LAYOUT_ENV = RESULTS_DIR=$(CURDIR)/$(LAYOUT_DIR) PARASITICS_DIR=$(CURDIR)/$(SIGNOFF_OUT)/parasitics
 
 .PHONY: all synth floorplan place cts route eco gds flow sum-check synth15 eco15 gds15 release-db rtl-diff rtl-patch spare-record masks \
-        synth16 floorplan16 place16 cts16 route16 eco16 gds16 flow16 supply-straps pins-list pins-check \
+        synth16 floorplan16 place16 cts16 route16 eco16 gds16 flow16 supply-straps pins-list pins-check tap-currents \
         decap-report doc-converter picture doc-picture clock-report reset-tree clock-trunk em-check signoff-search views spares \
         scan-sim reset-sim bist-sim clip-sim netlist-sims selftest \
         equiv equiv-base equiv-synth equiv-synth15 equiv16 equiv-synth16 bench model early check-targets liberty-compare preflight \
@@ -425,6 +425,12 @@ $(FINAL16_GDS): $(FINAL16_DEF) $(STAMPS)/gds16.sha
 supply-straps: $(LAYOUT_GDS) $(ECO_RELEASE_DB)
 	python3 scripts/mask_diff.py --before $(ECO_RELEASE_DIR)/$(TOP)-$(ECO_RELEASE).gds --after $(LAYOUT_GDS) --top $(TOP) \
 	  --taps signoff/$(TOP).toml $(SIGNOFF_CONFIG) --layer TopMetal1
+
+# the current into each supply tap and the TopVia2 cuts it needs, from sign-off run RUN
+tap-currents:
+	test -n "$(RUN)" || { echo "tap-currents: name the sign-off run, RUN=..."; exit 1; }
+	python3 scripts/tap_currents.py --config $(SIGNOFF_CONFIG) --window walk=$(SIGNOFF_OUT) --window search=$(SEARCH_OUT) \
+	  --run $(RUN) --release $(RELEASE) --doc doc/integration.rst
 
 # The 140 MHz grade's floorplan places the signal pins from a list written
 # from release 1.5's final DEF; the list and the grade's final DEF must both

@@ -19,7 +19,7 @@ if {[llength $converter_clock_pins] != 81} {
 }
 
 # The 140 MHz grade takes the macros off the tree: each gets a driver of its
-# own, tapped from the built tree at its planned offset.
+# own, on a tree drawn from the clk pin's net once the register trees stand.
 set macro_plan [expr {[setting FLOW_GRADE 120] == 140}]
 if {$macro_plan} {
   source $flow_dir/macro_clocks.tcl

@@ -1,10 +1,12 @@
 # Each macro is clocked ahead of its data-out registers by a planned offset,
 # because its read access at the slow corner (6.25 to 6.56 ns at the sharpest
 # clock edge, 5% more with the late derate) takes nearly all of the 140 MHz
-# grade's 7.14 ns period. One buffer beside the macro's clock pins drives all
-# of them (A_CLK, B_CLK and both BIST clocks), from a net of the register
-# tree that arrives the offset earlier. Offsets are late arrivals at the slow
-# corner, the data-out registers' mean less the macro's clock pins.
+# grade's 7.14 ns period. The macros hang on a tree of their own from the clk
+# pin's net, with one buffer beside each macro's clock pins driving all of
+# them (A_CLK, B_CLK and both BIST clocks); the register trees are held to
+# release 1.5's insertion, and the offset is the difference. Offsets are late
+# arrivals at the slow corner, the data-out registers' mean less the macro's
+# clock pins.
 set macro_clock_offsets [dict create \
   {u_lane0.u_snl.g_wide.u_macro} 1.12 \
   {u_lane0.u_mem.g_narrow.u_macro} 1.12 \
