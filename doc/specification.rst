@@ -735,50 +735,98 @@ wire from a port flop to its pin, against 0.5 ns at 8.33 ns.
 Macro clocks
 ~~~~~~~~~~~~
 
-With the read path of section "SRAM read path", the margin at 7.14 ns is
+The grade's read path is planned from the kit's Liberty views of the macros
+(``sg13g2_sram/lib``), which sign-off reads, and not from the datasheet's
+6.62 ns of section "SRAM read path". At the slow corner, with the lightest
+load (0.8 fF) and the sharpest clock edge (0.008 ns) of their tables, the
+views give the clock-to-output times below for a rising output, the slower
+edge. The access grows with the clock's slew and with the load: the 512x32
+table gives 6.724 ns at a clock slew of 0.595 ns and 6.695 ns at 64 fF.
+
+===============================  ===============  ================
+Macro                            Use              Read access (ns)
+===============================  ===============  ================
+RM_IHPSG13_2P_512x32_c2_bm_bist  SNL tables       6.555
+RM_IHPSG13_1P_512x64_c2_bm_bist  History buffers  6.417
+RM_IHPSG13_2P_512x16_c2_bm_bist  Memory tables    6.358
+RM_IHPSG13_1P_512x16_c2_bm_bist  Capture buffers  6.250
+===============================  ===============  ================
+
+With the 5% late derate an SNL table's read takes 6.88 ns, and the margin at
+7.14 ns is
 
 .. code-block:: none
 
-   7.14 - 0.25 - 6.95 - 0.34 = -0.40 ns
+   7.14 - 0.25 - 6.88 - 0.34 = -0.33 ns
 
-so a macro clocked with its data-out registers cannot be read within one
-period. Each macro is therefore clocked earlier than its data-out registers
-by a designed offset, which must cover the 0.40 ns and the wire from the
-data-out pin to its flop. ``flow/macro_clock_plan.tcl`` holds the planned
-offset of each of the 14 macros as a late arrival at the slow corner, taken
-as the mean clock arrival of the macro's data-out registers less the arrival
-at its clock pins. The built tree must stand within 0.15 ns of the plan.
+after uncertainty and the setup of a scan flop, and -0.01 ns for a capture
+buffer. A macro clocked with its data-out registers therefore cannot be read
+within one period, so each macro is clocked earlier than its data-out
+registers by a planned offset. Every data-out pin drives one register placed
+beside it, and one buffer beside the macro's clock pins drives them, which
+keeps the access near the figures of the table.
+
+``flow/macro_clock_plan.tcl`` holds the plan. The offset is a late arrival
+at the slow corner in the functional mode, taken as the mean clock arrival
+of the macro's data-out registers less the latest arrival at its clock pins.
+
+=================================================  ========
+Plan                                               Value
+=================================================  ========
+Offset of each of the 14 macros                    1.12 ns
+Built offset against the plan, slow corner         0.15 ns
+Spread of one macro's clock pins, every mode and   0.010 ns
+corner
+=================================================  ========
+
+The offset is set where the macro tree of section "Clock trees of the grade"
+puts it on routed wires, since the flow can delay a macro that is ahead of
+its plan but cannot advance one that is behind it.
 
 All clock pins of a macro (``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and
-``B_BIST_CLK``) are driven by one buffer from one net, and they may differ by
-at most 0.010 ns at any corner. The macro's outputs are timed from ``A_CLK``
-and ``B_CLK`` only, so a BIST clock on another branch would be read in the
-bist mode against the wrong edge. A lead of one port's clock over the other
-would shorten a read in the clock after a write by that lead, and no timing
-check sees it. The data-out registers of a two-port table are those of both
-ports, ``read_word`` of port A and ``write_port_word`` of port B, which BIST
-reads.
+``B_BIST_CLK``, or ``A_CLK`` and ``A_BIST_CLK`` of a record buffer) are
+driven by one buffer on one net. The macro's outputs are timed from
+``A_CLK`` and ``B_CLK`` only, so a BIST clock on another branch would be
+read in the bist mode against the wrong edge. A lead of one port's clock
+over the other would shorten a read in the clock after a write by that lead,
+and no timing check sees it. The data-out registers of a two-port table are
+those of both ports, ``read_word`` of port A and ``write_port_word`` of port
+B, which BIST reads.
 
-The offset is bounded on both sides.
+Setup at the data-out registers bounds the offset from below. At every
+data-out register the offset must cover the shortfall above and the wire
+from the data-out pin to the register. It counts from the registers' mean,
+so a register clocked before the mean needs that much more. The bounds
+above the plan lie far from it.
 
 * Hold at the data-out registers. The word changes at the macro's fastest
-  access after its clock, so the offset must stay below that access at the
-  fast corner, less the register's hold time and the 0.05 ns hold
-  uncertainty.
-* Setup at the macro's inputs. The request flops are clocked at the
-  registers' mean, so the offset comes out of their path into the macro.
-  Address and data have negative setup times in the macros' Liberty views,
-  so the enables set the bound. Their path from the request flops and their
-  setup of at most 0.97 ns must fit in the period, after uncertainty, less
-  the offset. The inputs' hold requirement (section "SRAM read path")
-  shrinks by the same offset.
+  access after its clock, at least 2.26 ns in the kit's fast views (a
+  capture buffer with the lightest load and the sharpest clock, falling
+  output), 2.14 ns with the 5% early derate. The offset at the fast corner,
+  which shrinks with the tree's delays, must stay below that less the
+  register's hold time and the 0.05 ns hold uncertainty.
+* Setup at the macro's inputs. The request flops are clocked by the register
+  tree, so the offset comes out of their path into the macro. Address and
+  data have negative setup times in the macros' views, and the enables' setup
+  is at most 0.97 ns at the slow corner. At the plan, 7.14 - 0.25 - 0.97 -
+  1.12 = 4.80 ns remain for the request flop's clock-to-output and its wire
+  to the macro beside it.
 
-With ideal clocks every macro read would stand about 0.40 ns short at
-placement, and the placement repair would work on paths that the tree will
-mend. The placement stage therefore gives each macro's clock pins its
-planned offset as clock latency, and removes it when the tree is built. It
-must end with setup slack no worse than -0.357 ns at the slow corner, 5% of
-the period, as the 120 MHz grade's -0.42 ns is of 8.33 ns.
+The inputs' hold requirement (section "SRAM read path") shrinks by the same
+offset.
+
+Placement timing
+~~~~~~~~~~~~~~~~
+
+With ideal clocks every SNL table's read would stand about 0.33 ns short at
+placement, and the placement repair would work on paths that the macro tree
+mends. The place stage therefore gives each macro's clock pins its planned
+offset as a negative clock latency. The tree stage reads the constraints
+afresh and does not set it. The place stage prints its setup slack at the
+slow corner with these latencies (its line ``place slow``). The grade's bar
+for that figure is -0.357 ns, 5% of the period, as the 120 MHz grade's
+-0.42 ns is of 8.33 ns. The bar is a target that the flow reports, and the
+place stage does not stop when the figure misses it.
 
 Drop-in at the chip
 ~~~~~~~~~~~~~~~~~~~
