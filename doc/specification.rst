@@ -866,6 +866,64 @@ above the plan lie far from it.
 The inputs' hold requirement (section "SRAM read path") shrinks by the same
 offset.
 
+Clock trees of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register trees are built as in the 120 MHz grade (section "Clock
+plan"): the main tree of ``clk``, the converter branch and the ``ring_clk``
+tree. The macros' clock pins are taken off the ``clk`` net before the
+builder runs, and the 120 MHz grade's steps that speed up the macros' leaf
+buffers and move a table's clock pins up the tree are not run. The main
+tree and the ``ring_clk`` tree are then brought to release 1.5's mean
+insertion (section "Drop-in at the chip") in two steps.
+
+1. At the tree stage, on estimated wires, a tree whose mean comes out later
+   than its target is made faster level by level from the root, with each
+   level's buffers one size up. Buffers are then added ahead of the tree's
+   root while its mean is more than 0.020 ns below the target, up to eight,
+   each of the size from ``sg13g2_buf_1`` to ``sg13g2_buf_16`` that brings
+   the mean nearest. The targets are 2.550 ns for ``clk`` and 1.015 ns for
+   ``ring_clk`` at the slow corner, above release 1.5's figures, because
+   estimated wires read later than the first extraction.
+2. At the ECO stage, in each of its first three rounds of repair, every
+   buffer of the chain ahead of the root is sized again, from the pin on, on
+   the extraction scaled as sign-off scales it. Each takes the size that
+   brings the late means of the slow and the fast corner nearest release
+   1.5's, counting the larger of the two misses. The fast corner's late mean is
+   taken as its early mean times 1.05 / 0.95, the ratio of the constraints'
+   derates. The typical corner is not steered, and ``make clock-report``
+   only checks it.
+
+Once the register trees stand, the macro tree is drawn by hand from the
+``clk`` pin's net (``flow/macro_clocks.tcl``). Every macro is four buffers
+from the pin, and no net spans more than a quarter of the die.
+
+=======  =================  ===================================================
+Level    Cell               Place and load
+=======  =================  ===================================================
+Root     ``sg13g2_buf_16``  On the ``clk`` pin's net, beside the first buffer
+                            of the main tree
+Half     ``sg13g2_buf_16``  One for the north half of the die and one for the
+                            south half, at the centre of its quarters
+Quarter  ``sg13g2_buf_16``  One for each quarter of the die, at the centre of
+                            its macros' drivers
+Driver   ``sg13g2_buf_8``   One for each macro, 22 um outside its pin edge
+                            beside its clock pins, driving all of them on one
+                            net
+=======  =================  ===================================================
+
+The tree stage prints each macro's offset on estimated wires and changes
+nothing by it. At the ECO stage, in the same rounds and after the chains
+are sized, a macro whose offset exceeds its plan by more than half the
+tolerance (0.075 ns) gets delay cells ahead of its driver, up to four in a
+round. Each is the largest of ``sg13g2_dlygate4sd3_1``,
+``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_4`` that
+leaves the offset no more than 0.075 ns below the plan. A macro behind its
+plan is left as it is, and the clock report fails it when it is more than
+the tolerance off. The drivers, the delay cells and the buffers of the
+insertion chains are kept from repair, and the 120 MHz grade's step that
+moves a late table's clock pins up the tree at the ECO stage is not run.
+
 Placement timing
 ~~~~~~~~~~~~~~~~
 
@@ -884,9 +942,12 @@ Drop-in at the chip
 
 The chip balances the clocks of the sequencer, the status receivers and the
 ring controller to the block's mean insertion, which release 1.5 measured as
-below (functional mode, late arrivals, as ``make clock-report`` computes
-them). The grade must hold each within 0.050 ns at every corner, so that a
-chip built for release 1.5 keeps its port budgets with either grade.
+below in run signoff-18 (functional mode, late arrivals, as ``make
+clock-report`` computes them). The grade must hold each within 0.050 ns at
+every corner, so that a chip built for release 1.5 keeps its port budgets
+with either grade. The flow steers the slow and the fast corner (section
+"Clock trees of the grade"), and ``make clock-report`` fails the grade at
+any corner where a mean stands further off.
 
 =============================  ========  ========  ========
 Mean insertion (ns)            Slow      Typical   Fast
