@@ -711,7 +711,11 @@ The function, the latency of six clocks (at most seven), the search cycles,
 the outline, the routing layers, the taps, the IR and EM limits, the clock
 trunk and BIST on all fourteen macros are those of release 1.5. The size
 target is the same, about 31,000 cells, since the RTL is unchanged (release
-1.5 synthesizes to 31,432 standard cells).
+1.5 synthesizes to 31,432 standard cells). The grade's locked sign-off
+limits give ``cells = 62000``, which sign-off's size check reads as the
+planned count and allows half as much again, 93,000 cells. That limit
+misstates the requirement of about 31,000 cells. It stays as locked, and the
+difference is listed as open in Brioude-CAL design review, case U4.
 
 The devices at the other end of the sequencer and status ports do not get
 faster with the block, so these budgets stay in ns, and the block gives up
@@ -1258,11 +1262,13 @@ Verification
        routing layers of the placed design
      - ``make check-targets``, in CI
    * - 140 MHz grade: each macro's clock offset against its plan and the
-       spread of its clock pins, the mean insertion against release 1.5's,
-       placed timing with the planned offsets, the supply straps under the
-       taps, and the current of each tap
-     - ``make clock-report``, the flow's place stage, ``make
-       supply-straps`` and ``make tap-currents``
+       spread of its clock pins, the mean insertion against release 1.5's
+       at every corner, the supply straps under the taps, the signal pins
+       against release 1.5's, and the current of each tap
+     - ``make clock-report``, ``make supply-straps``, ``make pins-check``
+       and ``make tap-currents``
+   * - 140 MHz grade: placed timing with the planned offsets
+     - The flow's place stage, which reports it and does not judge it
    * - Each of the project's layout and netlist checks fails on a bad input
      - ``scripts/selftest.sh``
 
