@@ -272,14 +272,16 @@ with ``make bench``.
        port B through ``write_port_word``, whose registers the offset did not
        count.
      - high
-     - One buffer on one net drives all four clock pins of a macro, which may
-       differ by at most 0.010 ns at any corner. The offset counts from the
-       data-out registers of both ports, and it is bounded at hold by the
-       macro's fastest access and on the input side by the enables' setup
-       (at most 0.97 ns).
-     - The clock report's macro lines and pin-spread check (``make
-       clock-report``) and sign-off's timing in the bist mode, on the grade's
-       layout.
+     - One ``sg13g2_buf_8`` beside each macro's clock pins drives all of
+       them on one net, and they may differ by at most 0.010 ns in every
+       mode and corner. The offset counts from the data-out registers of
+       both ports, ``write_port_word`` included. Setup at those registers
+       bounds it from below, and hold there and setup at the macro's inputs
+       leave far more room above the plan.
+     - Sign-off's timing of the grade's layout in the bist mode, which times
+       the BIST clock pins and the ``write_port_word`` registers. The clock
+       report's line for each macro in every mode and corner (``make
+       clock-report``), which fails on a pin spread over 0.010 ns.
    * - U2
      - A chip built for release 1.5 balances the clocks of the sequencer, the
        status receivers and the ring controller to release 1.5's mean
@@ -291,26 +293,31 @@ with ``make bench``.
        25 mA, and the plan did not tell the chip, whose TopVia2 cuts may be
        sized for release 1.5.
      - high
-     - The grade holds the mean insertion of ``clk`` and ``ring_clk`` within
-       0.050 ns of release 1.5's at every corner. Its TopMetal1 straps under
-       the taps and its sources are release 1.5's. The integration notes
-       give both grades' insertion, tap currents and TopVia2 cuts per tap,
-       and state that a chip built for either grade is sized by the 140 MHz
-       figures.
-     - The clock report (``make clock-report``) on the grade's layout, ``make
-       supply-straps``, and the tap current table of the integration notes
+     - The mean insertion of ``clk`` and ``ring_clk`` is held within 0.050 ns
+       of release 1.5's at every corner by buffers ahead of each tree's root,
+       trimmed at the tree stage and sized on extracted wires at the ECO
+       stage for the slow and fast corners. The typical corner is only
+       checked. The TopMetal1 straps under the taps and the taps are release
+       1.5's. The integration notes give both grades' insertion, tap
+       currents and TopVia2 cuts per tap, and state that a chip built for
+       either grade is sized by the 140 MHz figures.
+     - The clock report at every corner (``make clock-report``), ``make
+       supply-straps``, and the tap current tables of the integration notes
        (``make tap-currents``). Release 1.5, run signoff-18: at most
        31.93 mA and 10 cuts per tap at 1.25 times.
    * - U3
      - The placement stage's bar, 5% of the period (-0.357 ns), is read with
-       ideal clocks, where every macro read stands about 0.40 ns short at
-       7.14 ns (7.14 - 0.25 - 6.95 - 0.34). The stage could not meet its bar,
-       and its repair would work on read paths that the tree's offsets mend.
+       ideal clocks, where every SNL table's read stands about 0.33 ns short
+       at 7.14 ns (7.14 - 0.25 - 6.88 - 0.34, with the access of the kit's
+       slow Liberty view). The stage could not meet its bar, and its repair
+       would work on read paths that the tree's offsets mend.
      - medium
-     - The placement stage times each macro with its planned offset as clock
-       latency on its clock pins and removes it when the tree is built. The
-       bar stays at -0.357 ns.
-     - The placed-timing line of the flow's place stage in the grade's build.
+     - The place stage times each macro with its planned offset as clock
+       latency on its clock pins, and the tree stage does not set it. The
+       bar stays at -0.357 ns as a target that the place stage reports. The
+       flow does not stop when it is missed.
+     - The line ``place slow`` of the place stage's log in the grade's
+       build, read against the bar by hand.
    * - U4
      - The grade's locked limits keep ``cells = 62000``, twice the planned
        31,000. Sign-off reads the figure as the plan and allows half as much
@@ -318,5 +325,9 @@ with ``make bench``.
        "62000 planned"), so a grade of up to three times the planned size would
        pass.
      - low
-     - The grade's limits give the plan, ``cells = 31000``.
-     - Sign-off's size figure for the grade.
+     - None in the limits, which are locked and keep ``cells = 62000``, so
+       the limit misstates the requirement. The specification gives the
+       project's figure, about 31,000 cells, beside it (section 140 MHz
+       grade).
+     - Open. Sign-off's size check holds the grade to 93,000 cells, and no
+       check holds it to 31,000.
