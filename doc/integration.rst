@@ -976,20 +976,28 @@ under them are release 1.5's. Nothing changes at the chip's top level. The
 grade's own limits are derived in Brioude-CAL specification, section 140 MHz
 grade.
 
-What changes for the chip is the clock at the ``clk`` pin, the budgets of
-the converter ports, the clock insertion behind the other ports and the
-current through each tap. The converter ports take 65% of the period, 4.641
-ns, in place of 5.4 ns, because the converters' retiming windows scale with
-their clock. The sequencer, status and ring budgets of section "Port timing"
-stay as they are, since the devices at the other end do not get faster.
+What changes for the chip is the clock at the ``clk`` pin and the cells that
+the pin drives, the budgets of the converter ports, and the current through
+each tap. The converter ports take 65% of the period, 4.641 ns, in place of
+5.4 ns, because the converters' retiming windows scale with their clock. The
+sequencer, status and ring budgets of section "Port timing" stay as they
+are, since the devices at the other end do not get faster, and the clock
+insertion behind those ports is held to release 1.5's.
 
 The chip balances the clocks of the sequencer, the status receivers and the
-ring controller to the block's mean insertion (section "Clocks"). A chip
-built for release 1.5 keeps release 1.5's figures, and the grade holds each
-within 0.050 ns at every corner, so the chip needs no change for either
-grade. The table gives the mean over the register pins of
-each tree in the functional mode, late arrival with the SDC's 5% derate,
-from ``make clock-report``.
+ring controller to the block's mean insertion (section "Clocks"), and a
+chip built for release 1.5 keeps release 1.5's figures. The grade builds its
+register trees as release 1.5's and then brings the mean of the main tree
+of ``clk`` and of the ``ring_clk`` tree to release 1.5's with buffers ahead
+of each tree's root, which the flow sizes for the slow and the fast corner.
+Its ``ring_clk`` registers are placed in the south-west corner, beside the
+ring's pins. Each mean must stand within 0.050 ns of release 1.5's at every
+corner, the typical one included, and ``make clock-report`` fails the grade
+where one stands further off. The chip then needs no change for either
+grade. The table gives the mean over the register pins of each tree in the
+functional mode, late arrival with the SDC's 5% derate, from ``make
+clock-report`` with sign-off's parasitics. The grade's column is filled from
+its sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -1023,6 +1031,35 @@ from ``make clock-report``.
      - 0.424
      - 0.374 to 0.474
      -
+
+In the grade the ``clk`` pin drives three cells where release 1.5's drives
+two. They are the first buffer of the chain ahead of the main tree's root,
+whose size the flow chooses, the converter branch's root
+(``sg13g2_buf_8``), and the root of the macros' own tree
+(``sg13g2_buf_16``). All three hang on the trunk, which is routed at twice
+the minimum width and checked by ``make clock-trunk``. The converter branch
+is built as release 1.5's and keeps its budget of 1.4 ns of insertion at the
+slow corner, which ``make clock-report`` checks. The pin's load and the
+distance to its cells are given below as in section "Pins".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - ``clk`` pin
+     - Release 1.5, run signoff-18
+     - 140 MHz grade
+   * - Distance to its cells (um)
+     - 176 and 186
+     -
+   * - Load at the slow corner, wire included (fF)
+     - 50.9
+     -
+
+Inside the block each of the 14 macros is clocked ahead of its data-out
+registers by a planned offset, on that tree of its own (Brioude-CAL
+specification, section 140 MHz grade). The macros stand behind no port, so
+the offset moves no port budget.
 
 The grade switches the same logic 8.33/7.14 times as often, so each tap
 carries more current, about 29 mA against release 1.5's 25 mA on average at
