@@ -740,8 +740,9 @@ Floorplan of the grade
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/floorplan.tcl`` and ``flow/regions.tcl`` build the grade's floorplan
-when ``FLOW_GRADE`` is 140. The rows, port bands, regions and supply grid of
-section "Floorplan" stay as they are, with the following differences.
+when ``FLOW_GRADE`` is 140. The rows, the port bands and the supply grid
+stay as the 120 MHz grade has them (sections "Floorplan" and "Power grid"),
+with the following differences.
 
 * The halos are 20 um at the top and bottom edges of every macro, as at its
   sides. With 10 um, the global route after the route stage's repair stood
