@@ -901,7 +901,7 @@ insertion (section "Drop-in at the chip") in two steps.
 
 Once the register trees stand, the macro tree is drawn by hand from the
 ``clk`` pin's net (``flow/macro_clocks.tcl``). Every macro is four buffers
-from the pin, and no net spans more than a quarter of the die.
+from the pin, before any delay cell of the ECO stage.
 
 =======  =================  ===================================================
 Level    Cell               Place and load
