@@ -222,7 +222,7 @@ $(eval $(call stamp,equiv-base,$(EQUIV_RUN),tools/equiv.sh $(BASE_RTL_FILES) $(P
 $(eval $(call stamp,equiv-synth,$(EQUIV_RUN),tools/equiv.sh $(BASE_RTL_FILES) $(NETLIST)))
 $(eval $(call stamp,equiv-synth15,$(EQUIV_RUN),tools/equiv.sh $(RTL_FILES) $(NETLIST15)))
 $(eval $(call stamp,equiv,$(EQUIV_RUN),tools/equiv.sh $(RTL_FILES) $(NETLIST15) $(ECO_NETLIST)))
-$(eval $(call stamp,bench,verilator $(BENCH_TESTS),$(RTL_FILES) $(BENCH_FILES) tb/sram_models.sv))
+$(eval $(call stamp,bench,verilator $(BENCH_TESTS) +period_ns=$(CLK_PERIOD),$(RTL_FILES) $(BENCH_FILES) tb/sram_models.sv))
 $(eval $(call stamp,views-$(RELEASE),$(PNR_RUN),$(VIEW_SCRIPTS) $(VIEWS_CONFIG) $(RELEASE_SDC_FILES) $(LAYOUT_DB)))
 
 # the grade's stages
@@ -655,7 +655,7 @@ $(BENCH_DIR)/passed: $(STAMPS)/bench.sha
 	  || { grep -m 5 '%Error' $(BENCH_DIR)/build.log; exit 1; }
 	failed=0; \
 	for test in $(BENCH_TESTS); do \
-	  $(BENCH_DIR)/obj/bench +test=$$test > $(BENCH_DIR)/$$test.log 2>&1 || true; \
+	  $(BENCH_DIR)/obj/bench +test=$$test +period_ns=$(CLK_PERIOD) > $(BENCH_DIR)/$$test.log 2>&1 || true; \
 	  if grep -q '^BENCH PASS' $(BENCH_DIR)/$$test.log; then echo "bench $$test: pass"; \
 	  else echo "bench $$test: FAIL"; grep -m 3 'FAIL\|Error' $(BENCH_DIR)/$$test.log || true; failed=1; fi; \
 	done; \
