@@ -172,9 +172,13 @@ foreach inst $macros {
 verdict bands [expr {[llength $band_misses] == 0}] \
   "no macro within 150 um of the west or east core edge; misses: [expr {[llength $band_misses] ? $band_misses : {none}}]"
 
-# halos: 20 um at the row ends, 10 um at the pin and back edges
+# halos: 20 um at the row ends, 10 um at the pin and back edges, 20 um in
+# the 140 MHz grade
 set halo_x [expr {round(20 * $dbu)}]
 set halo_y [expr {round(10 * $dbu)}]
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "140"} {
+  set halo_y [expr {round(20 * $dbu)}]
+}
 set halo_misses {}
 foreach inst $cells {
   set box [$inst getBBox]
