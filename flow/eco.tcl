@@ -239,7 +239,7 @@ foreach round {1 2 3 4 5 6} {
     source $flow_dir/macro_clocks.tcl
     source $flow_dir/insertion_trim.tcl
     dict for {clock targets} $insertion_references {
-      insertion_retrim $clock $targets
+      insertion_retrim $clock $targets 0.015
     }
     puts "eco: [macro_clock_tune [macro_clock_drivers] 0] delay cells ahead of macro drivers"
   }

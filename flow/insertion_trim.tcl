@@ -121,13 +121,70 @@ proc insertion_miss {clock targets} {
   return [list [expr {max(abs($slow - [dict get $targets slow]), abs($fast - [dict get $targets fast]))}] $slow $fast]
 }
 
-proc insertion_retrim {clock targets} {
-  set chain [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+proc insertion_chain {clock} {
+  return [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
     if {![string match ${clock}_insertion_* [$inst getName]]} continue
     set inst
   }]]
+}
+
+# The chain's buffer nearest the pin is taken out where the slow corner's
+# mean stands more than the tolerance above its target, and a buffer is put
+# ahead of the chain where it stands more than that below, each at most
+# twice; then every buffer takes its size. The net that a removed buffer
+# drove is joined to the clock pin's net and routed again.
+proc insertion_retrim {clock targets tolerance} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $clock] getNet]
   lassign [insertion_miss $clock $targets] miss slow fast
   set start [list $slow $fast]
+  set changes 0
+  for {set step 0} {$step < 2} {incr step} {
+    set chain [insertion_chain $clock]
+    if {$slow > [dict get $targets slow] + $tolerance && [llength $chain]} {
+      set head [lindex $chain end]
+      set output [[$head findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          set load [$iterm getInst]
+          set kept [$load isDoNotTouch]
+          $load setDoNotTouch 0
+          $iterm disconnect
+          $iterm connect $port_net
+          $load setDoNotTouch $kept
+        }
+      }
+      $head setDoNotTouch 0
+      odb::dbInst_destroy $head
+      odb::dbNet_destroy $output
+      lappend ::rewired $port_net
+    } elseif {$slow < [dict get $targets slow] - $tolerance} {
+      set head NULL
+      foreach iterm [$port_net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[$iterm isInputSignal] && $name ni {clk_converter_root clk_macro_root}} {
+          set head [$iterm getInst]
+        }
+      }
+      set kept [$head isDoNotTouch]
+      $head setDoNotTouch 0
+      set name ${clock}_insertion_[expr {[llength $chain] + 1}]
+      insert_buffer -load_pins [get_pins [$head getName]/A] -buffer_cell sg13g2_buf_4 -buffer_name $name -net_name ${name}_net
+      $head setDoNotTouch $kept
+      lassign [$head getLocation] x y
+      foreach iterm [[[$head findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [$iterm getInst] setLocation $x [expr {$y - [[[$iterm getInst] getMaster] getHeight]}]
+          [$iterm getInst] setPlacementStatus PLACED
+        }
+      }
+    } else {
+      break
+    }
+    incr changes
+    lassign [insertion_miss $clock $targets] miss slow fast
+  }
+  set chain [insertion_chain $clock]
   foreach inst $chain {
     $inst setDoNotTouch 0
     set best [[$inst getMaster] getName]
@@ -143,6 +200,6 @@ proc insertion_retrim {clock targets} {
     $inst setDoNotTouch 1
   }
   lassign [insertion_miss $clock $targets] miss slow fast
-  puts [format "insertion %s: slow %.3f and fast %.3f ns, %d buffers of the chain sized to %.3f and %.3f (targets %.3f and %.3f)" \
-    $clock {*}$start [llength $chain] $slow $fast [dict get $targets slow] [dict get $targets fast]]
+  puts [format "insertion %s: slow %.3f and fast %.3f ns, %d buffers added or taken out and %d sized give %.3f and %.3f (targets %.3f and %.3f)" \
+    $clock {*}$start $changes [llength $chain] $slow $fast [dict get $targets slow] [dict get $targets fast]]
 }

@@ -32,7 +32,8 @@ set macro_clock_pin_tolerance 0.010
 # Mean insertion of the register trees: release 1.5's, to which the chip
 # balances its clocks (late arrivals with sign-off's parasitics, slow and
 # fast corners), and the tree stage's target on estimated wires. The grade's
-# tree stage read 0.04 to 0.06 ns above its first extraction.
+# tree stage read 0.01 to 0.07 ns above its first extraction, and the ECO
+# stage adds, takes out and sizes the buffers at the roots from there.
 set insertion_references [dict create clk {slow 2.499 fast 1.027} ring_clk {slow 0.966 fast 0.424}]
-set insertion_targets [dict create clk 2.550 ring_clk 1.015]
+set insertion_targets [dict create clk 2.520 ring_clk 0.990]
 set insertion_tolerance 0.020
