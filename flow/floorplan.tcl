@@ -99,13 +99,14 @@ set capture_x [expr {$core_width - $band_width - $halo_x - 2 * $capture_width}]
 # takes part of its capacity for the tracks that pass beside the macro:
 # release 1.4's route overflowed at the gap in row B, where lane 2's east
 # edge covered 4.64 um of its gcell and lane 3's west edge 4.16 um. Here the
-# gap's edges and the pin edges cover at most 0.6 um, with the gap kept at
-# 200 um; a gap of 464 um, with lane 3 at the core's east edge, overflowed
+# gap's edges and the pin edges cover at most 0.6 um, lane 2 keeps 155 um
+# from the core's west edge (150 um is the port band's bar) and the gap is
+# 193.4 um; a gap of 464 um, with lane 3 at the core's east edge, overflowed
 # by 142 tracks along lane 2's east edge.
 set row_b_west_x $lane_row_x
 set row_b_east_x $east_lane_x
 if {[setting FLOW_GRADE 120] == 140} {
-  set row_b_west_x [expr {158.0 - $margin_x}]
+  set row_b_west_x [expr {165.2 - $margin_x}]
   set row_b_east_x [expr {1446.7 - $margin_x}]
   set row_c_y [expr {$row_c_y - 2.0}]
 }
