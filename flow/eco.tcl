@@ -50,7 +50,7 @@ foreach round {1 2 3 4 5 6} {
   if {$round == 1} {
     report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format end -digits 3 \
       > $reports_dir/routed_paths.rpt
-  } elseif {$limit_misses == 0 && $window_misses == 0 && !$timing_misses} {
+  } elseif {$limit_misses == 0 && $window_misses == 0 && !$timing_misses && ($round > 2 || [setting FLOW_GRADE 120] != 140)} {
     break
   }
   set moves_clocks [expr {$round <= 3}]
@@ -234,12 +234,13 @@ foreach round {1 2 3 4 5 6} {
 
   # The 140 MHz grade's register trees are brought to release 1.5's mean
   # insertion, and its macros to their planned clock offsets, on the
-  # extraction of each of the first three rounds.
+  # extraction of each of the first three rounds; the second round always
+  # runs, since the first round's repairs move the means by a few tens of ps.
   if {$moves_clocks && [setting FLOW_GRADE 120] == 140} {
     source $flow_dir/macro_clocks.tcl
     source $flow_dir/insertion_trim.tcl
     dict for {clock targets} $insertion_references {
-      insertion_retrim $clock $targets 0.015
+      insertion_retrim $clock $targets
     }
     puts "eco: [macro_clock_tune [macro_clock_drivers] 0] delay cells ahead of macro drivers"
   }

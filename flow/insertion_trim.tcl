@@ -129,19 +129,21 @@ proc insertion_chain {clock} {
 }
 
 # The chain's buffer nearest the pin is taken out where the slow corner's
-# mean stands more than the tolerance above its target, and a buffer is put
-# ahead of the chain where it stands more than that below, each at most
-# twice; then every buffer takes its size. The net that a removed buffer
+# mean stands more than half a buffer's delay (0.05 ns) above its target, and
+# a buffer is put ahead of the chain where it stands that far below; then
+# every buffer of the chain and of the tree's first two levels
+# takes its size, which moves the mean in steps of about 0.01 ns, where a
+# whole buffer moves it by about 0.1 ns. The net that a removed buffer
 # drove is joined to the clock pin's net and routed again.
-proc insertion_retrim {clock targets tolerance} {
+proc insertion_retrim {clock targets} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $clock] getNet]
   lassign [insertion_miss $clock $targets] miss slow fast
   set start [list $slow $fast]
   set changes 0
-  for {set step 0} {$step < 2} {incr step} {
+  for {set step 0} {$step < 1} {incr step} {
     set chain [insertion_chain $clock]
-    if {$slow > [dict get $targets slow] + $tolerance && [llength $chain]} {
+    if {$slow > [dict get $targets slow] + 0.05 && [llength $chain]} {
       set head [lindex $chain end]
       set output [[$head findITerm X] getNet]
       foreach iterm [$output getITerms] {
@@ -158,7 +160,7 @@ proc insertion_retrim {clock targets tolerance} {
       odb::dbInst_destroy $head
       odb::dbNet_destroy $output
       lappend ::rewired $port_net
-    } elseif {$slow < [dict get $targets slow] - $tolerance} {
+    } elseif {$slow < [dict get $targets slow] - 0.05} {
       set head NULL
       foreach iterm [$port_net getITerms] {
         set name [[$iterm getInst] getName]
@@ -185,7 +187,8 @@ proc insertion_retrim {clock targets tolerance} {
     lassign [insertion_miss $clock $targets] miss slow fast
   }
   set chain [insertion_chain $clock]
-  foreach inst $chain {
+  set sized [concat $chain [lrange [insertion_tree_levels $clock] 0 1]]
+  foreach inst [concat {*}$sized] {
     $inst setDoNotTouch 0
     set best [[$inst getMaster] getName]
     foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
@@ -197,9 +200,11 @@ proc insertion_retrim {clock targets tolerance} {
       }
     }
     $inst swapMaster [[ord::get_db] findMaster $best]
-    $inst setDoNotTouch 1
+    if {[string match ${clock}_insertion_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
   }
   lassign [insertion_miss $clock $targets] miss slow fast
   puts [format "insertion %s: slow %.3f and fast %.3f ns, %d buffers added or taken out and %d sized give %.3f and %.3f (targets %.3f and %.3f)" \
-    $clock {*}$start $changes [llength $chain] $slow $fast [dict get $targets slow] [dict get $targets fast]]
+    $clock {*}$start $changes [llength [concat {*}$sized]] $slow $fast [dict get $targets slow] [dict get $targets fast]]
 }
