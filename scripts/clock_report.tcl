@@ -285,6 +285,7 @@ foreach name $macros {
   set capture [arrivals [clock_pins [get_fanout -from $outputs -endpoints_only -only_cells]]]
   set line [format "clock_report %s %s macro %s" $mode $corner $full_name]
   set offset ""
+  set margins ""
   if {[dict size $times]} {
     lassign [summary $times] pin_count low high mean spread
     append line [format " clock pins %.3f .. %.3f ns (spread %.3f)" $low $high $spread]
@@ -297,6 +298,24 @@ foreach name $macros {
   } else {
     append line ", no data-out register"
   }
+  # worst slack of the reads (macro to its registers) and of the writes
+  # (registers to the macro's inputs), setup and hold
+  foreach {label from to} [list read $cell {} write {} [get_pins -of_objects $cell -filter "direction == input"]] {
+    foreach {kind delay} {setup max hold min} {
+      set arguments [list -path_delay $delay]
+      if {$from ne ""} {
+        lappend arguments -from $from
+      } else {
+        lappend arguments -to $to
+      }
+      set paths [find_timing_paths {*}$arguments]
+      set slack none
+      if {[llength $paths]} {
+        set slack [format %+.3f [get_property [lindex $paths 0] slack]]
+      }
+      append margins " $label $kind $slack"
+    }
+  }
   if {[dict size $times] && [dict size $capture]} {
     set offset [expr {$capture_mean - $high}]
     append line [format ", offset %.3f ns" $offset]
@@ -305,6 +324,7 @@ foreach name $macros {
       lappend failures [format "%s clocked %.3f ns after its first data-out register" $name [expr {$high - $capture_low}]]
     }
   }
+  puts [format "clock_report %s %s margins %s:%s" $mode $corner $full_name $margins]
   if {$plan_file eq ""} {
     puts $line
     continue
