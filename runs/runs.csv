@@ -69,3 +69,7 @@ trial-19,2026-12-25,969fc7c,spare-cell change (release 1.5's clipped flag on rel
 signoff-17,2026-12-25,8605267,sign-off rehearsal of release 1.5 (clean build; base DEF sum equal to release 1.4's; SIGNOFF PASS; every own check passed but the mask comparison; stopped after 3 minutes),24,31432,30301,0.764,0.00,0.034,11,0,869437,release_1_5.rst
 signoff-18,2026-12-25,08090d3,sign-off of release 1.5 (clean build; make signoff; base DEF sum equal to release 1.4's; SIGNOFF PASS; every own check passed; frozen: 0 cells added removed resized or moved; 107 nets rerouted),24,31432,30301,0.764,0.00,0.034,11,0,869437,release_1_5.rst
 signoff-19,2026-12-25,08090d3,sign-off of release 1.4 from this tree (make signoff-1.4 on run signoff-18's build; signoff/brioude_cal_1_4.toml; SIGNOFF PASS 29 checks; every own check with RELEASE=1.4 passed; figures equal to signoff-16),24,31441,30302,0.764,0.00,0.034,11,0,869437,release_1_5.rst
+trial-20,2026-12-26,78e0fc6,grade place (140 MHz constraints; release 1.5's floorplan; ideal clocks; 0.8 ns of macro latency applied after placement gives -0.147),24,31896,30816,-0.371,-159.97,,,,,release_1_6.rst
+trial-21,2026-12-26,adf6a06,grade flow (row B gap 464 um; macros on a tree tapped from the register tree; global route after repair 98 gcells over the reserves by 142 tracks along lane 2's east edge; ECO rounds swing -0.13 to -2.25 ns),24,31896,30816,-0.668,-6.57,0.029,142,0,,release_1_6.rst
+trial-22,2026-12-26,7a285f0,grade global route (row B and the estimator on the gcell grid; 10 um halos; 3 edges over after repair; 20 um halos give none),24,31896,30816,0.151,0.00,,3,,,release_1_6.rst
+trial-23,2026-12-26,accd17c,grade flow (20 um halos; ring_clk region south-west; register trees trimmed; macro tree drawn from the clk pin's net; sign-off timing and frozen pass with --only; clock report with sign-off parasitics passes),24,31896,30816,0.357,0.00,0.050,1,0,,release_1_6.rst
