@@ -258,7 +258,8 @@ proc macro_clock_drivers {} {
 }
 
 # A macro found more than half the plan's tolerance ahead of its planned
-# offset is delayed by cells ahead of its driver. Each cell added is the
+# offset is delayed by cells ahead of its driver, and one found that far
+# behind it takes its clock one stage earlier. Each cell added is the
 # largest of the list that keeps the macro no more than half the tolerance
 # behind its plan. A macro later than its plan stays as it is, and the clock
 # report fails it. On routed wires the new cells' short nets are left to the
@@ -274,6 +275,26 @@ proc macro_clock_tune {drivers estimate} {
     set stage 0
     set offset [expr {[macro_capture_arrival $inst] - [macro_clock_arrival $inst]}]
     set start $offset
+
+    # A macro more than half the tolerance behind its plan takes its clock
+    # from the net above its quarter's buffer, one stage earlier.
+    set input [[$driver findITerm A] getNet]
+    set quarter NULL
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set quarter [$iterm getInst]
+      }
+    }
+    if {$plan - $offset > $margin && $quarter ne "NULL" && [regexp {^clk_macro_(north|south)(east|west)$} [$quarter getName]]} {
+      set upper [[$quarter findITerm A] getNet]
+      $driver setDoNotTouch 0
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $upper
+      $driver setDoNotTouch 1
+      lappend ::rewired $input $upper
+      set offset [expr {[macro_capture_arrival $inst] - [macro_clock_arrival $inst]}]
+      puts [format "macro clocks: %s taken one stage up the macro tree, from %s to %s" $name [$input getName] [$upper getName]]
+    }
     while {$stage < 4 && $offset - $plan > $margin} {
       incr stage
       set delay_name [macro_clock_name $inst]_delay
