@@ -73,3 +73,5 @@ trial-20,2026-12-26,78e0fc6,grade place (140 MHz constraints; release 1.5's floo
 trial-21,2026-12-26,adf6a06,grade flow (row B gap 464 um; macros on a tree tapped from the register tree; global route after repair 98 gcells over the reserves by 142 tracks along lane 2's east edge; ECO rounds swing -0.13 to -2.25 ns),24,31896,30816,-0.668,-6.57,0.029,142,0,,release_1_6.rst
 trial-22,2026-12-26,7a285f0,grade global route (row B and the estimator on the gcell grid; 10 um halos; 3 edges over after repair; 20 um halos give none),24,31896,30816,0.151,0.00,,3,,,release_1_6.rst
 trial-23,2026-12-26,accd17c,grade flow (20 um halos; ring_clk region south-west; register trees trimmed; macro tree drawn from the clk pin's net; sign-off timing and frozen pass with --only; clock report with sign-off parasitics passes),24,31896,30816,0.357,0.00,0.050,1,0,,release_1_6.rst
+signoff-20,2026-12-26,458547c,sign-off of the 140 MHz grade (clean build; make signoff; SIGNOFF OPEN 26 passed with bench coverage mutants and gatesim open on resets_core's testbench timing; own check-targets failed its bands with lane 2's SNL table 147.9 um from the core's west edge; clock report passed),24,31802,30803,0.228,0.00,0.049,1,0,865516,release_1_6.rst
+signoff-21,2026-12-26,7f1dd82,sign-off of the 140 MHz grade (clean build; make signoff exit 2; SIGNOFF OPEN 26 passed with bench coverage mutants and gatesim open on resets_core's testbench timing; own clock report failed lane 3's SNL table at 0.957 ns against 1.12 +- 0.15; every other own check passed; route stage's incremental route 30 edges over by 32 tracks and none after its full route),24,31802,30803,0.214,0.00,0.039,0,0,858609,release_1_6.rst
