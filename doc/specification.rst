@@ -748,14 +748,15 @@ with the following differences.
   sides. With 10 um, the global route after the route stage's repair stood
   over its reserves along row B's pin edge at the gap and at the corner of
   the estimator's tables.
-* Row B's tables stand at x 158.0 um (lane 2) and 1,446.7 um (lane 3) on the
+* Row B's tables stand at x 165.2 um (lane 2) and 1,446.7 um (lane 3) on the
   die, in place of 162.14 and 1,450.24 um, and the estimator's tables 2 um
   lower, at y 378.35 um. The edges of row B's gap and the pin edges of rows B
   and C then stand within 0.6 um of the global router's gcell lines, which
   are 7.2 um apart. A macro edge that covers part of a gcell takes part of
   its capacity from the tracks that pass beside the macro, and release 1.4's
   route overflowed at row B's gap, where the two edges covered 4.64 and
-  4.16 um of their gcells. The gap stays at 200.6 um.
+  4.16 um of their gcells. The gap is 193.4 um, and lane 2 keeps 155 um
+  from the core's west edge, over the port band's 150 um.
 * A soft placement blockage of 40 by 40 um stands outside each corner of
   every macro, cut at the core's edge, because the routes that pass a macro
   turn there. Repair buffers placed at these corners took the last track of
@@ -887,12 +888,16 @@ insertion (section "Drop-in at the chip") in two steps.
    level's buffers one size up. Buffers are then added ahead of the tree's
    root while its mean is more than 0.020 ns below the target, up to eight,
    each of the size from ``sg13g2_buf_1`` to ``sg13g2_buf_16`` that brings
-   the mean nearest. The targets are 2.550 ns for ``clk`` and 1.015 ns for
+   the mean nearest. The targets are 2.520 ns for ``clk`` and 0.990 ns for
    ``ring_clk`` at the slow corner, above release 1.5's figures, because
    estimated wires read later than the first extraction.
-2. At the ECO stage, in each of its first three rounds of repair, every
-   buffer of the chain ahead of the root is sized again, from the pin on, on
-   the extraction scaled as sign-off scales it. Each takes the size that
+2. At the ECO stage, in each of its first three rounds of repair (the
+   second round always runs), on the extraction scaled as sign-off scales
+   it, the chain's buffer nearest the pin is taken out where the slow
+   corner's mean stands more than 0.05 ns (about half a buffer) above
+   release 1.5's, or a buffer is put ahead of the chain where it stands that
+   far below. Then every buffer of the chain and of the tree's first two
+   levels is sized again, from the pin on. Each takes the size that
    brings the late means of the slow and the fast corner nearest release
    1.5's, counting the larger of the two misses. The fast corner's late mean is
    taken as its early mean times 1.05 / 0.95, the ratio of the constraints'
@@ -924,8 +929,9 @@ tolerance (0.075 ns) gets delay cells ahead of its driver, up to four in a
 round. Each is the largest of ``sg13g2_dlygate4sd3_1``,
 ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_4`` that
 leaves the offset no more than 0.075 ns below the plan. A macro behind its
-plan is left as it is, and the clock report fails it when it is more than
-the tolerance off. The drivers, the delay cells and the buffers of the
+plan by more than 0.075 ns takes its clock one stage earlier, from the
+net above its quarter's buffer, and is then delayed as above if that takes
+it too far. The clock report fails a macro more than the tolerance off. The drivers, the delay cells and the buffers of the
 insertion chains are kept from repair, and the 120 MHz grade's step that
 moves a late table's clock pins up the tree at the ECO stage is not run.
 
