@@ -1188,7 +1188,110 @@ Tap currents of the 140 MHz grade
 
 .. tap currents 1.6, written by make tap-currents
 
-The grade's tap currents are written here from its sign-off run.
+The currents below are written by ``make tap-currents``
+(``scripts/tap_currents.py``) from the static drop analyses of run signoff-22
+(release 1.6) in the walk window (168.5 mW) and the search window (117.0 mW).
+The analysis holds each tap's 10 um square on TopMetal1 at the supply, and a
+tap's current is the current that leaves the square. The taps of a rail add up
+to within 0.11% of the window's power over the supply. Each tap takes the
+larger current of the windows, which is the walk window's (the peak) at every
+tap. Its TopVia2 cuts may each carry 35% of the technology LEF's DC limit of
+10 mA per cut, 3.5 mA, at 1.25 times the current, and the square holds 25 cuts
+of 0.9 um at the LEF's spacing of 1.06 um and enclosure of 0.5 um.
+
+.. list-table:: VDD, 140.4 mA in the walk window and 97.4 mA in the search window
+   :header-rows: 1
+   :widths: 20 22 14 14 16 14
+
+   * - Tap
+     - Centre (um)
+     - Window
+     - Current (mA)
+     - At 1.25 times (mA)
+     - TopVia2 cuts
+   * - south west
+     - (455.08, 425.25)
+     - walk
+     - 19.15
+     - 23.93
+     - 7
+   * - south middle
+     - (1,355.08, 425.25)
+     - walk
+     - 25.39
+     - 31.73
+     - 10
+   * - south east
+     - (2,255.08, 425.25)
+     - walk
+     - 17.12
+     - 21.40
+     - 7
+   * - north west
+     - (455.08, 1,275.75)
+     - walk
+     - 25.81
+     - 32.26
+     - 10
+   * - north middle
+     - (1,355.08, 1,275.75)
+     - walk
+     - 27.82
+     - 34.78
+     - 10
+   * - north east
+     - (2,255.08, 1,275.75)
+     - walk
+     - 25.08
+     - 31.35
+     - 9
+
+.. list-table:: VSS, 140.4 mA in the walk window and 97.4 mA in the search window
+   :header-rows: 1
+   :widths: 20 22 14 14 16 14
+
+   * - Tap
+     - Centre (um)
+     - Window
+     - Current (mA)
+     - At 1.25 times (mA)
+     - TopVia2 cuts
+   * - south west
+     - (430.08, 425.25)
+     - walk
+     - 19.19
+     - 23.98
+     - 7
+   * - south middle
+     - (1,330.08, 425.25)
+     - walk
+     - 28.43
+     - 35.53
+     - 11
+   * - south east
+     - (2,230.08, 425.25)
+     - walk
+     - 20.79
+     - 25.99
+     - 8
+   * - north west
+     - (430.08, 1,275.75)
+     - walk
+     - 23.18
+     - 28.98
+     - 9
+   * - north middle
+     - (1,330.08, 1,275.75)
+     - walk
+     - 24.09
+     - 30.12
+     - 9
+   * - north east
+     - (2,230.08, 1,275.75)
+     - walk
+     - 24.69
+     - 30.86
+     - 9
 
 .. end of tap currents 1.6
 
