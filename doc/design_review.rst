@@ -281,7 +281,11 @@ with ``make bench``.
      - Sign-off's timing of the grade's layout in the bist mode, which times
        the BIST clock pins and the ``write_port_word`` registers. The clock
        report's line for each macro in every mode and corner (``make
-       clock-report``), which fails on a pin spread over 0.010 ns.
+       clock-report``), which fails on a pin spread over 0.010 ns. Run
+       signoff-22: bist mode as the functional one, setup +0.248 ns (slow,
+       lane 0's SNL table into ``write_port_word[0]``) and hold +0.050 ns
+       (fast); every macro's clock pins within 0.001 ns, offsets 1.031 to
+       1.205 ns at the slow corner.
    * - U2
      - A chip built for release 1.5 balances the clocks of the sequencer, the
        status receivers and the ring controller to release 1.5's mean
@@ -304,7 +308,11 @@ with ``make bench``.
      - The clock report at every corner (``make clock-report``), ``make
        supply-straps``, and the tap current tables of the integration notes
        (``make tap-currents``). Release 1.5, run signoff-18: at most
-       31.93 mA and 10 cuts per tap at 1.25 times.
+       31.93 mA and 10 cuts per tap at 1.25 times. Release 1.6, run
+       signoff-22: mean insertion within 0.019 ns of release 1.5's at every
+       corner (``clk`` -0.010, +0.008, +0.019 ns; ``ring_clk`` +0.001,
+       -0.010, -0.017 ns at slow, typical and fast), supply metal at the 12
+       taps equal, at most 35.54 mA and 11 cuts per tap at 1.25 times.
    * - U3
      - The placement stage's bar, 5% of the period (-0.357 ns), is read with
        ideal clocks, where every SNL table's read stands about 0.33 ns short
@@ -317,7 +325,9 @@ with ``make bench``.
        bar stays at -0.357 ns as a target that the place stage reports. The
        flow does not stop when it is missed.
      - The line ``place slow`` of the place stage's log in the grade's
-       build, read against the bar by hand.
+       build, read against the bar by hand. Run signoff-22: -0.301 ns, on a
+       scan link's SCD pin that only the flow times at 7.14 ns; +0.404 ns
+       after the tree stage.
    * - U4
      - The grade's locked limits keep ``cells = 62000``, twice the planned
        31,000. Sign-off reads the figure as the plan and allows half as much
@@ -329,5 +339,6 @@ with ``make bench``.
        the limit misstates the requirement. The specification gives the
        project's figure, about 31,000 cells, beside it (section 140 MHz
        grade).
-     - Open. Sign-off's size check holds the grade to 93,000 cells, and no
-       check holds it to 31,000.
+     - Open (``signoff/pending``, row ``project:limits:cells``). Sign-off's
+       size check holds the grade to 93,000 cells, and no check holds it to
+       31,000. Run signoff-22: 31,802 cells at synthesis, 30,803 logic.
