@@ -75,3 +75,5 @@ trial-22,2026-12-26,7a285f0,grade global route (row B and the estimator on the g
 trial-23,2026-12-26,accd17c,grade flow (20 um halos; ring_clk region south-west; register trees trimmed; macro tree drawn from the clk pin's net; sign-off timing and frozen pass with --only; clock report with sign-off parasitics passes),24,31896,30816,0.357,0.00,0.050,1,0,,release_1_6.rst
 signoff-20,2026-12-26,458547c,sign-off of the 140 MHz grade (clean build; make signoff; SIGNOFF OPEN 26 passed with bench coverage mutants and gatesim open on resets_core's testbench timing; own check-targets failed its bands with lane 2's SNL table 147.9 um from the core's west edge; clock report passed),24,31802,30803,0.228,0.00,0.049,1,0,865516,release_1_6.rst
 signoff-21,2026-12-26,7f1dd82,sign-off of the 140 MHz grade (clean build; make signoff exit 2; SIGNOFF OPEN 26 passed with bench coverage mutants and gatesim open on resets_core's testbench timing; own clock report failed lane 3's SNL table at 0.957 ns against 1.12 +- 0.15; every other own check passed; route stage's incremental route 30 edges over by 32 tracks and none after its full route),24,31802,30803,0.214,0.00,0.039,0,0,858609,release_1_6.rst
+signoff-22,2026-12-26,e54eb95,sign-off of the 140 MHz grade (clean build; make signoff exit 0; SIGNOFF OPEN 26 passed with bench coverage mutants and gatesim open on resets_core's testbench timing; every own check passed; clock report passed with every macro 1.031 to 1.205 ns after the ECO stage took lane 3's SNL table and the second history buffer one stage up the macro tree; placed and routed DEF equal to signoff-21's),24,31802,30803,0.248,0.00,0.038,0,0,858656,release_1_6.rst
+signoff-23,2026-12-26,7f1dd82,sign-off of release 1.5 from this tree (make signoff-1.5 on run signoff-21's build; SIGNOFF PASS 30 checks; every own check passed; selftest 30 of 30; exit 0),24,31432,30301,0.764,0.00,0.034,11,0,869437,release_1_5.rst
