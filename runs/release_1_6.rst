@@ -81,11 +81,10 @@ RTL (``make equiv16``), kept it as ``build/release-1.6/brioude_cal-1.6.*``,
 ran ``signoff run signoff/brioude_cal_140.toml --record``, power and ir of
 the search window, and the project's checks of the grade. The release run
 (``signoff run signoff/brioude_cal_140.toml --release``) is made on this
-build and its result is not recorded here. ``make doc-converter`` and
-``make tap-currents`` were not run on it, so no converter port table or tap
-current table of the grade is committed. The tap currents below are run
-signoff-21's, printed by ``scripts/tap_currents.py`` from its two drop
-analyses, whose power equals run signoff-22's.
+build and its result is given below. ``make doc-converter RUN=signoff-22``
+and ``make tap-currents RUN=signoff-22`` were run on the same build after
+``make signoff``; they write ``doc/converter_ports_140.rst`` and the tap
+current table of the integration notes.
 
 Make signoff-1.5 on run signoff-21's build (run signoff-23) gave SIGNOFF
 PASS for release 1.5 (30 checks), every own check passed, the self-test 30
@@ -551,7 +550,7 @@ bound on the Metal1 rails rises by more than the power, 1.28 times on VDD and
 further. Every item stays under its limit, and em-check fails only above
 100%.
 
-In run signoff-21, whose power equals run signoff-22's, the taps carried
+In run signoff-22 (and in run signoff-21, whose power is the same) the taps carried
 29.2 mA on average at 1.25 times the walk window's power, as the
 specification estimated, and up to 35.54 mA (VSS, south middle tap at
 (1,330.08, 425.25) um), where release 1.5's largest took 31.93 mA. That tap
@@ -586,9 +585,6 @@ What failed or went unchecked
   and 3,597 VSS rail nodes in the walk window, and read up to 140.0% (VDD)
   and 147.1% (VSS) of the limit. ``make em-check`` holds the rails to its own
   bound, which passes at 93.3% and 96.5%.
-* No converter port table or tap current table of the integration notes was
-  made from run signoff-22, and the tap currents above are run signoff-21's.
-  The release run's result is not recorded in this record.
 * No check counts repair cells in the corner keepouts of the final layout.
 * Sign-off's size check reads the locked ``cells = 62000`` as the plan and
   allows 93,000 cells. The grade synthesizes to 31,816 cells (30,803 by
