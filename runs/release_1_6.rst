@@ -50,8 +50,14 @@ signoff-22     e54eb95  SIGNOFF OPEN (the same four open checks); every  The rel
 =============  =======  ===============================================  ==========================================
 
 Between runs signoff-20 and signoff-21, commit 7f1dd82 also made the ECO
-stage's second round run in every build of the grade and changed how it brings the register trees
-to release 1.5's insertion (section "Register trees").
+stage's second round run in every build of the grade and changed how it
+brings the register trees to release 1.5's insertion (section "Register
+trees"). A build of commit e019d1a was stopped during its sign-off run,
+since run signoff-20 had shown the band fault that it carried. Two runs
+overlapped with another whole sign-off run on the machine: run signoff-20
+with that stopped build for about 25 minutes, and run signoff-22 with run
+signoff-23 for about 30. Each run's figures are its own; only their run
+times are longer for it.
 
 Commands
 --------
