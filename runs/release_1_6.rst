@@ -95,8 +95,8 @@ current table of the integration notes.
 Make signoff-1.5 on run signoff-21's build (run signoff-23) gave SIGNOFF
 PASS for release 1.5 (30 checks), every own check passed, the self-test 30
 of 30, and it exited with status 0. The continuous integration script, from
-a clean clone with an empty home folder, passed 15 of 15 steps at commit
-faa499e in about 9 minutes.
+a clean clone with an empty home folder, passed 15 of 15 steps at commits
+faa499e and e3dac03, each in about 9 minutes.
 
 Clock plan
 ----------
@@ -401,8 +401,17 @@ the interface manual requires, so the check fails on the testbench's timing
 and not on the design. The other nine runs pass at 7.14 ns. Coverage and
 mutants need every run to pass first, so neither was measured at 7.14 ns.
 
-The release run is made on this build and its result is not recorded
-here. The search window's run gave
+The release run on this build (``signoff run
+signoff/brioude_cal_140.toml --release --out build/signoff/release-1.6``)
+gave SIGNOFF FAIL: 27 checks pass, the frozen check and the record's 23 of
+23 among them, and bench, coverage, mutants and gatesim fail, since a
+release run allows nothing open:
+
+.. code-block:: none
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL brioude_cal_140 (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults
+ The search window's run gave
 power 117.0 mW and ir 2 of 2 (SIGNOFF PARTIAL, as ``--only`` gives).
 
 The project's checks on the same build:
