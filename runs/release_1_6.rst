@@ -411,8 +411,8 @@ release run allows nothing open:
 
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF FAIL brioude_cal_140 (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults
- The search window's run gave
-power 117.0 mW and ir 2 of 2 (SIGNOFF PARTIAL, as ``--only`` gives).
+
+The search window's run gave power 117.0 mW and ir 2 of 2 (SIGNOFF PARTIAL, as ``--only`` gives).
 
 The project's checks on the same build:
 
