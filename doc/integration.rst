@@ -403,9 +403,11 @@ Reset           Minimum length
 
 At power-up both resets are asserted together with both clocks running, and
 released in either order. After ``rst_n`` is released the core initializes its
-tables for about 520 clocks (4.3 us), and ``status_ready`` then rises. A ring
-command written before ready is seen in the ring is refused, so software
-polls the ready bit of RING_STATUS first. Either reset can be asserted alone
+tables for about 520 clocks (4.3 us), and ``status_ready`` then rises. The
+ring leaves reset on the second ``ring_clk`` edge after ``ring_rst_n`` is
+released, so the first bit of a frame is shifted on the third edge or later.
+A ring command written before ready is seen in the ring is refused, so
+software polls the ready bit of RING_STATUS first. Either reset can be asserted alone
 at any time, and its effect on the other domain is given in Brioude-CAL
 interface, section Resets.
 
@@ -661,9 +663,11 @@ first with TABLE_READ.
 
 1. Read RING_STATUS until ready is high, then clear its sticky bits by
    writing 0x78.
-2. Write 7 (BIST) to COMMAND. The command is acknowledged at once. Ready then
-   falls, ``dac_valid`` goes low and ``dac_data`` holds mid-scale, any
-   record, search or walk stops, and ``status_bist`` rises.
+2. Write 7 (BIST) to COMMAND. The command is acknowledged at once. Once the
+   ring has taken the reply, ready falls and any record, search or walk
+   stops. ``status_bist`` rises eight clocks later, when the words already in
+   the lanes have left, and ``dac_valid`` is then low with ``dac_data`` at
+   mid-scale.
 3. Read RING_STATUS until ready is high again. Commands written meanwhile are
    refused with refused_not_ready. In the gate-level run of the final
    netlist in run signoff-18, ``status_bist`` stays high for 20,515 core

@@ -34,7 +34,9 @@ Every port of the core clock domain is sampled or driven by a flop.
      - in
      - 1
      -
-     - Register ring clock, 50 ns, asynchronous to ``clk``.
+     - Register ring clock, 50 ns or longer, asynchronous to ``clk``. It may
+       stop between frames, and must run while either reset is asserted
+       (section Resets).
    * - ``ring_rst_n``
      - in
      - 1
@@ -169,7 +171,10 @@ correction. The product of the slope and the low code bits is rounded toward
 minus infinity, and the final sum is rounded half up.
 
 ``dac_valid`` at edge n+6 is ``seq_valid`` at edge n while the core was ready
-at edge n. While the core is in reset, initializing or in BIST,
+at edge n. Seen at the pins, a word sampled at edge n leaves with ``dac_valid``
+high exactly when ``seq_valid`` was high and ``status_ready`` is high after
+edge n+1, because ``status_ready`` follows the core's ready one edge later.
+While the core is in reset, initializing or in BIST,
 ``dac_valid`` is low and ``dac_data`` holds mid-scale. A valid word with a
 code out of 0 .. 65535 before the limit sets the clipped flag (section
 Clipped flag).
@@ -182,6 +187,11 @@ word and the ``adc_data`` sample of the same clock edge are written at the
 same address of the active buffer pair, from address 0. If ``seq_valid`` is
 low before the record is complete, the record starts again at address 0 on the
 next clock with ``seq_valid`` high.
+
+``status_record`` rises one edge after the record begins. The record's first
+word is the first word with ``seq_valid`` high sampled at or after the edge
+before ``status_record`` rises, and ``status_record`` falls two edges after
+the record's 512th word is sampled.
 
 There are two buffer pairs. Records go into the active pair, and the
 correlator and the estimator read the other one. The pairs are exchanged only
@@ -208,7 +218,9 @@ own 40 bits.
 Registers
 ~~~~~~~~~
 
-Undefined addresses read as zero and ignore writes.
+Undefined addresses read as zero and ignore writes. Bits that no field
+names read as zero (for example CONFIG bits 3:2 and 31:16, TABLE_INDEX bits
+11:9 and 31:13, COMMAND bits 31:4).
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +251,7 @@ Undefined addresses read as zero and ignore writes.
      - COMMAND
      - write
      - [3:0] command code. A write issues the command. Reads return the last
-       code written.
+       code written. Reset 0.
    * - 0x05
      - RING_STATUS
      - read, bits 6:3 cleared by writing 1
@@ -248,24 +260,29 @@ Undefined addresses read as zero and ignore writes.
    * - 0x06
      - CORE_STATUS
      - read
-     - Core state at the last acknowledgement, bits 12:0, see below. Bits
-       31:13 read as zero.
+     - Core state at the last acknowledgement, bits 12:0, see below. The
+       reply shows the state after the acknowledged command has taken effect
+       (a RECORD's reply shows recording, an executed SWAP the new pair, a
+       pending one swap pending, a SEARCH searching). A BIST starts after its
+       reply. Reset 0.
    * - 0x07
      - RESULT
      - read
-     - [7:0] lag of the last search, [8] found.
+     - [7:0] lag and [8] found of the last search that ended. A running
+       search leaves them unchanged. Reset 0.
    * - 0x08
      - CORRELATION
      - read
-     - C(lag) of the last search, 25 bits sign extended.
+     - C(lag) of the last search that ended, 25 bits sign extended. Reset 0.
    * - 0x09
      - BIST_FAIL
      - read
-     - Fail bit of each macro port, see below.
+     - Fail bit of each macro port, see below. Reset 0.
    * - 0x0A
      - TABLE_RDATA
      - read
-     - Word returned by the last TABLE_READ.
+     - Word returned by the last TABLE_READ. A MEM entry reads with bits
+       31:16 zero. Reset 0.
 
 RING_STATUS bits:
 
@@ -281,7 +298,8 @@ RING_STATUS bits:
      - Core ready, synchronized to ``ring_clk``.
    * - 1
      - busy
-     - A command is in flight to the core.
+     - A command is in flight to the core, or the core's acknowledgement of
+       the last one has not yet fallen.
    * - 2
      - done
      - The last command was acknowledged by the core.
@@ -298,6 +316,8 @@ RING_STATUS bits:
    * - 6
      - pending
      - Sticky. The core replied that a swap is pending.
+
+A sticky bit that is set on the edge of the frame that clears it stays set.
 
 CORE_STATUS bits:
 
@@ -334,7 +354,8 @@ CORE_STATUS bits:
      - The buffer pair that records go into.
    * - 8
      - found
-     - The last search found a lag.
+     - The last search that ended found a lag. A running search leaves it
+       unchanged.
    * - 9
      - lag valid
      - The last search found a lag, and no BIST has run since.
@@ -381,8 +402,11 @@ A write to COMMAND is handled in the ring as follows.
 If ready falls before the core acknowledges, the command is withdrawn, busy
 is cleared and refused_not_ready is set. When the acknowledgement arrives,
 CORE_STATUS, RESULT, CORRELATION, BIST_FAIL and TABLE_RDATA are loaded from
-the reply, busy is cleared and done is set. A command is reported done only
-after the core has acknowledged it.
+the reply and done is set. Busy stays set until the core's acknowledgement has
+fallen, three ``ring_clk`` edges later, and a command written meanwhile is
+refused with refused_busy. A command is reported done only after the core has
+acknowledged it. A running search or walk keeps the phase and shifts of its
+own command, whatever CONFIG and later commands carry.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +437,7 @@ after the core has acknowledged it.
      - WALK
      - Starts an estimator walk of the inactive pair with the last search's
        lag. Rejected while a search or a walk runs, while a swap is pending,
-       or when no search has found a lag since reset or BIST.
+       or while lag valid (CORE_STATUS bit 9) is 0.
    * - 5
      - TABLE_WRITE
      - Writes TABLE_WDATA into entry TABLE_INDEX of all five copies of the
@@ -425,8 +449,10 @@ after the core has acknowledged it.
        TABLE_RDATA. Waits for a running walk like TABLE_WRITE.
    * - 7
      - BIST
-     - Acknowledged first. BIST then starts, ready falls, and initialization
-       follows the test. Ready returns when the tables are initialized.
+     - Acknowledged first. Once the ring has taken the reply, ready falls,
+       and ``status_bist`` rises eight clocks later, when the words already
+       in the lanes have left. Initialization follows the test, and ready
+       returns when the tables are initialized.
    * - 8-15
      -
      - Rejected.
@@ -591,9 +617,11 @@ Where requests meet
      - Rejected.
    * - BIST during playback, a record, a search or a walk
      - The command is acknowledged, then ``dac_valid`` falls, and the record,
-       search and walk stop. Their results are discarded: after BIST the lag
-       is not valid, both pairs hold undefined data, and the tables are
-       initialized to the identity. The active pair is not changed.
+       search and walk stop. Their results are discarded. A swap that is still
+       pending when ready falls is dropped. After BIST lag valid is cleared,
+       while RESULT, CORRELATION and found keep the last search's figures.
+       Both pairs hold undefined data, and the tables are initialized to the
+       identity. The active pair is not changed.
    * - A ring command during core reset, initialization or BIST
      - Refused with refused_not_ready. The core sees nothing.
    * - Core reset while a command is in flight
@@ -611,16 +639,18 @@ Resets
 ``rst_n`` alone returns the core to its reset state. Playback stops, the
 pipeline is cleared, records, searches, walks, a pending swap and BIST stop,
 the active pair is pair 0, the lag is not valid, and initialization writes
-zeros into all ten table copies (512 clocks) before ready rises. The ring
-keeps its registers. A command in flight is withdrawn with
+zeros into all ten table copies (512 clocks) before ready rises. The core's
+lag, found bit, correlation and last TABLE_READ word are cleared, and the next
+reply carries them as 0. The ring keeps its registers. A command in flight is withdrawn with
 refused_not_ready.
 
 ``ring_rst_n`` alone returns every ring register to its reset value and drops
 a request in flight. The core keeps playing, recording, searching and
 walking. A command that the core already started completes.
 
-After either reset, the first command may be written on the first
-``ring_clk`` edge after the reset is released. It is refused with
+The ring leaves reset on the second ``ring_clk`` edge after ``ring_rst_n`` is
+released, so the first bit of a frame is shifted on the third edge or later.
+After ``rst_n`` alone a frame may start at once. A command is refused with
 refused_not_ready until ready is seen high.
 
 .. list-table::
