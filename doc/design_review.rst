@@ -329,16 +329,15 @@ with ``make bench``.
        scan link's SCD pin that only the flow times at 7.14 ns; +0.404 ns
        after the tree stage.
    * - U4
-     - The grade's locked limits keep ``cells = 62000``, twice the planned
+     - The grade's locked limits kept ``cells = 62000``, twice the planned
        31,000. Sign-off reads the figure as the plan and allows half as much
-       again (in run signoff-18 its size check reads "at most 93000" and
+       again (in run signoff-18 its size check read "at most 93000" and
        "62000 planned"), so a grade of up to three times the planned size would
-       pass.
+       have passed.
      - low
-     - None in the limits, which are locked and keep ``cells = 62000``, so
-       the limit misstates the requirement. The specification gives the
-       project's figure, about 31,000 cells, beside it (section 140 MHz
-       grade).
-     - Open (``signoff/pending``, row ``project:limits:cells``). Sign-off's
-       size check holds the grade to 93,000 cells, and no check holds it to
-       31,000. Run signoff-22: 31,802 cells at synthesis, 30,803 logic.
+     - The locked limits of both grades now give ``cells = 31000``, the
+       planned count, so sign-off's size check allows at most 46,500 cells
+       (specification, section 140 MHz grade).
+     - Sign-off's size check in every run. Run signoff-22 counted 30,803
+       cells for the grade and run signoff-18 30,301 for release 1.5,
+       buffers and ties aside.

@@ -711,11 +711,9 @@ The function, the latency of six clocks (at most seven), the search cycles,
 the outline, the routing layers, the taps, the IR and EM limits, the clock
 trunk and BIST on all fourteen macros are those of release 1.5. The size
 target is the same, about 31,000 cells, since the RTL is unchanged (release
-1.5 synthesizes to 31,432 standard cells). The grade's locked sign-off
-limits give ``cells = 62000``, which sign-off's size check reads as the
-planned count and allows half as much again, 93,000 cells. That limit
-misstates the requirement of about 31,000 cells. It stays as locked, and the
-difference is listed as open in Brioude-CAL design review, case U4.
+1.5 synthesizes to 31,432 standard cells). The locked sign-off limits of
+both grades give ``cells = 31000`` as the planned count, and sign-off's size
+check allows half as much again, 46,500 cells.
 
 The devices at the other end of the sequencer and status ports do not get
 faster with the block, so these budgets stay in ns, and the block gives up
