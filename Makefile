@@ -43,7 +43,10 @@ FINAL_DB := $(FLOW_DIR)/final.odb
 FINAL_DEF := $(FLOW_DIR)/final.def
 FINAL_NETLIST := $(FLOW_DIR)/final.v
 FINAL_GDS := $(FLOW_DIR)/final.gds
-FLOW_ENV = NETLIST=$(CURDIR)/$(NETLIST) SDC_FILE=$(CURDIR)/$(FUNC_SDC) RESULTS_DIR=$(CURDIR)/$(FLOW_DIR)
+# The base flow rebuilds release 1.4's layout as it was released, with the
+# trunk rule on clk alone. Release 1.5 draws ring_clk's trunk as part of its
+# metal change, and the grade draws both.
+FLOW_ENV = NETLIST=$(CURDIR)/$(NETLIST) SDC_FILE=$(CURDIR)/$(FUNC_SDC) RESULTS_DIR=$(CURDIR)/$(FLOW_DIR) TRUNK_PORTS=clk
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/layer_rc.tcl flow/run_floorplan.tcl flow/floorplan.tcl flow/regions.tcl flow/scan_swap.tcl flow/pdn.tcl flow/tap_join.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/layer_rc.tcl flow/run_place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/regions.tcl flow/join_regions.tcl \
                  flow/spare_cells.tcl flow/input_slews.tcl
@@ -73,7 +76,7 @@ ECO_GDS := $(ECO_DIR)/$(TOP)-$(ECO_RELEASE).gds
 ECO_PATCH := eco/release_1_5_spares.patch
 ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_SPARE_SCRIPTS := $(ECO_PATCH) scripts/eco_map.py scripts/netlist_logic.py flow/eco_spares.tcl flow/load.tcl flow/layer_rc.tcl \
-                     flow/extract.tcl scripts/scale_spef.py
+                     flow/extract.tcl scripts/scale_spef.py flow/trunk_access.tcl
 ECO_RELEASE_DIR := $(BUILD)/release-$(ECO_RELEASE)
 ECO_RELEASE_DB := $(ECO_RELEASE_DIR)/$(TOP)-$(ECO_RELEASE).odb
 

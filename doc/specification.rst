@@ -639,9 +639,10 @@ Macro clock pins            Clocked no later than their data-out flops, because
                             macro input is fed from a flop beside the macro and
                             gets hold buffering.
 Fanout                      At most 8 on every net, clock nets included.
-Trunk                       From the port to the first buffer level at least
-                            twice the layer's minimum width (0.40 um on Metal2
-                            to Metal5).
+Trunk                       From each clock port (``clk`` and ``ring_clk``)
+                            to its first buffer level at least twice the
+                            layer's minimum width (0.40 um on Metal2 to
+                            Metal5).
 Clock gates                 Three units (correlator, estimator, BIST
                             controller) and the correlator's hold gate, all
                             ``sg13g2_slgcp_1`` behind ``cal_clock_gate``, each

@@ -124,9 +124,11 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $macro_leaves leaf buffers of macro clock pins set to sg13g2_buf_16"
 
-# trunk from the port to the first buffers at twice the minimum width
+# trunks from the clock ports to the first buffers at twice the minimum width
 create_ndr -name clock_trunk -width *2 -spacing *2
-assign_ndr -ndr clock_trunk -net [[$clock_port getNet] getName]
+foreach trunk_port $trunk_ports {
+  assign_ndr -ndr clock_trunk -net [[[$block findBTerm $trunk_port] getNet] getName]
+}
 
 # port budgets against the built tree
 set ::clock_tree_built 1

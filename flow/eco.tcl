@@ -445,7 +445,9 @@ foreach round {1 2 3 4 5 6} {
     detailed_route -output_drc $reports_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
   }
 }
-source $flow_dir/trunk_access.tcl
+foreach trunk_port $trunk_ports {
+  source $flow_dir/trunk_access.tcl
+}
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

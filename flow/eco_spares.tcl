@@ -1,7 +1,7 @@
 # Release 1.5: the change of eco/release_1_5_spares.patch, mapped onto release 1.4's
 # spare cells by scripts/eco_map.py, routed into release 1.4's database.
 # No cell is added, removed, moved or resized: only pins change nets, and the
-# nets whose pins changed are routed again.
+# nets whose pins changed are routed again, with ring_clk's trunk.
 set flow_dir [file dirname [file normalize [info script]]]
 set results_dir [file normalize $::env(RESULTS_DIR)]
 set start [file normalize $::env(ECO_START)]
@@ -99,6 +99,21 @@ foreach connection $connections {
   }
   $instance setDoNotTouch $kept
 }
+# Release 1.4 drew only clk's trunk at the trunk rule's width. Every other
+# clock port's net takes the rule here and is routed again, and its access
+# pieces are covered after the detailed route.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set new_trunks {}
+foreach trunk_port $trunk_ports {
+  set net [[$block findBTerm $trunk_port] getNet]
+  if {[$net getNonDefaultRule] ne $trunk_rule} {
+    $net setNonDefaultRule $trunk_rule
+    dict set touched [$net getName] $net
+    lappend new_trunks $trunk_port
+  }
+}
+puts "eco_spares: trunk rule added to [join $new_trunks {, }]"
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -128,6 +143,9 @@ report_checks -path_delay min -corner fast -through [get_nets eco15_*] -group_pa
 
 # detailed route of the touched nets; antennas are met by layer changes only
 detailed_route -output_drc $reports_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+foreach trunk_port $new_trunks {
+  source $flow_dir/trunk_access.tcl
+}
 set antenna_count [check_antennas -report_file $reports_dir/eco_antenna.rpt]
 set drc_count [detailed_route_num_drvs]
 puts "eco_spares: drc $drc_count, antenna $antenna_count"

@@ -12,6 +12,9 @@ proc setting {name default} {
 set sdc_file [setting SDC_FILE $root_dir/constraints/${design}_func.sdc]
 set results_dir [setting RESULTS_DIR $root_dir/build/flow]
 set reports_dir [setting REPORTS_DIR $results_dir/reports]
+
+# clock ports whose trunks are drawn at twice the minimum width
+set trunk_ports [setting TRUNK_PORTS {clk ring_clk}]
 file mkdir $results_dir $reports_dir
 
 # saved layout of the stage before

@@ -5,8 +5,8 @@
 # buffers, since a special wire on Metal2 over a cell fails the placement
 # check's blocked layers (clkbuf_0_clk and clk_converter_root in the first
 # clean build with such covers).
-set trunk_net [$block findNet clk]
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set trunk_net [[$block findBTerm $trunk_port] getNet]
+set port_box [[lindex [[$block findBTerm $trunk_port] getBPins] 0] getBBox]
 set reach [expr {2 * [$block getDbUnitsPerMicron]}]
 set special [lindex [$trunk_net getSWires] 0]
 if {$special eq ""} {
@@ -99,11 +99,11 @@ foreach piece $pieces {
     incr covered
   }
 }
-puts "trunk: $covered pieces at the port covered at twice the least width"
+puts "trunk: $trunk_port, $covered pieces at the port covered at twice the least width"
 
 # pin shapes of the port and of every input pin on the trunk
 set pin_boxes {}
-foreach bpin [[$block findBTerm clk] getBPins] {
+foreach bpin [[$block findBTerm $trunk_port] getBPins] {
   foreach box [$bpin getBoxes] {
     lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
@@ -281,7 +281,7 @@ if {[llength $buffer_covers]} {
   }
   $encoder end
 }
-puts "trunk: [llength $buffer_covers] pieces into the first buffers' pins covered at twice the least width"
+puts "trunk: $trunk_port, [llength $buffer_covers] pieces into the first buffers' pins covered at twice the least width"
 
 # Other nets' wires closer to a cover than the layer's spacing are routed
 # again around it. The port's cover of the first clean build stood 0.09 um
@@ -336,4 +336,4 @@ if {[dict size $crowded] > 0} {
   global_route -end_incremental
   detailed_route -output_drc $reports_dir/trunk_drc.rpt -droute_end_iter 64 -verbose 1
 }
-puts "trunk: [dict size $crowded] nets routed again clear of the covers"
+puts "trunk: $trunk_port, [dict size $crowded] nets routed again clear of the covers"

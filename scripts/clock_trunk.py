@@ -303,9 +303,9 @@ def via_cuts(def_file, tech_lef, via_names):
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     library = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell")
-    parser = argparse.ArgumentParser(description="Check the clock trunk's width and current against the derated EM limit.")
+    parser = argparse.ArgumentParser(description="Check each clock trunk's width and current against the derated EM limit.")
     parser.add_argument("--def", dest="def_file", default=os.path.join(root, "build", "flow", "final.def"))
-    parser.add_argument("--net", default="clk")
+    parser.add_argument("--net", action="append", help="trunk net to check, by default every clock port's net")
     parser.add_argument("--clock", default=None, help="clock port whose period counts, by default the net's")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef"))
     parser.add_argument("--cell-lef", default=os.path.join(library, "lef", "sg13g2_stdcell.lef"))
@@ -320,9 +320,24 @@ def main():
     grade = os.environ.get("FLOW_GRADE", "")
     with open(os.path.join(root, f"design_{grade}.json" if grade else "design.json")) as stream:
         clocks = json.load(stream)["clocks"]
-    period_ns = next(clock["period_ns"] for clock in clocks if clock["port"] == (arguments.clock or arguments.net))
     layers = tech_layers(arguments.lef)
-    units, rules, components, places, ports, specials, net = read_def(arguments.def_file, arguments.net)
+    failures = []
+    for net_name in arguments.net or [clock["port"] for clock in clocks]:
+        periods = [clock["period_ns"] for clock in clocks if clock["port"] == (arguments.clock or net_name)]
+        if not periods:
+            sys.exit(f"clock_trunk: FAIL, no clock period for {net_name}")
+        failures += check_trunk(arguments, layers, net_name, periods[0])
+
+    for failure in failures:
+        print(f"clock_trunk: FAIL, {failure}")
+    if failures:
+        sys.exit(1)
+    print("clock_trunk: pass")
+
+
+# one trunk: every wire and via from the port to the first buffers' pins
+def check_trunk(arguments, layers, net_name, period_ns):
+    units, rules, components, places, ports, specials, net = read_def(arguments.def_file, net_name)
     failures = []
 
     # pin shapes: the port's and every driven cell's input pin
@@ -344,7 +359,7 @@ def main():
     rule_match = re.search(r"\+ NONDEFAULTRULE (\S+)", net)
     rule = rules.get(rule_match.group(1), {}) if rule_match else {}
     if not rule_match:
-        failures.append(f"{arguments.net} has no non-default rule")
+        failures.append(f"{net_name} has no non-default rule")
     wires = [segment for segment in segments(net, units) if segment["via"] is None]
     patches = [{"layer": wire["layer"], "box": wire["patch"]} for wire in wires if "patch" in wire]
     runs = []
@@ -372,10 +387,10 @@ def main():
                              "note": f" ({note})" if note else ""})
                 if width < 2 * minimum - 1e-6:
                     beside = "".join(f", beside {name}" for name in sorted({name for _, _, name in inside}))
-                    failures.append(f"{wire['layer']} {kind} of {end - start:.2f} um at {width:.3f} um, under twice "
+                    failures.append(f"{net_name} {wire['layer']} {kind} of {end - start:.2f} um at {width:.3f} um, under twice "
                                     f"the minimum of {minimum:.3f} um{beside}: {wire['text'][:60]}")
     if not any(run["kind"] == "wire" and run["length"] > 0 for run in runs):
-        failures.append(f"{arguments.net} has no routed wire")
+        failures.append(f"{net_name} has no routed wire")
     capacitance_pf = 0.0
     for run in runs:
         layer = layers[run["layer"]]
@@ -387,33 +402,29 @@ def main():
             continue
         capacitance_pf += pin_capacitance(arguments.liberty, components[instance], pin)
     current_ma = WORKLOAD_SCALE * 2 * capacitance_pf * 1e-12 * arguments.volts / (period_ns * 1e-9) * 1e3
-    print(f"clock_trunk: {arguments.net} drives {len(loads) - 1} cells, {capacitance_pf * 1e3:.1f} fF, "
+    print(f"clock_trunk: {net_name} drives {len(loads) - 1} cells, {capacitance_pf * 1e3:.1f} fF, "
           f"{current_ma * 1e3:.1f} uA at {WORKLOAD_SCALE} times its switching current ({arguments.volts} V, {period_ns} ns)")
     # a patch fills area beside a via and carries none of the current
     for run in runs:
         if run["kind"] == "patch":
-            print(f"clock_trunk: {run['layer']:9s} {run['length']:8.2f} um  {run['width']:.3f} um wide"
+            print(f"clock_trunk: {net_name} {run['layer']:9s} {run['length']:8.2f} um  {run['width']:.3f} um wide"
                   f"{run['note']}  no current")
             continue
         limit = EM_SHARE * layers[run["layer"]]["dc_limit"] * run["width"]
         status = "ok" if current_ma <= limit else "OVER"
-        print(f"clock_trunk: {run['layer']:9s} {run['length']:8.2f} um  {run['width']:.3f} um wide"
+        print(f"clock_trunk: {net_name} {run['layer']:9s} {run['length']:8.2f} um  {run['width']:.3f} um wide"
               f"{run['note']}  limit {limit * 1e3:8.1f} uA  {status}")
         if current_ma > limit:
-            failures.append(f"{run['layer']} wire carries {current_ma:.4f} mA over {limit:.4f} mA")
+            failures.append(f"{net_name} {run['layer']} wire carries {current_ma:.4f} mA over {limit:.4f} mA")
     via_names = sorted({segment["via"] for segment in segments(net, units) if segment["via"]})
     for name, (cut_layer, count) in via_cuts(arguments.def_file, arguments.lef, via_names).items():
         limit = EM_SHARE * layers[cut_layer]["dc_limit"] * count
         status = "ok" if current_ma <= limit else "OVER"
-        print(f"clock_trunk: {name:12s} {count} cuts on {cut_layer}  limit {limit * 1e3:8.1f} uA  {status}")
+        print(f"clock_trunk: {net_name} {name:12s} {count} cuts on {cut_layer}  limit {limit * 1e3:8.1f} uA  {status}")
         if current_ma > limit:
-            failures.append(f"via {name} carries {current_ma:.4f} mA over {limit:.4f} mA")
+            failures.append(f"{net_name} via {name} carries {current_ma:.4f} mA over {limit:.4f} mA")
 
-    for failure in failures:
-        print(f"clock_trunk: FAIL, {failure}")
-    if failures:
-        sys.exit(1)
-    print("clock_trunk: pass")
+    return failures
 
 
 if __name__ == "__main__":
