@@ -1,7 +1,7 @@
 # A tap feeds only its own TopMetal1 strap, and every other strap of its net
 # took its current sideways through the Metal5 mesh and, in parallel, through
 # the rows' Metal1 rails. Each net's straps are therefore joined on TopMetal1
-# along both quarter lines, through the taps: a 10 um bar of each net, VDD
+# along both quarter lines, through the taps: a bar of each net, VDD
 # below the line and VSS above it, with a 15 um gap between them in which the
 # straps of both nets keep a stub that holds the tap's 10 um square. A strap
 # that crosses the other net's bar is cut there and bridged under the bar on
@@ -14,7 +14,13 @@ set metal5 [$tech findLayer Metal5]
 set top_metal [$tech findLayer TopMetal1]
 set die [$block getDieArea]
 
-set join_width [expr {round(10.0 * $dbu)}]
+set strap_width [expr {round(10.0 * $dbu)}]
+# The 140 MHz grade's bars are 30 um wide. A bar carries each tap's current
+# sideways to the straps, and the voltage that this sets between neighbouring
+# straps drives current along every rail that joins them. With 10 um bars the
+# grade's rails beside them reached 140% (VDD) and 147% (VSS) of the EM limit
+# in the power analysis.
+set join_width [expr {round(([setting FLOW_GRADE 120] == 140 ? 30.0 : 10.0) * $dbu)}]
 set join_gap [expr {round(15.0 * $dbu)}]
 set cut_space [expr {round(2.5 * $dbu)}]
 set bridge_overlap [expr {round(4.0 * $dbu)}]
@@ -283,7 +289,7 @@ foreach cut $cuts {
           break
         }
       }
-      if {$held && $high - $low >= $join_width} {
+      if {$held && $high - $low >= $strap_width} {
         set piece [odb::dbSBox_create $swire $metal5 $low $wire_y1 $high $wire_y2 STRIPE]
         dict unset destroyed $piece
         lappend added [list $swire $piece]

@@ -13,7 +13,8 @@ if a placement, a cell's layout or a supply shape differs.
 With --taps, only the supply taps ([power] sources) of two sign-off
 configurations are compared, and at each tap the metal of the named layers
 that touches it, within the reach, in the two layouts; two layouts of
-different placements compare there too.
+different placements compare there too. The reach is the tap's own 10 um
+square, where the chip's TopVia2 array lands.
 """
 
 import argparse
@@ -139,7 +140,8 @@ def main():
     parser.add_argument("--taps", nargs=2, metavar=("BEFORE.toml", "AFTER.toml"),
                         help="compare only the supply taps of two sign-off configurations and the metal under them")
     parser.add_argument("--layer", action="append", help="with --taps, a layer compared at each tap (default the tap's own)")
-    parser.add_argument("--reach", type=float, default=40.0, help="with --taps, um around each tap that are compared")
+    parser.add_argument("--reach", type=float, default=5.0,
+                        help="with --taps, um around each tap that are compared, by default the tap's 10 um square")
     args = parser.parse_args()
 
     layouts = []

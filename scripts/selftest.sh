@@ -4,11 +4,11 @@
 # from the final layout, and passes only if every check fails on it:
 #   scan shift      a netlist with one scan link cut (an SCD pin tied low)
 #   clock trunk     the trunk check pointed at a leaf clock net of minimum width,
-#                   the layout without the special wire at the clock port, and
-#                   the layout without one special wire at a first buffer's pin
+#                   and for each clock port the layout without the special wire
+#                   at the port and without the covering patches at its first
+#                   buffers' pins
 #   EM              a layout whose TopMetal1 straps are narrowed to 0.5 um
-#   EM balance      a small grid case that balances, and the same case with one
-#                   via current raised, which must break exactly that node
+#   EM rails        a layout whose Metal1 rails are narrowed to 0.2 um
 #   tap currents    the walk window's VDD listing without the rows at one tap, and
 #                   a small case with a tap missing, current lost or a LEF
 #                   without TopVia2's limit
@@ -110,30 +110,33 @@ leaf=$(grep -oE '^ *- clknet_leaf_[^ ]+' "$final_def" | head -1 | awk '{print $2
 expected='FAIL|no non-default rule|minimum'
 expect_failure trunk python3 "$root/scripts/clock_trunk.py" --def "$final_def" --net "${leaf:-missing_net}" --clock clk
 
-# clock trunk: the layout without the special wire over the port's access piece
-python3 - "$final_def" "$work/port_stub.def" <<'EOF'
+# clock trunks: the layout without the special wire over each port's access piece
+for port in clk ring_clk; do
+python3 - "$final_def" "$work/port_stub_$port.def" "$port" <<'EOF'
 import re
 import sys
 text = open(sys.argv[1]).read()
 start = text.index("\nSPECIALNETS")
 end = text.index("END SPECIALNETS", start)
-section, found = re.subn(r"\n *- clk \(.*?;", "", text[start:end], flags=re.S)
+section, found = re.subn(r"\n *- %s \(.*?;" % re.escape(sys.argv[3]), "", text[start:end], flags=re.S)
 if found == 0:
-    sys.exit("no special wire of clk found")
+    sys.exit(f"no special wire of {sys.argv[3]} found")
 open(sys.argv[2], "w").write(text[:start] + section + text[end:])
 EOF
-expected='under twice the minimum of [0-9.]+ um, beside port clk'
-expect_failure trunk_port python3 "$root/scripts/clock_trunk.py" --def "$work/port_stub.def"
+expected="under twice the minimum of [0-9.]+ um, beside port $port"
+expect_failure "trunk_port_$port" python3 "$root/scripts/clock_trunk.py" --def "$work/port_stub_$port.def"
+done
 
-# clock trunk: the layout without the covering patches of clk at the buffers
-python3 - "$final_def" "$work/buffer_stub.def" <<'EOF'
+# clock trunks: the layout without the covering patches of each port's net at its buffers
+for port in clk ring_clk; do
+python3 - "$final_def" "$work/buffer_stub_$port.def" "$port" <<'EOF'
 import re
 import sys
 text = open(sys.argv[1]).read()
 start = text.index("\nNETS")
-net = re.compile(r"\n *- clk \(.*?;", re.S).search(text, start)
+net = re.compile(r"\n *- %s \(.*?;" % re.escape(sys.argv[3]), re.S).search(text, start)
 if not net:
-    sys.exit("no routed net clk found")
+    sys.exit(f"no routed net {sys.argv[3]} found")
 statement = net.group(0)
 removed = 0
 for cover in reversed(list(re.finditer(r"\s+NEW \S+ (?:TAPER )?\( -?\d+ -?\d+ \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", statement))):
@@ -142,12 +145,13 @@ for cover in reversed(list(re.finditer(r"\s+NEW \S+ (?:TAPER )?\( -?\d+ -?\d+ \)
         statement = statement[:cover.start()] + statement[cover.end():]
         removed += 1
 if removed == 0:
-    sys.exit("no covering patch of clk found")
+    sys.exit(f"no covering patch of {sys.argv[3]} found")
 print(f"removed {removed} covering patches")
 open(sys.argv[2], "w").write(text[:net.start()] + statement + text[net.end():])
 EOF
-expected='under twice the minimum of [0-9.]+ um, beside [^ ]+/[^ :]+'
-expect_failure trunk_buffer python3 "$root/scripts/clock_trunk.py" --def "$work/buffer_stub.def"
+expected="$port [A-Za-z0-9]+ (wire|patch) of .* under twice the minimum of [0-9.]+ um, beside [^ ]+/[^ :]+"
+expect_failure "trunk_buffer_$port" python3 "$root/scripts/clock_trunk.py" --def "$work/buffer_stub_$port.def"
+done
 
 # EM: every TopMetal1 strap of the supply nets narrowed from its width to 0.5 um
 python3 - "$final_def" "$work/narrow_straps.def" <<'EOF'
@@ -173,14 +177,29 @@ expected='(VDD|VSS) TopMetal1 +[1-9][0-9]{2,}\.[0-9]% of the limit'
 expect_failure em python3 "$root/scripts/em_check.py" --def "$work/narrow_straps.def" --window walk="$walk_window" \
   --window search="$search_window" --no-note
 
-# EM node balance: the case's tests expect no broken node, then exactly one
-if python3 -m pytest -q -p no:cacheprovider "$root/tests/test_em_balance.py" > "$work/em_balance.log" 2>&1; then
-  echo "selftest em_balance: pass, the balance found the one raised node: $(tail -1 "$work/em_balance.log")"
-  passed=$((passed + 1))
-else
-  echo "selftest em_balance: FAIL, the balance tests did not pass (log $work/em_balance.log)"
-  failed=$((failed + 1))
-fi
+# EM: every Metal1 rail of the supply nets narrowed from its width to 0.2 um
+python3 - "$final_def" "$work/narrow_rails.def" <<'EOF'
+import re
+import sys
+section = False
+count = 0
+with open(sys.argv[1]) as source, open(sys.argv[2], "w") as target:
+    for line in source:
+        if line.startswith("SPECIALNETS"):
+            section = True
+        elif line.startswith("END SPECIALNETS"):
+            section = False
+        if section:
+            line, found = re.subn(r"(\b(?:ROUTED|NEW) Metal1 )(\d+)( \+ SHAPE FOLLOWPIN)", r"\g<1>200\3", line)
+            count += found
+        target.write(line)
+if count == 0:
+    sys.exit("no Metal1 rail found")
+print(f"{count} rails narrowed")
+EOF
+expected='(VDD|VSS) Metal1 +[1-9][0-9]{2,}\.[0-9]% of the limit'
+expect_failure em_rails python3 "$root/scripts/em_check.py" --def "$work/narrow_rails.def" --window walk="$walk_window" \
+  --window search="$search_window" --no-note
 
 # tap currents: the walk window with the VDD listing's rows at the first VDD tap left out
 mkdir -p "$work/tap_window/ir"
