@@ -45,12 +45,29 @@ foreach round {1 2 3 4 5 6} {
   set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set timing_misses [expr {[worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < 0}]
   set window_misses [input_slew_window "eco $round start" 0]
-  puts "eco: round $round starts with $limit_misses slew or load misses, $window_misses D pins over the input slew window, timing [expr {$timing_misses ? {missed} : {met}}]"
+
+  # The grade's register trees must also stand within half the clock
+  # report's tolerance of release 1.5's mean insertion. The second round's
+  # sizes are chosen on wires that its own reroute then changes, and in the
+  # clean build of commit 91f3452 ring_clk ended 0.034 ns later than that
+  # round had read, 0.059 ns above release 1.5's.
+  set insertion_misses 0
+  if {[setting FLOW_GRADE 120] == 140} {
+    source $flow_dir/macro_clock_plan.tcl
+    source $flow_dir/insertion_trim.tcl
+    dict for {clock targets} $insertion_references {
+      if {[lindex [insertion_miss $clock $targets] 0] > 0.025} {
+        incr insertion_misses
+      }
+    }
+  }
+  puts "eco: round $round starts with $limit_misses slew or load misses, $window_misses D pins over the input slew window, $insertion_misses register trees off their insertion, timing [expr {$timing_misses ? {missed} : {met}}]"
   report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports_dir/eco_${round}_limits.rpt
   if {$round == 1} {
     report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format end -digits 3 \
       > $reports_dir/routed_paths.rpt
-  } elseif {$limit_misses == 0 && $window_misses == 0 && !$timing_misses && ($round > 2 || [setting FLOW_GRADE 120] != 140)} {
+  } elseif {$limit_misses == 0 && $window_misses == 0 && $insertion_misses == 0 && !$timing_misses &&
+            ($round > 2 || [setting FLOW_GRADE 120] != 140)} {
     break
   }
   set moves_clocks [expr {$round <= 3}]
