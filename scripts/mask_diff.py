@@ -7,7 +7,8 @@
 Compares, layer by layer, the shapes drawn in the top cell itself (the
 routing), the placements of every cell and macro, and every other cell's
 own shapes. With both DEF files it also compares their supply nets
-(SPECIALNETS) and the cells' places. Prints one line per layer and exits 1
+(SPECIALNETS of USE POWER or GROUND) and the cells' places, and lists the
+signal nets whose special wires differ. Prints one line per layer and exits 1
 if a placement, a cell's layout or a supply shape differs.
 
 With --taps, only the supply taps ([power] sources) of two sign-off
@@ -68,6 +69,16 @@ def def_section(path, name):
     text = Path(path).read_text()
     match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
     return match.group(1) if match else None
+
+
+def special_nets(path):
+    """Each net of SPECIALNETS with its USE and its statement."""
+    section = def_section(path, "SPECIALNETS") or ""
+    nets = {}
+    for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", section, re.S | re.M):
+        use = re.search(r"\+ USE (\S+)", match.group(2))
+        nets[match.group(1)] = (use.group(1) if use else "SIGNAL", match.group(0).strip())
+    return nets
 
 
 def tap_sources(path):
@@ -234,7 +245,17 @@ def main():
               f"{removed} removed, {added} added: {state}")
 
     if args.before_def and args.after_def:
-        for section in ("SPECIALNETS", "COMPONENTS", "PINS", "DIEAREA"):
+        # supply nets must be equal; a signal net's special wires (a clock
+        # trunk's cover at its port) are routing like any other wire
+        supplies = [special_nets(path) for path in (args.before_def, args.after_def)]
+        for kind in ("supply", "signal"):
+            first, second = ({name: text for name, (use, text) in nets.items() if (use in ("POWER", "GROUND")) == (kind == "supply")}
+                             for nets in supplies)
+            differ = sorted(name for name in set(first) | set(second) if first.get(name) != second.get(name))
+            print(f"mask_diff: DEF SPECIALNETS, {kind} nets {', '.join(differ) + ' DIFFER' if differ else 'equal'}")
+            if kind == "supply" and (differ or not first):
+                failed = True
+        for section in ("COMPONENTS", "PINS", "DIEAREA"):
             if section == "DIEAREA":
                 first = re.search(r"^DIEAREA.*$", Path(args.before_def).read_text(), re.M)
                 second = re.search(r"^DIEAREA.*$", Path(args.after_def).read_text(), re.M)
