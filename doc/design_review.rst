@@ -338,6 +338,6 @@ with ``make bench``.
      - The locked limits of both grades now give ``cells = 31000``, the
        planned count, so sign-off's size check allows at most 46,500 cells
        (specification, section 140 MHz grade).
-     - Sign-off's size check in every run. Run signoff-22 counted 30,803
-       cells for the grade and run signoff-18 30,301 for release 1.5,
-       buffers and ties aside.
+     - Sign-off's size check in every run. Run signoff-26 counted 30,803
+       cells for the grade and run signoff-25 30,301 for release 1.5,
+       buffers and ties aside, each "at most 46500" and "31000 planned".

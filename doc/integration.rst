@@ -178,7 +178,10 @@ it. A strap that crosses the other net's bar is cut 2.5 um clear of it and
 bridged under it on Metal5, so that every strap keeps a stub in the 15 um
 between the bars, and the taps lie on those stubs. The bars run over the
 whole width of the core, over the macros as well, and take the TopMetal1
-tracks there (run record "Joins of the supply straps at the taps").
+tracks there (run record "Joins of the supply straps at the taps"). In the
+140 MHz grade the bars are 30 um wide, the VDD bar from 7.5 to 37.5 um below
+the line and the VSS bar from 7.5 to 37.5 um above it, and the tap squares
+and stubs are where release 1.5's are.
 
 ===  =====================  ============================================
 Net  Quarter line (y, um)   Tap centres (x, um)
@@ -284,10 +287,13 @@ packed side by side draw more current from one section of the Metal1 rails
 than it can carry to its stacks within the EM limit. Both clocks must run
 whenever a reset is asserted.
 
-The trunk of ``clk``, from the pin to the first two buffers, is routed at
-twice the minimum width and under the derated EM limit, and patches of the
-same width cover the access to the buffers' input pins; only metal inside a
-pin's own shape is narrower. ``make clock-trunk`` passes in run signoff-18.
+The trunks of ``clk`` and ``ring_clk``, from each pin to its first buffers,
+are routed at twice the minimum width and under the derated EM limit, and
+patches of the same width cover the access to the buffers' input pins; only
+metal inside a pin's own shape is narrower. Release 1.4 drew only the trunk
+of ``clk`` so, and release 1.5 draws the trunk of ``ring_clk`` as part of its
+metal change. ``make clock-trunk`` checks both and passes for release 1.5 in
+run signoff-25 and for the grade in run signoff-26.
 
 The insertion from the pin is given below, late arrival with the SDC's 5%
 derate, from ``make clock-report`` (``scripts/clock_report.tcl``) in the
@@ -1081,7 +1087,7 @@ Tap currents of release 1.5
 .. tap currents 1.5, written by make tap-currents
 
 The currents below are written by ``make tap-currents``
-(``scripts/tap_currents.py``) from the static drop analyses of run signoff-18
+(``scripts/tap_currents.py``) from the static drop analyses of run signoff-25
 (release 1.5) in the walk window (144.3 mW) and the search window (99.5 mW).
 The analysis holds each tap's 10 um square on TopMetal1 at the supply, and a
 tap's current is the current that leaves the square. The taps of a rail add up
@@ -1193,17 +1199,17 @@ Tap currents of the 140 MHz grade
 .. tap currents 1.6, written by make tap-currents
 
 The currents below are written by ``make tap-currents``
-(``scripts/tap_currents.py``) from the static drop analyses of run signoff-22
-(release 1.6) in the walk window (168.5 mW) and the search window (117.0 mW).
+(``scripts/tap_currents.py``) from the static drop analyses of run signoff-26
+(release 1.6) in the walk window (167.5 mW) and the search window (116.0 mW).
 The analysis holds each tap's 10 um square on TopMetal1 at the supply, and a
 tap's current is the current that leaves the square. The taps of a rail add up
-to within 0.11% of the window's power over the supply. Each tap takes the
+to within 0.10% of the window's power over the supply. Each tap takes the
 larger current of the windows, which is the walk window's (the peak) at every
 tap. Its TopVia2 cuts may each carry 35% of the technology LEF's DC limit of
 10 mA per cut, 3.5 mA, at 1.25 times the current, and the square holds 25 cuts
 of 0.9 um at the LEF's spacing of 1.06 um and enclosure of 0.5 um.
 
-.. list-table:: VDD, 140.4 mA in the walk window and 97.4 mA in the search window
+.. list-table:: VDD, 139.5 mA in the walk window and 96.6 mA in the search window
    :header-rows: 1
    :widths: 20 22 14 14 16 14
 
@@ -1216,41 +1222,41 @@ of 0.9 um at the LEF's spacing of 1.06 um and enclosure of 0.5 um.
    * - south west
      - (455.08, 425.25)
      - walk
-     - 19.15
-     - 23.93
+     - 17.92
+     - 22.40
      - 7
    * - south middle
      - (1,355.08, 425.25)
      - walk
-     - 25.39
-     - 31.73
-     - 10
+     - 23.66
+     - 29.57
+     - 9
    * - south east
      - (2,255.08, 425.25)
      - walk
-     - 17.12
-     - 21.40
-     - 7
+     - 15.51
+     - 19.38
+     - 6
    * - north west
      - (455.08, 1,275.75)
      - walk
-     - 25.81
-     - 32.26
+     - 26.55
+     - 33.19
      - 10
    * - north middle
      - (1,355.08, 1,275.75)
      - walk
-     - 27.82
-     - 34.78
-     - 10
+     - 29.75
+     - 37.19
+     - 11
    * - north east
      - (2,255.08, 1,275.75)
      - walk
-     - 25.08
-     - 31.35
-     - 9
+     - 26.10
+     - 32.62
+     - 10
 
-.. list-table:: VSS, 140.4 mA in the walk window and 97.4 mA in the search window
+.. list-table:: VSS, 139.5 mA in the walk window and 96.6 mA in the search window
    :header-rows: 1
    :widths: 20 22 14 14 16 14
 
@@ -1263,38 +1269,38 @@ of 0.9 um at the LEF's spacing of 1.06 um and enclosure of 0.5 um.
    * - south west
      - (430.08, 425.25)
      - walk
-     - 19.19
-     - 23.98
+     - 18.52
+     - 23.15
      - 7
    * - south middle
      - (1,330.08, 425.25)
      - walk
-     - 28.43
-     - 35.53
-     - 11
+     - 27.09
+     - 33.86
+     - 10
    * - south east
      - (2,230.08, 425.25)
      - walk
-     - 20.79
-     - 25.99
+     - 20.50
+     - 25.63
      - 8
    * - north west
      - (430.08, 1,275.75)
      - walk
-     - 23.18
-     - 28.98
+     - 23.22
+     - 29.02
      - 9
    * - north middle
      - (1,330.08, 1,275.75)
      - walk
-     - 24.09
-     - 30.12
+     - 25.07
+     - 31.33
      - 9
    * - north east
      - (2,230.08, 1,275.75)
      - walk
-     - 24.69
-     - 30.86
+     - 25.07
+     - 31.33
      - 9
 
 .. end of tap currents 1.6

@@ -3,7 +3,7 @@ IR drop and electromigration
 
 The supply grid is fed at six taps per rail on TopMetal1 and carries the current down TopMetal1 straps of 10 um at 50 um per net, joined on each quarter line by a TopMetal1 bar of each net with Metal5 bridges where a strap crosses the other net's bar, a Metal5 mesh of 2 um straps every six rows per net over cells and macros, and the Metal1 rails. This note gives the static drop and the current of every strap and via of that grid against the derated EM limit, for both windows of the sustained workload.
 
-Every figure comes from the sign-off analyses named below (run signoff-18), on the layout build/eco/brioude_cal-1.5.def (SHA-256 b93acab6a2b7). The note is written by scripts/em_check.py (make em-check), which reads the power and drop figures from each run's report and the currents from its analysis files, so the figures equal those of the runs. Each strap and via takes the larger current of the two windows, scaled by 1.25, against 35% of the technology LEF's DC limit, which is 70% of a limit halved for a 125 C junction over a 15-year life.
+Every figure comes from the sign-off analyses named below (run signoff-25), on the layout build/eco/brioude_cal-1.5.def (SHA-256 dd1e70bb3297). The note is written by scripts/em_check.py (make em-check), which reads the power and drop figures from each run's report and the currents from its analysis files, so the figures equal those of the runs. Each strap and via takes the larger current of the two windows, scaled by 1.25, against 35% of the technology LEF's DC limit, which is 70% of a limit halved for a 125 C junction over a 15-year life.
 
 .. list-table::
    :header-rows: 1
@@ -38,11 +38,11 @@ VDD
      - Place (um)
      - Window
    * - Metal1
-     - 0.44 um rail, bound
-     - 0.1122
+     - 0.44 um rail
+     - 0.1499
      - 0.1540
-     - 72.8%
-     - y 1224.72, x 1255.08 to 1305.08
+     - 97.3%
+     - (1417.37, 1247.40)
      - walk
    * - Metal5
      - 2 um strap
@@ -94,11 +94,7 @@ VDD
      - (1355.08, 1247.40)
      - walk
 
-The analysis reads up to 0.1499 mA in a Metal1 rail segment at (1421.56, 1247.40), 97.3% of the limit at 1.25 times, but these readings are not the rails' own currents. Counting every resistor that the analysis lists at a Metal1 node (rail segments and vias to Metal2) and the current of each cell whose terminal it lists there, the largest current at a node exceeds the sum of the others by more than the largest cell current (70.5 uA) at 72 nodes in the walk window and 20 nodes in the search window, by up to 0.120 mA. The listing leaves out the connections between each cell's terminal and its power pin shapes. With the nodes inside one cell's pin shapes taken as one node, only 0 (walk) and 0 (search) remain broken, so rail current passes through those connections instead of the rail's metal.
-
-The rails are therefore held to a bound of their own: every cell's current on a rail section between two stacks of the net, drawn from one end, plus 0.168 of the largest current of the Metal5 straps beside it, the ratio of their conductances.
-
-Every strap and via of this rail is within the EM limit.
+Every rail, strap and via of this net is within the EM limit.
 Not judged, since they lie in cell or macro pins or inside a via's own metal: 394614 Metal1 outside the grid's wires (cell or macro pins), 756 Metal1 to Metal2 outside the grid's vias, 3755 Metal4 outside the grid's wires (cell or macro pins), 29 Metal5 to TopMetal1 outside the grid's vias, 20990 metal inside a via.
 
 VSS
@@ -115,11 +111,11 @@ VSS
      - Place (um)
      - Window
    * - Metal1
-     - 0.44 um rail, bound
-     - 0.1124
+     - 0.44 um rail
+     - 0.1095
      - 0.1540
-     - 73.0%
-     - y 1462.86, x 1380.08 to 1430.08
+     - 71.1%
+     - (2170.97, 1228.50)
      - walk
    * - TopVia1
      - via of 33 cuts (per cut)
@@ -171,39 +167,49 @@ VSS
      - (1330.08, 1440.18)
      - walk
 
-The analysis reads up to 0.1095 mA in a Metal1 rail segment at (2170.97, 1228.50), 71.1% of the limit at 1.25 times, but these readings are not the rails' own currents. Counting every resistor that the analysis lists at a Metal1 node (rail segments and vias to Metal2) and the current of each cell whose terminal it lists there, the largest current at a node exceeds the sum of the others by more than the largest cell current (70.5 uA) at 695 nodes in the walk window and 83 nodes in the search window, by up to 0.120 mA. The listing leaves out the connections between each cell's terminal and its power pin shapes. With the nodes inside one cell's pin shapes taken as one node, only 0 (walk) and 0 (search) remain broken, so rail current passes through those connections instead of the rail's metal.
-
-The rails are therefore held to a bound of their own: every cell's current on a rail section between two stacks of the net, drawn from one end, plus 0.168 of the largest current of the Metal5 straps beside it, the ratio of their conductances.
-
-Every strap and via of this rail is within the EM limit.
+Every rail, strap and via of this net is within the EM limit.
 Not judged, since they lie in cell or macro pins or inside a via's own metal: 586707 Metal1 outside the grid's wires (cell or macro pins), 275 Metal1 to Metal2 outside the grid's vias, 4219 Metal4 outside the grid's wires (cell or macro pins), 227 Metal4 to Metal5 outside the grid's vias, 86 Metal5 to TopMetal1 outside the grid's vias, 36671 metal inside a via.
 
 Clock trunk
 -----------
 
-The trunk of clk from the port to the first buffers, from scripts/clock_trunk.py on the same layout:
+The trunk of each clock port from the port to the first buffers, from scripts/clock_trunk.py on the same layout:
 
 - clk drives 2 cells, 48.5 fF, 19.2 uA at 1.25 times its switching current (1.32 V, 8.33 ns)
-- Metal3        0.32 um  0.200 um wide (patch inside clk_converter_root/A, left out)  no current
-- Metal2        0.03 um  0.200 um wide (patch inside clk_converter_root/A, left out)  no current
-- Metal2        0.28 um  0.400 um wide (patch, covering patch)  no current
-- Metal2        0.04 um  0.200 um wide (patch inside clkbuf_0_clk/A, left out)  no current
-- Metal2        0.28 um  0.400 um wide (patch, covering patch)  no current
-- Metal4      132.30 um  0.400 um wide  limit    280.0 uA  ok
-- Metal4        0.18 um  0.400 um wide (wire inside clk_converter_root/A, left out)  limit    280.0 uA  ok
-- Metal4      136.32 um  0.400 um wide  limit    280.0 uA  ok
-- Metal3        0.16 um  0.200 um wide (wire inside port clk, left out)  limit    140.0 uA  ok
-- Metal3        0.68 um  0.400 um wide (special wire)  limit    280.0 uA  ok
-- Metal3       36.12 um  0.400 um wide  limit    280.0 uA  ok
-- Metal3        1.44 um  0.400 um wide  limit    280.0 uA  ok
-- Metal3       11.76 um  0.400 um wide  limit    280.0 uA  ok
-- Metal3        0.24 um  0.200 um wide (wire inside clkbuf_0_clk/A, left out)  limit    140.0 uA  ok
-- Metal3        0.12 um  0.400 um wide (patch)  no current
-- Metal2        0.12 um  0.400 um wide (patch)  no current
-- Metal2        0.12 um  0.400 um wide (patch)  no current
-- Via1_XY      1 cuts on Via1  limit    140.0 uA  ok
-- Via2_YX      1 cuts on Via2  limit    140.0 uA  ok
-- Via3_XY      1 cuts on Via3  limit    140.0 uA  ok
+- clk Metal3        0.32 um  0.200 um wide (patch inside clk_converter_root/A, left out)  no current
+- clk Metal2        0.03 um  0.200 um wide (patch inside clk_converter_root/A, left out)  no current
+- clk Metal2        0.28 um  0.400 um wide (patch, covering patch)  no current
+- clk Metal2        0.04 um  0.200 um wide (patch inside clkbuf_0_clk/A, left out)  no current
+- clk Metal2        0.28 um  0.400 um wide (patch, covering patch)  no current
+- clk Metal4      132.30 um  0.400 um wide  limit    280.0 uA  ok
+- clk Metal4        0.18 um  0.400 um wide (wire inside clk_converter_root/A, left out)  limit    280.0 uA  ok
+- clk Metal4      136.32 um  0.400 um wide  limit    280.0 uA  ok
+- clk Metal3        0.16 um  0.200 um wide (wire inside port clk, left out)  limit    140.0 uA  ok
+- clk Metal3        0.68 um  0.400 um wide (special wire)  limit    280.0 uA  ok
+- clk Metal3       36.12 um  0.400 um wide  limit    280.0 uA  ok
+- clk Metal3        1.44 um  0.400 um wide  limit    280.0 uA  ok
+- clk Metal3       11.76 um  0.400 um wide  limit    280.0 uA  ok
+- clk Metal3        0.24 um  0.200 um wide (wire inside clkbuf_0_clk/A, left out)  limit    140.0 uA  ok
+- clk Metal3        0.12 um  0.400 um wide (patch)  no current
+- clk Metal2        0.12 um  0.400 um wide (patch)  no current
+- clk Metal2        0.12 um  0.400 um wide (patch)  no current
+- clk Via1_XY      1 cuts on Via1  limit    140.0 uA  ok
+- clk Via2_YX      1 cuts on Via2  limit    140.0 uA  ok
+- clk Via3_XY      1 cuts on Via3  limit    140.0 uA  ok
+- ring_clk drives 1 cells, 11.2 fF, 0.7 uA at 1.25 times its switching current (1.32 V, 50.0 ns)
+- ring_clk Metal2        0.04 um  0.200 um wide (patch inside clkbuf_0_ring_clk/A, left out)  no current
+- ring_clk Metal2        0.29 um  0.400 um wide (patch, covering patch)  no current
+- ring_clk Metal4       16.30 um  0.400 um wide  limit    280.0 uA  ok
+- ring_clk Metal4        0.08 um  0.400 um wide (special wire)  limit    280.0 uA  ok
+- ring_clk Metal3        2.64 um  0.400 um wide  limit    280.0 uA  ok
+- ring_clk Metal3        0.24 um  0.200 um wide (wire inside clkbuf_0_ring_clk/A, left out)  limit    140.0 uA  ok
+- ring_clk Metal3        0.96 um  0.400 um wide (special wire)  limit    280.0 uA  ok
+- ring_clk Metal2        0.30 um  0.200 um wide (wire inside port ring_clk, left out)  limit    140.0 uA  ok
+- ring_clk Metal2        0.12 um  0.400 um wide (special wire)  limit    280.0 uA  ok
+- ring_clk Metal2        0.12 um  0.400 um wide (patch)  no current
+- ring_clk Via1_XY      1 cuts on Via1  limit    140.0 uA  ok
+- ring_clk Via2_YX      1 cuts on Via2  limit    140.0 uA  ok
+- ring_clk Via3_XY      1 cuts on Via3  limit    140.0 uA  ok
 - pass
 
 Decoupling cells
@@ -253,7 +259,7 @@ The decoupling cells sg13g2_decap_8 and sg13g2_decap_4 stand in free sites of th
      - 36.87
      - 12.49
 
-The cells are counted on the layout build/eco/brioude_cal-1.5.def (SHA-256 b93acab6a2b7). A cell belongs to the placement region whose box holds its origin, and fill cells are listed for comparison.
+The cells are counted on the layout build/eco/brioude_cal-1.5.def (SHA-256 dd1e70bb3297). A cell belongs to the placement region whose box holds its origin, and fill cells are listed for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +345,7 @@ The cells are counted on the layout build/eco/brioude_cal-1.5.def (SHA-256 b93ac
      - 4.976
      - 5.172
 
-At 144.332 mW (sign-off's power check of the workload run signoff-18), 1.2 V and 120 MHz, the block switches the charge below in every clock. The droop is a bound from charge balance, not a transient simulation, because the grid and its taps resupply the rails within the clock.
+At 144.332 mW (sign-off's power check of the workload run signoff-25), 1.2 V and 120 MHz, the block switches the charge below in every clock. The droop is a bound from charge balance, not a transient simulation, because the grid and its taps resupply the rails within the clock.
 
 .. list-table::
    :header-rows: 1

@@ -716,6 +716,14 @@ target is the same, about 31,000 cells, since the RTL is unchanged (release
 both grades give ``cells = 31000`` as the planned count, and sign-off's size
 check allows half as much again, 46,500 cells.
 
+The grade's TopMetal1 bars along the quarter lines are 30 um wide instead of
+10 um, with the taps, their stubs and the 15 um gap between the bars as in
+release 1.5. A bar carries each tap's current along the line to the other
+straps, and the voltage that this leaves between neighbouring straps drives
+current along every rail that joins them. At 10 um the grade's rails beside
+the bars exceeded the EM limit (run record "Rail currents beside the
+quarter-line bars, and the ring_clk trunk").
+
 The devices at the other end of the sequencer and status ports do not get
 faster with the block, so these budgets stay in ns, and the block gives up
 the whole 1.19 ns of the shorter period on those paths. The converters'

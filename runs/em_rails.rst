@@ -175,3 +175,15 @@ cause: each net's TopMetal1 straps are joined along both quarter lines, and
 the second and third Metal5 straps at the north taps are gone. In run
 signoff-12 the rails stand at 76.9% (VDD) and 88.2% (VSS) of the limit by
 the bound (run record "Joins of the supply straps at the taps").
+
+The analysis' readings judged
+-----------------------------
+
+The account above, that the analysis' Metal1 readings are not the rails'
+currents, is withdrawn. The analysis solves each net's whole network at
+once, the joins between the cells' terminals and their pin shapes included,
+so every current that it lists is the solve's current in that element, even
+though the listing leaves those joins out. ``make em-check`` judges the
+listed rail segments against the limit, and the bound is no longer used
+(run record "Rail currents beside the quarter-line bars, and the ring_clk
+trunk").

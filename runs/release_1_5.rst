@@ -1,6 +1,13 @@
 Release 1.5
 ===========
 
+Release 1.5's metal change now also routes the trunk of ``ring_clk`` at
+twice the minimum width, with 0 cells added, removed, resized or moved. That
+layout (final DEF SHA-256 dd1e70bb3297) was signed off in run signoff-25
+and rebuilt by run signoff-26 (run record "Rail currents beside the
+quarter-line bars, and the ring_clk trunk"). The rest of this record is the
+first layout of release 1.5, without that trunk.
+
 Release 1.5 is made from commit 08090d3. It adds CORE_STATUS bit 12, the
 sticky ``clipped`` flag, as a metal-only change of release 1.4's layout on
 the spare cells (run record "The clipped flag on release 1.4's spare

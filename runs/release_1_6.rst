@@ -1,6 +1,12 @@
 Release 1.6
 ===========
 
+Run signoff-26 (commit cb0c7ca) rebuilt the grade with the trunk of
+``ring_clk`` at twice the minimum width, TopMetal1 bars of 30 um along the
+quarter lines and the ECO stage's insertion rounds, and signed it off. Its
+figures are in the run record "Rail currents beside the quarter-line bars,
+and the ring_clk trunk". The figures below are those of run signoff-22.
+
 Release 1.6 is the 140 MHz grade of Brioude-CAL. It is release 1.5's RTL,
 unchanged, synthesized with the grade's constraints (``clk`` at 7.14 ns, the
 converter ports at 65% of the period) and laid out anew by the base flow's

@@ -77,3 +77,10 @@ signoff-20,2026-12-26,458547c,sign-off of the 140 MHz grade (clean build; make s
 signoff-21,2026-12-26,7f1dd82,sign-off of the 140 MHz grade (clean build; make signoff exit 2; SIGNOFF OPEN 26 passed with bench coverage mutants and gatesim open on resets_core's testbench timing; own clock report failed lane 3's SNL table at 0.957 ns against 1.12 +- 0.15; every other own check passed; route stage's incremental route 30 edges over by 32 tracks and none after its full route),24,31802,30803,0.214,0.00,0.039,0,0,858609,release_1_6.rst
 signoff-22,2026-12-26,e54eb95,sign-off of the 140 MHz grade (clean build; make signoff exit 0; SIGNOFF OPEN 26 passed with bench coverage mutants and gatesim open on resets_core's testbench timing; every own check passed; clock report passed with every macro 1.031 to 1.205 ns after the ECO stage took lane 3's SNL table and the second history buffer one stage up the macro tree; placed and routed DEF equal to signoff-21's),24,31802,30803,0.248,0.00,0.038,0,0,858656,release_1_6.rst
 signoff-23,2026-12-26,7f1dd82,sign-off of release 1.5 from this tree (make signoff-1.5 on run signoff-21's build; SIGNOFF PASS 30 checks; every own check passed; selftest 30 of 30; exit 0),24,31432,30301,0.764,0.00,0.034,11,0,869437,release_1_5.rst
+trial-24,2026-12-26,4db1d3a,grade flow with ring_clk's trunk rule and 10 um quarter-line bars (power analysis rails 140.0% VDD and 147.1% VSS),24,31802,30803,0.242,0.00,0.050,,0,,rails_and_trunks.rst
+trial-25,2026-12-26,91f3452,grade flow with 30 um quarter-line bars (rails 99.8% VDD and 91.6% VSS),24,31802,30803,0.261,0.00,0.051,1,0,,rails_and_trunks.rst
+trial-26,2026-12-26,91f3452,grade tree and route stages with the macro tree's root and insertion buffers padded (setup missed after the ECO; not kept),24,31802,30803,-0.260,-0.26,0.051,,0,,rails_and_trunks.rst
+signoff-24,2026-12-26,91f3452,sign-off of the 140 MHz grade (clean build; make signoff exit 2; SIGNOFF PASS 30 checks; own clock report failed ring_clk's mean insertion 1.025 ns against 0.966 at the slow corner; every other own check passed),24,31802,30803,0.262,0.00,0.051,1,0,854292,rails_and_trunks.rst
+signoff-25,2026-12-26,91f3452,sign-off of release 1.5 with ring_clk's trunk (make signoff-1.5 on signoff-24's build; SIGNOFF PASS 30 checks; 108 nets routed again; own mask comparison failed on the DEF's SPECIALNETS as a whole; every other own check passed),24,31432,30301,0.764,0.00,0.034,11,0,869437,rails_and_trunks.rst
+trial-27,2026-12-26,cb0c7ca,grade ECO stage with insertion rounds on signoff-24's routed layout (ring_clk within 0.025 ns; rails 94.8% VDD),24,31802,30803,0.288,0.00,0.061,,0,,rails_and_trunks.rst
+signoff-26,2026-12-26,cb0c7ca,sign-off of the 140 MHz grade (clean build; make signoff exit 0; SIGNOFF PASS 30 checks; every own check passed; self-test 32 of 32; rails 94.8% VDD and 91.6% VSS),24,31802,30803,0.289,0.00,0.061,1,0,854276,rails_and_trunks.rst
