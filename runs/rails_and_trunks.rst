@@ -180,3 +180,13 @@ What failed or went unchecked
   not traced, and the testbench is locked.
 * Release 1.4's layout keeps ``ring_clk``'s trunk at the least width, as
   it was released, and fails ``make clock-trunk``.
+
+The release run on signoff-26's build (``signoff run
+signoff/brioude_cal_140.toml --release --out build/signoff/release-1.6``):
+
+.. code-block:: none
+
+   PASS  drc          3 of 3 items passed, 1130 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS brioude_cal_140: 31 passed; not applicable: rebuilt, levels, faults
