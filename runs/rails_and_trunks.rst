@@ -190,3 +190,12 @@ signoff/brioude_cal_140.toml --release --out build/signoff/release-1.6``):
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS brioude_cal_140: 31 passed; not applicable: rebuilt, levels, faults
+
+The release run of release 1.5 on the same build (``signoff run
+signoff/brioude_cal.toml --release --out build/signoff/release-1.5``), whose
+release 1.5 is run signoff-25's layout:
+
+.. code-block:: none
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS brioude_cal: 31 passed; not applicable: rebuilt, levels, faults
